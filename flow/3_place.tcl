@@ -1,0 +1,30 @@
+# Global placement
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 3_scan
+load_constraints
+
+# Set the density a little above the utilization of the free rows
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu) / $dbu}]
+}
+set density [expr {min(0.90, max(0.60, $cell_area / $row_area + 0.10))}]
+puts [format "place: cells %.1f um2 in rows of %.1f um2, density %.2f" $cell_area $row_area $density]
+
+global_placement -timing_driven -routability_driven -density $density
+detailed_placement
+check_placement -verbose
+report_design_area
+
+write_db $design_dir/3_place.odb
