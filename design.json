@@ -25,24 +25,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rng_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rng_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rng_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rng_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "korat_shr_tb",
-    "files": ["tb/korat_shr_tb.sv"],
+    "files": [
+      "tb/korat_shr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=grid",
+      "+test=wide",
+      "+test=commit",
+      "+test=table_pause +seed=3",
+      "+test=errors",
+      "+test=reset_core +seed=4",
+      "+test=reset_ring +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=ring +seed=7"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/korat_shr.py",
-  "macros": ["fakeram7_2048x39", "fakeram7_256x34", "fakeram7_256x32", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x34",
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/korat_shr_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/korat_shr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
