@@ -22,13 +22,16 @@ module shr_delay #(
 
     for (genvar stage = 1; stage <= DEPTH; stage++) begin : g_stage
         logic gclk;
+        logic stage_valid;
 
         always_ff @(posedge clk) begin
             if (rst)
-                valid[stage] <= 1'b0;
+                stage_valid <= 1'b0;
             else if (advance)
-                valid[stage] <= valid[stage-1];
+                stage_valid <= valid[stage-1];
         end
+
+        assign valid[stage] = stage_valid;
 
         shr_clock_gate u_gate (
             .clk     (clk),

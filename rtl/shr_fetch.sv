@@ -58,12 +58,16 @@ module shr_fetch #(
     assign valid[1] = s1_go;
 
     for (genvar stage = 2; stage <= 12; stage++) begin : g_valid
+        logic stage_valid;
+
         always_ff @(posedge clk) begin
             if (rst)
-                valid[stage] <= 1'b0;
+                stage_valid <= 1'b0;
             else if (advance)
-                valid[stage] <= valid[stage-1];
+                stage_valid <= valid[stage-1];
         end
+
+        assign valid[stage] = stage_valid;
     end
 
     for (genvar stage = 2; stage <= 13; stage++) begin : g_gate
@@ -184,7 +188,9 @@ module shr_fetch #(
     always_ff @(posedge gclk[3]) begin
         f3_grid_valid <= frame_grid_valid;
         f3_cells <= {level1_cell[3], level1_cell[2], level1_cell[1], level1_cell[0]};
-        s3_level2 <= level2_cell;
+        for (int q = 0; q < 4; q++) begin
+            s3_level2[q] <= level2_cell[q];
+        end
         s3_x <= s2_x;
         s3_y <= s2_y;
     end
@@ -359,8 +365,10 @@ module shr_fetch #(
     logic [7:0]     s12_beta [2];
 
     always_ff @(posedge gclk[12]) begin
-        s12_mean <= s11_mean;
-        s12_beta <= s11_beta;
+        for (int lane = 0; lane < 2; lane++) begin
+            s12_mean[lane] <= s11_mean[lane];
+            s12_beta[lane] <= s11_beta[lane];
+        end
     end
 
     always_ff @(posedge gclk[13]) begin

@@ -35,8 +35,8 @@ module shr_fetch_window #(
     logic [1:0]      slot_loaded [3];
     logic [5:0]      start_band;
     logic [1:0]      start_loaded [2];
-    logic [2:0][1:0][WORD-1:0] slot_word;
-    logic [1:0][1:0][WORD-1:0] start_word;
+    logic [WORD-1:0] slot_word [3][2];
+    logic [WORD-1:0] start_word [2][2];
 
     // Position of the pair in stage 1
     logic [13:0] x_offset;

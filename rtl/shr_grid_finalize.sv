@@ -168,6 +168,7 @@ module shr_grid_finalize #(
         L2_IDLE,
         L2_PRODUCT,
         L2_READ,
+        L2_LOAD,
         L2_SUM,
         L2_WRITE,
         L2_DIVIDE,
@@ -239,7 +240,10 @@ module shr_grid_finalize #(
                 end
                 L2_READ: begin
                     if (acc_grant)
-                        l2_state <= L2_SUM;
+                        l2_state <= L2_LOAD;
+                end
+                L2_LOAD: begin
+                    l2_state <= L2_SUM;
                 end
                 L2_SUM: begin
                     if (b_l2_final)
@@ -277,14 +281,6 @@ module shr_grid_finalize #(
 
     assign rs_trial = b_rem_rs << 1;
     assign rs_diff  = {1'b0, rs_trial} - {2'b0, b_divisor};
-
-    // Add the cell to its level-2 sums
-    // The first level-1 cell of a level-2 cell starts from zero, so the entries need no clear pass.
-    logic [W2-1:0] old_mean_sum;
-    logic [W2-1:0] old_spread_sum;
-
-    assign old_mean_sum   = b_l2_read ? acc_rdata[W2-1:0] : '0;
-    assign old_spread_sum = b_l2_read ? acc_rdata[2*W2-1:W2] : '0;
 
     // Divide the level-2 sums by their line count (at most 2048)
     logic [11:0] mean2_trial;
@@ -328,6 +324,10 @@ module shr_grid_finalize #(
             b_l2_final       <= a_l2_final;
             b_l2_lines_m1    <= a_l2_lines_m1;
             b_l2_cols_m1     <= a_l2_cols_m1;
+
+            // Start the level-2 sums from zero, so the first level-1 cell of a level-2 cell needs no clear pass
+            {b_rem_mean2, b_mean2}     <= '0;
+            {b_rem_spread2, b_spread2} <= '0;
         end else begin
             if (b_count <= 5'(R + 1)) begin
                 b_rs     <= {b_rs[R-1:0], !rs_diff[L+1]};
@@ -340,9 +340,17 @@ module shr_grid_finalize #(
                 b_spread_product <= (b_spread_product << 1) + (b_lines[7] ? (L+7)'(b_spread) : '0);
             end
 
+            // Take the partial sums read back from the row accumulator into the quotient registers a cycle
+            // before the add, because the macro's clock-to-output leaves no time for the adder behind it.
+            if (l2_state == L2_LOAD) begin
+                {b_rem_mean2, b_mean2}     <= acc_rdata[W2-1:0];
+                {b_rem_spread2, b_spread2} <= acc_rdata[2*W2-1:W2];
+            end
+
+            // Add the cell to its level-2 sums
             if (l2_state == L2_SUM) begin
-                {b_rem_mean2, b_mean2}     <= old_mean_sum + W2'(b_mean_product);
-                {b_rem_spread2, b_spread2} <= old_spread_sum + W2'(b_spread_product);
+                {b_rem_mean2, b_mean2}     <= {b_rem_mean2, b_mean2} + W2'(b_mean_product);
+                {b_rem_spread2, b_spread2} <= {b_rem_spread2, b_spread2} + W2'(b_spread_product);
                 b_weight                   <= l2_weight;
             end
 

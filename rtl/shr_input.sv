@@ -51,8 +51,8 @@ module shr_input #(
     localparam int L = LOG_BITS;
     localparam int F = LOG_BITS - 4;
 
-    // Mantissa correction of each sixteenth in units of 2^-12
-    localparam logic [15:0][8:0] CORRECTION = {
+    // Mantissa correction of each sixteenth in units of 2^-12, nine bits each, entry 0 lowest
+    localparam logic [143:0] CORRECTION = {
         9'd35,  9'd100, 9'd159, 9'd212, 9'd256, 9'd294, 9'd322, 9'd342,
         9'd352, 9'd351, 9'd338, 9'd313, 9'd273, 9'd218, 9'd146, 9'd54
     };
@@ -251,7 +251,7 @@ module shr_input #(
         assign shift1   = zeros[0] ? {shift2[10:0], 1'b0} : shift2;
 
         // Force exponent and correction to zero for a zero sample, so its log is zero
-        assign table_value      = CORRECTION[shift1[10:7]];
+        assign table_value      = CORRECTION[9 * shift1[10:7] +: 9];
         assign exponent[lane]   = shift1[11] ? 4'd11 - zeros : 4'd0;
         assign mantissa[lane]   = shift1[10:11-F];
         assign correction[lane] = shift1[11] ? table_value[8:12-F] : '0;
@@ -277,9 +277,11 @@ module shr_input #(
     );
 
     always_ff @(posedge gclk2) begin
-        s2_exponent   <= exponent;
-        s2_mantissa   <= mantissa;
-        s2_correction <= correction;
+        for (int lane = 0; lane < 2; lane++) begin
+            s2_exponent[lane]   <= exponent[lane];
+            s2_mantissa[lane]   <= mantissa[lane];
+            s2_correction[lane] <= correction[lane];
+        end
         s2_pair       <= s1_pair;
         s2_y          <= s1_y;
         s2_grid_en    <= !s1_col_over & !s1_row_over;

@@ -31,12 +31,16 @@ module shr_upsample #(
     assign valid[3] = in_valid;
 
     for (genvar stage = 4; stage <= 15; stage++) begin : g_stage
+        logic stage_valid;
+
         always_ff @(posedge clk) begin
             if (rst)
-                valid[stage] <= 1'b0;
+                stage_valid <= 1'b0;
             else if (advance)
-                valid[stage] <= valid[stage-1];
+                stage_valid <= valid[stage-1];
         end
+
+        assign valid[stage] = stage_valid;
 
         shr_clock_gate u_gate (
             .clk     (clk),
@@ -152,7 +156,9 @@ module shr_upsample #(
             s5_low[k] <= s4_rs[k] * s4_distance[k][5:0];
             s5_high[k] <= s4_rs[k] * s4_distance[k][L-1:6];
         end
-        s5_deviation <= s4_deviation;
+        for (int k = 0; k < 3; k++) begin
+            s5_deviation[k] <= s4_deviation[k];
+        end
         s5_mean0 <= s4_mean0;
         s5_l <= s4_l;
     end
@@ -184,7 +190,9 @@ module shr_upsample #(
         for (int k = 0; k < 4; k++) begin
             s6_similarity[k] <= similarity(sim_index[k]);
         end
-        s6_deviation <= s5_deviation;
+        for (int k = 0; k < 3; k++) begin
+            s6_deviation[k] <= s5_deviation[k];
+        end
         s6_mean0 <= s5_mean0;
         s6_l <= s5_l;
     end
@@ -207,7 +215,9 @@ module shr_upsample #(
         for (int k = 0; k < 4; k++) begin
             s7_weight[k] <= weight_product[k][15:6];
         end
-        s7_deviation <= s6_deviation;
+        for (int k = 0; k < 3; k++) begin
+            s7_deviation[k] <= s6_deviation[k];
+        end
         s7_mean0 <= s6_mean0;
         s7_l <= s6_l;
     end
