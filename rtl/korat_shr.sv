@@ -1,7 +1,7 @@
 // Korat-SHR shadow-highlight recovery engine
 
 module korat_shr #(
-    parameter int LOG_BITS = 12
+    parameter int LOG_BITS = 10
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Gain apply
 
 module shr_apply #(
-    parameter int LOG_BITS = 12
+    parameter int LOG_BITS = 10
 ) (
     input  logic                clk,
     input  logic                rst,

@@ -1,7 +1,7 @@
 // Grid fetch and position weights for both lanes
 
 module shr_fetch #(
-    parameter int LOG_BITS = 12
+    parameter int LOG_BITS = 10
 ) (
     input  logic                       clk,
     input  logic                       rst,

@@ -1,7 +1,7 @@
 // Gain curves and masks
 
 module shr_gain #(
-    parameter int LOG_BITS = 12
+    parameter int LOG_BITS = 10
 ) (
     input  logic                clk,
     input  logic                rst,

@@ -1,7 +1,7 @@
 // Grid builder and grid banks
 
 module shr_grid #(
-    parameter int LOG_BITS = 12
+    parameter int LOG_BITS = 10
 ) (
     input  logic                clk,
     input  logic                rst,

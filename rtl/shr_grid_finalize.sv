@@ -1,7 +1,7 @@
 // Grid cell finalizer
 
 module shr_grid_finalize #(
-    parameter int LOG_BITS = 12
+    parameter int LOG_BITS = 10
 ) (
     input  logic                    clk,
     input  logic                    rst,

@@ -1,7 +1,7 @@
 // Pixel input stage
 
 module shr_input #(
-    parameter int LOG_BITS = 12
+    parameter int LOG_BITS = 10
 ) (
     input  logic                clk,
     input  logic                rst,

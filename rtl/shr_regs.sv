@@ -1,7 +1,7 @@
 // Register file and frame control
 
 module shr_regs #(
-    parameter int LOG_BITS = 12
+    parameter int LOG_BITS = 10
 ) (
     input  logic        clk,
     input  logic        rst,

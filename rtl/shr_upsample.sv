@@ -1,7 +1,7 @@
 // Bilateral upsampler of one lane
 
 module shr_upsample #(
-    parameter int LOG_BITS = 12
+    parameter int LOG_BITS = 10
 ) (
     input  logic                             clk,
     input  logic                             rst,

@@ -14,6 +14,9 @@ CASES = os.path.join(ROOT, "tests", "cases")
 COMMAND = "python3 tests/gen_cases.py"
 MASK32 = 0xFFFFFFFF
 
+# Log-luma width of the design, the default LOG_BITS of korat_shr
+LOG_BITS = 10
+
 # Register addresses
 CONTROL = 0x0001
 LINE_ERRORS = 0x0003
@@ -144,7 +147,7 @@ class Case:
     def __init__(self, name):
         import korat_shr
         self.name = name
-        self.model = korat_shr.KoratShr(12)
+        self.model = korat_shr.KoratShr(LOG_BITS)
         self.tables = table_sets()
         self.words = []
         self.lines = []
