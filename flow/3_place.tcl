@@ -23,7 +23,14 @@ set density [expr {min(0.90, max(0.60, $cell_area / $row_area + 0.10))}]
 puts [format "place: cells %.1f um2 in rows of %.1f um2, density %.2f" $cell_area $row_area $density]
 
 global_placement -timing_driven -routability_driven -density $density
+
+# Repair slew, capacitance and setup on placement parasitics
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
 detailed_placement
+report_worst_slack -max
+report_tns
 check_placement -verbose
 report_design_area
 

@@ -68,24 +68,11 @@ module shr_apply #(
     assign ceiling       = luma_high ? 16'h0000 : 16'd49151 - l_q412;
     assign gain_limited  = over_ceiling ? ceiling : g;
 
-    // Stage 23: limited gain
-    logic [15:0] gain_s23;
-    logic [11:0] y_s23;
-    logic [11:0] cb_s23;
-    logic [11:0] cr_s23;
-
-    always_ff @(posedge gclk[23]) begin
-        gain_s23 <= gain_limited;
-        y_s23    <= y;
-        cb_s23   <= cb;
-        cr_s23   <= cr;
-    end
-
     // Mantissa table of 2^x on 64 segments, {delta, base - 1.0} in 1.14
     logic [22:0] exp2_entry;
 
     always_comb begin
-        case (gain_s23[11:6])
+        case (gain_limited[11:6])
             6'd0:   exp2_entry = {9'd178, 14'd0};
             6'd1:   exp2_entry = {9'd181, 14'd178};
             6'd2:   exp2_entry = {9'd182, 14'd359};
@@ -153,84 +140,93 @@ module shr_apply #(
         endcase
     end
 
-    // Stage 24: table entry, segment offset and shift
+    // Stage 23: table entry, segment offset and shift
     // The right shift of the product is 7 minus the integer part of the gain.
-    logic [8:0]  delta_s24;
-    logic [13:0] base_s24;
-    logic [5:0]  offset_s24;
+    logic [8:0]  delta_s23;
+    logic [13:0] base_s23;
+    logic [5:0]  offset_s23;
+    logic [3:0]  shift_s23;
+    logic [11:0] y_s23;
+    logic [11:0] cb_s23;
+    logic [11:0] cr_s23;
+
+    always_ff @(posedge gclk[23]) begin
+        delta_s23  <= exp2_entry[22:14];
+        base_s23   <= exp2_entry[13:0];
+        offset_s23 <= gain_limited[5:0];
+        shift_s23  <= {gain_limited[15], ~gain_limited[14:12]};
+        y_s23      <= y;
+        cb_s23     <= cb;
+        cr_s23     <= cr;
+    end
+
+    // Stage 24: mantissa fraction
+    logic [13:0] mantissa_s24;
     logic [3:0]  shift_s24;
     logic [11:0] y_s24;
     logic [11:0] cb_s24;
     logic [11:0] cr_s24;
 
     always_ff @(posedge gclk[24]) begin
-        delta_s24  <= exp2_entry[22:14];
-        base_s24   <= exp2_entry[13:0];
-        offset_s24 <= gain_s23[5:0];
-        shift_s24  <= {gain_s23[15], ~gain_s23[14:12]};
-        y_s24      <= y_s23;
-        cb_s24     <= cb_s23;
-        cr_s24     <= cr_s23;
+        mantissa_s24 <= 14'(({base_s23, 6'd0} + 20'(delta_s23 * offset_s23)) >> 6);
+        shift_s24    <= shift_s23;
+        y_s24        <= y_s23;
+        cb_s24       <= cb_s23;
+        cr_s24       <= cr_s23;
     end
 
-    // Stage 25: mantissa fraction
-    logic [13:0] mantissa_s25;
-    logic [3:0]  shift_s25;
-    logic [11:0] y_s25;
-    logic [11:0] cb_s25;
-    logic [11:0] cr_s25;
+    // Split each sample into 3-bit parts, chroma offset to signed
+    logic [14:0] mantissa;
+    logic [11:0] cb_signed;
+    logic [11:0] cr_signed;
+
+    assign mantissa  = {1'b1, mantissa_s24};
+    assign cb_signed = {~cb_s24[11], cb_s24[10:0]};
+    assign cr_signed = {~cr_s24[11], cr_s24[10:0]};
+
+    // Stage 25: partial products by sample part
+    logic [17:0]        y_part_s25 [4];
+    logic signed [17:0] cb_high_s25;
+    logic [17:0]        cb_part_s25 [3];
+    logic signed [17:0] cr_high_s25;
+    logic [17:0]        cr_part_s25 [3];
+    logic [3:0]         shift_s25;
 
     always_ff @(posedge gclk[25]) begin
-        mantissa_s25 <= 14'(({base_s24, 6'd0} + 20'(delta_s24 * offset_s24)) >> 6);
-        shift_s25    <= shift_s24;
-        y_s25        <= y_s24;
-        cb_s25       <= cb_s24;
-        cr_s25       <= cr_s24;
+        for (int n = 0; n < 4; n++) begin
+            y_part_s25[n] <= y_s24[3*n +: 3] * mantissa;
+        end
+        cb_high_s25 <= $signed(cb_signed[11:9]) * $signed({1'b0, mantissa});
+        cr_high_s25 <= $signed(cr_signed[11:9]) * $signed({1'b0, mantissa});
+        for (int n = 0; n < 3; n++) begin
+            cb_part_s25[n] <= cb_signed[3*n +: 3] * mantissa;
+            cr_part_s25[n] <= cr_signed[3*n +: 3] * mantissa;
+        end
+        shift_s25 <= shift_s24;
     end
 
-    // Split each sample at bit 6, chroma offset to signed
-    logic [14:0]       mantissa;
-    logic [11:0]       cb_signed;
-    logic [11:0]       cr_signed;
-    logic [20:0]       y_part_high;
-    logic [20:0]       y_part_low;
-    logic signed [20:0] cb_part_high;
-    logic [20:0]       cb_part_low;
-    logic signed [20:0] cr_part_high;
-    logic [20:0]       cr_part_low;
+    // Full products, of which bits below 2^6 never reach the result
+    logic [26:0] y_full;
+    logic [26:0] cb_full;
+    logic [26:0] cr_full;
 
-    assign mantissa     = {1'b1, mantissa_s25};
-    assign cb_signed    = {~cb_s25[11], cb_s25[10:0]};
-    assign cr_signed    = {~cr_s25[11], cr_s25[10:0]};
-    assign y_part_high  = y_s25[11:6] * mantissa;
-    assign y_part_low   = y_s25[5:0] * mantissa;
-    assign cb_part_high = 21'($signed(cb_signed[11:6]) * $signed({1'b0, mantissa}));
-    assign cb_part_low  = cb_signed[5:0] * mantissa;
-    assign cr_part_high = 21'($signed(cr_signed[11:6]) * $signed({1'b0, mantissa}));
-    assign cr_part_low  = cr_signed[5:0] * mantissa;
+    assign y_full  = (27'(y_part_s25[3]) << 9) + (27'(y_part_s25[2]) << 6) + (27'(y_part_s25[1]) << 3) + 27'(y_part_s25[0]);
+    assign cb_full = (27'(cb_high_s25) << 9) + (27'(cb_part_s25[2]) << 6) + (27'(cb_part_s25[1]) << 3) + 27'(cb_part_s25[0]);
+    assign cr_full = (27'(cr_high_s25) << 9) + (27'(cr_part_s25[2]) << 6) + (27'(cr_part_s25[1]) << 3) + 27'(cr_part_s25[0]);
 
-    // Stage 26: partial products and rounding bit
-    // Bits below 2^6 of the full product never reach the result, because the
-    // rounding bit and the shift that follow are at 2^6 or above. The rounding
-    // bit is decoded here to keep the decoder out of the stage-27 adder.
-    logic [20:0]        y_high_s26;
-    logic [14:0]        y_low_s26;
-    logic signed [20:0] cb_high_s26;
-    logic [14:0]        cb_low_s26;
-    logic signed [20:0] cr_high_s26;
-    logic [14:0]        cr_low_s26;
+    // Stage 26: products in units of 2^-8 and rounding bit
+    logic [20:0]        y_product_s26;
+    logic signed [20:0] cb_product_s26;
+    logic signed [20:0] cr_product_s26;
     logic [15:0]        round_bit_s26;
     logic [3:0]         shift_s26;
 
     always_ff @(posedge gclk[26]) begin
-        y_high_s26    <= y_part_high;
-        y_low_s26     <= y_part_low[20:6];
-        cb_high_s26   <= cb_part_high;
-        cb_low_s26    <= cb_part_low[20:6];
-        cr_high_s26   <= cr_part_high;
-        cr_low_s26    <= cr_part_low[20:6];
-        round_bit_s26 <= 16'd1 << shift_s25;
-        shift_s26     <= shift_s25;
+        y_product_s26  <= y_full[26:6];
+        cb_product_s26 <= cb_full[26:6];
+        cr_product_s26 <= cr_full[26:6];
+        round_bit_s26  <= 16'd1 << shift_s25;
+        shift_s26      <= shift_s25;
     end
 
     // Stage 27: rounded products in units of 2^-7
@@ -240,9 +236,9 @@ module shr_apply #(
     logic [3:0]         shift_s27;
 
     always_ff @(posedge gclk[27]) begin
-        y_product_s27  <= 21'((22'(y_high_s26) + 22'(y_low_s26) + 22'(round_bit_s26)) >> 1);
-        cb_product_s27 <= 21'((22'(cb_high_s26) + $signed({7'd0, cb_low_s26}) + $signed({6'd0, round_bit_s26})) >>> 1);
-        cr_product_s27 <= 21'((22'(cr_high_s26) + $signed({7'd0, cr_low_s26}) + $signed({6'd0, round_bit_s26})) >>> 1);
+        y_product_s27  <= 21'((22'(y_product_s26) + 22'(round_bit_s26)) >> 1);
+        cb_product_s27 <= 21'((22'(cb_product_s26) + $signed({6'd0, round_bit_s26})) >>> 1);
+        cr_product_s27 <= 21'((22'(cr_product_s26) + $signed({6'd0, round_bit_s26})) >>> 1);
         shift_s27      <= shift_s26;
     end
 

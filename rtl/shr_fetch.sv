@@ -84,6 +84,22 @@ module shr_fetch #(
 
     assign restart = swap | commit_apply;
 
+    // Grid size for the windows, loaded every cycle
+    // A read picked with a stale copy in the cycle of commit_apply is never
+    // issued, because the restart cancels it, so every read after a commit
+    // uses the new grid size.
+    logic [5:0] level1_columns;
+    logic [5:0] level1_rows;
+    logic [5:0] level2_columns;
+    logic [5:0] level2_rows;
+
+    always_ff @(posedge clk) begin
+        level1_columns <= cfg_width_cells;
+        level1_rows <= height_cells;
+        level2_columns <= width2;
+        level2_rows <= height2;
+    end
+
     // Regions of the pair in stage 1
     logic [13:0] x1_offset;
     logic [13:0] x2_offset;
@@ -140,8 +156,8 @@ module shr_fetch #(
         .rst        (rst),
         .scan_en    (scan_en),
         .restart    (restart),
-        .columns    (cfg_width_cells),
-        .rows       (height_cells),
+        .columns    (level1_columns),
+        .rows       (level1_rows),
         .s1_x       (s1_x),
         .s1_y       (s1_y),
         .s1_first   (s1_first),
@@ -164,8 +180,8 @@ module shr_fetch #(
         .rst        (rst),
         .scan_en    (scan_en),
         .restart    (restart),
-        .columns    (width2),
-        .rows       (height2),
+        .columns    (level2_columns),
+        .rows       (level2_rows),
         .s1_x       (s1_x),
         .s1_y       (s1_y),
         .s1_first   (s1_first),
@@ -287,87 +303,101 @@ module shr_fetch #(
     // Level-2 interpolation along x, quantities mean and spread
     logic [L-1:0]        s7_start [2];
     logic signed [L:0]   s7_step [2];
-    logic [9:0]          s7_weight_x;
+    logic [9:2]          s7_weight_x;
 
     always_ff @(posedge gclk[7]) begin
         for (int q = 0; q < 2; q++) begin
             s7_start[q] <= s6_column[2*q];
             s7_step[q] <= $signed({1'b0, s6_column[2*q+1]}) - $signed({1'b0, s6_column[2*q]});
         end
-        s7_weight_x <= {~s6_x[8], s6_x[7:1], 2'b01};
+        s7_weight_x <= {~s6_x[8], s6_x[7:1]};
     end
 
-    logic [L-1:0]        s8_start [2];
-    logic signed [L:0]   s8_step [2];
-    logic signed [L+5:0] s8_low [2];
-    logic signed [L+5:0] s8_high [2];
+    // Split the product at weight bit 6. The two lowest weight bits are 01, so the
+    // step is added once for lane 0 and three times for lane 1, whose weight is larger by 2.
+    logic signed [L+4:0]  s8_low [2];
+    logic signed [L+4:0]  s8_high [2];
+    logic signed [L+10:0] s8_base [2][2];
 
-    always_ff @(posedge gclk[8]) begin
+    logic signed [L+10:0] start_base [2];
+    logic signed [L+10:0] step_wide [2];
+
+    always_comb begin
         for (int q = 0; q < 2; q++) begin
-            s8_start[q] <= s7_start[q];
-            s8_step[q] <= s7_step[q];
-            s8_low[q] <= s7_step[q] * $signed({1'b0, s7_weight_x[4:0]});
-            s8_high[q] <= s7_step[q] * $signed({1'b0, s7_weight_x[9:5]});
+            start_base[q] = $signed({1'b0, s7_start[q], 10'd512});
+            step_wide[q] = (L+11)'(s7_step[q]);
         end
     end
 
-    // Lane 1 adds twice the step because its weight is larger by 2
-    logic [L-1:0]         s9_value [2][2];
+    always_ff @(posedge gclk[8]) begin
+        for (int q = 0; q < 2; q++) begin
+            s8_low[q] <= s7_step[q] * $signed({1'b0, s7_weight_x[5:2]});
+            s8_high[q] <= s7_step[q] * $signed({1'b0, s7_weight_x[9:6]});
+            s8_base[0][q] <= start_base[q] + step_wide[q];
+            s8_base[1][q] <= start_base[q] + step_wide[q] + (step_wide[q] <<< 1);
+        end
+    end
+
+    // Product by the upper weight bits
+    logic signed [L+10:0] s9_product [2];
+    logic signed [L+10:0] s9_base [2][2];
+
+    always_ff @(posedge gclk[9]) begin
+        for (int q = 0; q < 2; q++) begin
+            s9_product[q] <= ((L+11)'(s8_high[q]) <<< 6) + ((L+11)'(s8_low[q]) <<< 2);
+            for (int lane = 0; lane < 2; lane++) begin
+                s9_base[lane][q] <= s8_base[lane][q];
+            end
+        end
+    end
+
+    // Interpolated level-2 mean and spread of each lane
+    logic [L-1:0]         s10_value [2][2];
 
     logic signed [L+10:0] lane_sum [2][2];
 
     always_comb begin
-        for (int q = 0; q < 2; q++) begin
-            lane_sum[0][q] = (L+11)'(s8_low[q]) + ((L+11)'(s8_high[q]) <<< 5) + $signed({1'b0, s8_start[q], 10'd512});
-            lane_sum[1][q] = lane_sum[0][q] + ((L+11)'(s8_step[q]) <<< 1);
+        for (int lane = 0; lane < 2; lane++) begin
+            for (int q = 0; q < 2; q++) begin
+                lane_sum[lane][q] = s9_product[q] + s9_base[lane][q];
+            end
         end
     end
 
-    always_ff @(posedge gclk[9]) begin
+    always_ff @(posedge gclk[10]) begin
         for (int lane = 0; lane < 2; lane++) begin
             for (int q = 0; q < 2; q++) begin
-                s9_value[lane][q] <= lane_sum[lane][q][L+9:10];
+                s10_value[lane][q] <= lane_sum[lane][q][L+9:10];
             end
         end
     end
 
     // Blend weight from level-2 spread
-    logic [L-1:0]   s10_mean [2];
-    logic [L+7:0]   s10_spread [2];
+    logic [L-1:0]   s11_mean [2];
+    logic [L+7:0]   s11_spread [2];
 
-    always_ff @(posedge gclk[10]) begin
+    always_ff @(posedge gclk[11]) begin
         for (int lane = 0; lane < 2; lane++) begin
-            s10_mean[lane] <= s9_value[lane][0];
-            s10_spread[lane] <= s9_value[lane][1] * cfg_beta_slope;
+            s11_mean[lane] <= s10_value[lane][0];
+            s11_spread[lane] <= s10_value[lane][1] * cfg_beta_slope;
         end
     end
 
-    logic [L-1:0]   s11_mean [2];
-    logic [7:0]     s11_beta [2];
+    logic [L-1:0]   s12_mean [2];
+    logic [7:0]     s12_beta [2];
 
     logic signed [13:0] beta_sum [2];
 
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
-            beta_sum[lane] = $signed({6'd0, cfg_beta_base}) - $signed(14'(s10_spread[lane] >> F));
+            beta_sum[lane] = $signed({6'd0, cfg_beta_base}) - $signed(14'(s11_spread[lane] >> F));
         end
     end
-
-    always_ff @(posedge gclk[11]) begin
-        for (int lane = 0; lane < 2; lane++) begin
-            s11_mean[lane] <= s10_mean[lane];
-            s11_beta[lane] <= (beta_sum[lane] < 0) ? 8'd0 : beta_sum[lane][7:0];
-        end
-    end
-
-    // Hold level-2 values until the blend
-    logic [L-1:0]   s12_mean [2];
-    logic [7:0]     s12_beta [2];
 
     always_ff @(posedge gclk[12]) begin
         for (int lane = 0; lane < 2; lane++) begin
             s12_mean[lane] <= s11_mean[lane];
-            s12_beta[lane] <= s11_beta[lane];
+            s12_beta[lane] <= (beta_sum[lane] < 0) ? 8'd0 : beta_sum[lane][7:0];
         end
     end
 

@@ -92,7 +92,25 @@ module shr_fetch_window #(
     logic        pick_row;
     logic [5:0]  pick_column;
     logic [5:0]  pick_band;
-    logic [5:0]  pick_grid_row;
+    logic [ADDR-1:0] pick_base;
+
+    // Row bases of both bands ahead of the pick
+    logic [5:0]      last_row;
+    logic [5:0]      slot_grid_row [2];
+    logic [5:0]      start_grid_row [2];
+    logic [ADDR-1:0] slot_base [2];
+    logic [ADDR-1:0] start_base [2];
+
+    assign last_row = rows - 6'd1;
+    assign slot_grid_row[0] = (slot_band == 6'd0) ? 6'd0 : slot_band - 6'd1;
+    assign slot_grid_row[1] = (slot_band == rows) ? last_row : slot_band;
+    assign start_grid_row[0] = (start_band == 6'd0) ? 6'd0 : start_band - 6'd1;
+    assign start_grid_row[1] = (start_band == rows) ? last_row : start_band;
+
+    for (genvar q = 0; q < 2; q++) begin : g_base
+        assign slot_base[q] = ADDR'(slot_grid_row[q] * STRIDE);
+        assign start_base[q] = ADDR'(start_grid_row[q] * STRIDE);
+    end
 
     always_comb begin
         for (int s = 0; s < 3; s++) begin
@@ -122,14 +140,12 @@ module shr_fetch_window #(
         if (pick_slot < 3'd3) begin
             pick_column = slot_column[pick_slot[1:0]];
             pick_band = slot_band;
+            pick_base = slot_base[pick_row];
         end else begin
             pick_column = {5'd0, pick_slot[2]};
             pick_band = start_band;
+            pick_base = start_base[pick_row];
         end
-        if (pick_row)
-            pick_grid_row = (pick_band == rows) ? rows - 6'd1 : pick_band;
-        else
-            pick_grid_row = (pick_band == 6'd0) ? 6'd0 : pick_band - 6'd1;
     end
 
     // Issue one read per cycle
@@ -148,7 +164,7 @@ module shr_fetch_window #(
         issue_row <= pick_row;
         issue_column <= pick_column;
         issue_band <= pick_band;
-        rd_addr <= ADDR'(pick_grid_row * STRIDE) + ADDR'(pick_column);
+        rd_addr <= pick_base + ADDR'(pick_column);
         capture_slot <= issue_slot;
         capture_row <= issue_row;
         capture_column <= issue_column;

@@ -206,17 +206,19 @@ module shr_gain #(
         grid_valid_s19      <= grid_valid_s18;
     end
 
-    // Stage 20: sums of products by mask nibble
-    logic signed [21:0] sum_high_s20;
-    logic signed [21:0] sum_low_s20;
+    // Stage 20: products by mask nibble
+    logic signed [20:0] shadow_high_s20;
+    logic signed [20:0] shadow_low_s20;
+    logic signed [20:0] highlight_high_s20;
+    logic signed [20:0] highlight_low_s20;
     logic               grid_valid_s20;
 
     always_ff @(posedge gclk[20]) begin
-        sum_high_s20   <= 22'(shadow_curve_s19 * $signed({1'b0, shadow_mask_s19[7:4]}))
-                        + 22'(highlight_curve_s19 * $signed({1'b0, highlight_mask_s19[7:4]}));
-        sum_low_s20    <= 22'(shadow_curve_s19 * $signed({1'b0, shadow_mask_s19[3:0]}))
-                        + 22'(highlight_curve_s19 * $signed({1'b0, highlight_mask_s19[3:0]}));
-        grid_valid_s20 <= grid_valid_s19;
+        shadow_high_s20    <= shadow_curve_s19 * $signed({1'b0, shadow_mask_s19[7:4]});
+        shadow_low_s20     <= shadow_curve_s19 * $signed({1'b0, shadow_mask_s19[3:0]});
+        highlight_high_s20 <= highlight_curve_s19 * $signed({1'b0, highlight_mask_s19[7:4]});
+        highlight_low_s20  <= highlight_curve_s19 * $signed({1'b0, highlight_mask_s19[3:0]});
+        grid_valid_s20     <= grid_valid_s19;
     end
 
     // Total in units of 2^-20
@@ -224,7 +226,7 @@ module shr_gain #(
     logic               total_over;
     logic [15:0]        t_next;
 
-    assign total      = (26'(sum_high_s20) <<< 4) + 26'(sum_low_s20);
+    assign total      = ((26'(shadow_high_s20) + 26'(highlight_high_s20)) <<< 4) + 26'(shadow_low_s20) + 26'(highlight_low_s20);
     assign total_over = (total[25:23] != 3'b000) && (total[25:23] != 3'b111);
 
     // Saturate to Q4.12 and force t to 0 last, so that unknown table contents never reach it

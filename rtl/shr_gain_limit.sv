@@ -49,6 +49,15 @@ module shr_gain_limit (
         .gclk    (gclk)
     );
 
+    // Step copy, loaded every cycle
+    // A commit changes the step only while the pipe is empty, so the copy is
+    // current long before the next pair reaches this stage.
+    logic [11:0] step_copy;
+
+    always_ff @(posedge clk) begin
+        step_copy <= cfg_step;
+    end
+
     // Operands in 18 bits, wide enough for every sum below
     logic [17:0] gain;
     logic [17:0] target0;
@@ -59,8 +68,8 @@ module shr_gain_limit (
     assign gain    = {{2{g1[15]}}, g1};
     assign target0 = {{2{t0[15]}}, t0};
     assign target1 = {{2{t1[15]}}, t1};
-    assign step    = {6'd0, cfg_step};
-    assign step2   = {5'd0, cfg_step, 1'b0};
+    assign step    = {6'd0, step_copy};
+    assign step2   = {5'd0, step_copy, 1'b0};
 
     // Outcome of the first clamp
     logic first_low;

@@ -79,10 +79,21 @@ module shr_input #(
     assign accept        = s_axis_tvalid & s_axis_tready;
     assign pipe_enter    = s1_go & advance;
 
-    // Step the position of the last accepted pair
-    logic [5:0]  last_cell;
+    // Frame limits, loaded every cycle
+    // A copy lags the active settings by one cycle. The frame gate holds every
+    // start of frame for at least two cycles after a commit, so only a pair
+    // outside a frame can be placed with the previous limits.
     logic [11:0] last_pair;
     logic [12:0] last_line;
+    logic [12:0] line_before_last;
+
+    always_ff @(posedge clk) begin
+        last_pair <= {cfg_width_cells - 6'd1, 6'h3F};
+        last_line <= cfg_height - 13'd1;
+        line_before_last <= cfg_height - 13'd2;
+    end
+
+    // Step the position of the last accepted pair
     logic [11:0] pair_step;
     logic [12:0] line_step;
     logic        col_over_step;
@@ -90,15 +101,12 @@ module shr_input #(
     logic        last_col_step;
     logic        last_row_step;
 
-    assign last_cell     = cfg_width_cells - 6'd1;
-    assign last_pair     = {last_cell, 6'h3F};
-    assign last_line     = cfg_height - 13'd1;
     assign pair_step     = s1_pair + 12'd1;
     assign line_step     = s1_y + 13'd1;
-    assign col_over_step = pair_step[11:6] >= cfg_width_cells;
-    assign row_over_step = s1_row_over | (line_step >= cfg_height);
-    assign last_col_step = pair_step == last_pair;
-    assign last_row_step = !row_over_step & (line_step == last_line);
+    assign col_over_step = s1_pair >= last_pair;
+    assign row_over_step = s1_row_over | (s1_y >= last_line);
+    assign last_col_step = (s1_pair[11:1] == last_pair[11:1]) & !s1_pair[0];
+    assign last_row_step = !row_over_step & (s1_y == line_before_last);
 
     // Select the position of the arriving pair
     logic [11:0] pair_next;

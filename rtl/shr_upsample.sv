@@ -111,9 +111,11 @@ module shr_upsample #(
         reciprocal = table_value[index];
     endfunction
 
-    // Stage 4: distance to each mean, deviation of each mean from cell 0
+    // Stage 4: distance to each mean, deviation of each mean from cell 0, and the
+    // reciprocal spread and its triple, both scaled by the similarity shift
     logic [L-1:0]        s4_distance [4];
-    logic [R-1:0]        s4_rs [4];
+    logic [R+2:0]        s4_rs [4];
+    logic [R+4:0]        s4_rs3 [4];
     logic signed [L:0]   s4_deviation [3];
     logic [L-1:0]        s4_mean0;
     logic [L-1:0]        s4_l;
@@ -122,6 +124,7 @@ module shr_upsample #(
     logic [R-1:0]        cell_rs [4];
     logic [L:0]          above [4];
     logic [L:0]          below [4];
+    logic [R+1:0]        rs3 [4];
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -129,13 +132,15 @@ module shr_upsample #(
             cell_rs[k] = cells[k*CW+L +: R];
             above[k] = {1'b0, l} - {1'b0, cell_mean[k]};
             below[k] = {1'b0, cell_mean[k]} - {1'b0, l};
+            rs3[k] = {2'b00, cell_rs[k]} + {1'b0, cell_rs[k], 1'b0};
         end
     end
 
     always_ff @(posedge gclk[4]) begin
         for (int k = 0; k < 4; k++) begin
             s4_distance[k] <= above[k][L] ? below[k][L-1:0] : above[k][L-1:0];
-            s4_rs[k] <= cell_rs[k];
+            s4_rs[k] <= (R+3)'(cell_rs[k]) << cfg_sim_shift;
+            s4_rs3[k] <= (R+5)'(rs3[k]) << cfg_sim_shift;
         end
         for (int k = 0; k < 3; k++) begin
             s4_deviation[k] <= $signed({1'b0, cell_mean[k+1]}) - $signed({1'b0, cell_mean[0]});
@@ -144,17 +149,43 @@ module shr_upsample #(
         s4_l <= l;
     end
 
-    // Stage 5: partial products of distance and reciprocal spread
-    logic [R+5:0]        s5_low [4];
-    logic [R+L-7:0]      s5_high [4];
+    // Stage 5: partial products of distance and reciprocal spread, one row per
+    // distance bit pair selecting 0, 1, 2 or 3 times the reciprocal spread
+    localparam int HD = (L - 5) / 2;
+
+    logic [R+8:0]        s5_low [4];
+    logic [R+L-4:0]      s5_high [4];
     logic signed [L:0]   s5_deviation [3];
     logic [L-1:0]        s5_mean0;
     logic [L-1:0]        s5_l;
 
+    logic [R+4:0]        rs_multiple [4][4];
+    logic [2*HD-1:0]     distance_high [4];
+    logic [R+8:0]        low_sum [4];
+    logic [R+L-4:0]      high_sum [4];
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            rs_multiple[k][0] = '0;
+            rs_multiple[k][1] = (R+5)'(s4_rs[k]);
+            rs_multiple[k][2] = (R+5)'(s4_rs[k]) << 1;
+            rs_multiple[k][3] = s4_rs3[k];
+            distance_high[k] = (2*HD)'(s4_distance[k][L-1:6]);
+            low_sum[k] = '0;
+            for (int j = 0; j < 3; j++) begin
+                low_sum[k] = low_sum[k] + ((R+9)'(rs_multiple[k][s4_distance[k][2*j +: 2]]) << (2 * j));
+            end
+            high_sum[k] = '0;
+            for (int j = 0; j < HD; j++) begin
+                high_sum[k] = high_sum[k] + ((R+L-3)'(rs_multiple[k][distance_high[k][2*j +: 2]]) << (2 * j));
+            end
+        end
+    end
+
     always_ff @(posedge gclk[5]) begin
         for (int k = 0; k < 4; k++) begin
-            s5_low[k] <= s4_rs[k] * s4_distance[k][5:0];
-            s5_high[k] <= s4_rs[k] * s4_distance[k][L-1:6];
+            s5_low[k] <= low_sum[k];
+            s5_high[k] <= high_sum[k];
         end
         for (int k = 0; k < 3; k++) begin
             s5_deviation[k] <= s4_deviation[k];
@@ -169,19 +200,14 @@ module shr_upsample #(
     logic [L-1:0]        s6_mean0;
     logic [L-1:0]        s6_l;
 
-    logic [L+R-1:0]      normalized [4];
-    logic [L+R-1:0]      scaled [4];
+    logic [L+R+2:0]      normalized [4];
+    logic [L+R+2:0]      scaled [4];
     logic [4:0]          sim_index [4];
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            normalized[k] = (L+R)'(s5_low[k]) + ((L+R)'(s5_high[k]) << 6);
-            case (cfg_sim_shift)
-                2'd0:    scaled[k] = normalized[k] >> K;
-                2'd1:    scaled[k] = normalized[k] >> (K - 1);
-                2'd2:    scaled[k] = normalized[k] >> (K - 2);
-                default: scaled[k] = normalized[k] >> (K - 3);
-            endcase
+            normalized[k] = (L+R+3)'(s5_low[k]) + ((L+R+3)'(s5_high[k]) << 6);
+            scaled[k] = normalized[k] >> K;
             sim_index[k] = (scaled[k] > 31) ? 5'd31 : scaled[k][4:0];
         end
     end
@@ -273,31 +299,57 @@ module shr_upsample #(
         s9_l <= s8_l;
     end
 
-    // Stage 10: reciprocal table, moment normalize
+    // Stage 10: reciprocal table, moment normalize and its triple
     logic signed [ML-1:0] s10_moment;
+    logic signed [ML+1:0] s10_moment3;
     logic [9:0]           s10_reciprocal;
     logic                 s10_zero;
     logic [L-1:0]         s10_mean0;
     logic [L-1:0]         s10_l;
 
+    logic signed [ML-1:0] moment_normalized;
+
+    assign moment_normalized = s9_moment <<< s9_shift;
+
     always_ff @(posedge gclk[10]) begin
-        s10_moment <= s9_moment <<< s9_shift;
+        s10_moment <= moment_normalized;
+        s10_moment3 <= (ML+2)'(moment_normalized) + ((ML+2)'(moment_normalized) <<< 1);
         s10_reciprocal <= reciprocal(s9_index);
         s10_zero <= s9_zero;
         s10_mean0 <= s9_mean0;
         s10_l <= s9_l;
     end
 
-    // Stage 11: partial products of moment and reciprocal
+    // Stage 11: partial products of moment and reciprocal, one row per
+    // reciprocal bit pair selecting 0, 1, 2 or 3 times the moment
     logic signed [ML+5:0] s11_low;
     logic signed [ML+5:0] s11_high;
     logic                 s11_zero;
     logic [L-1:0]         s11_mean0;
     logic [L-1:0]         s11_l;
 
+    logic signed [ML+1:0] moment_multiple [4];
+    logic signed [ML+5:0] quotient_low;
+    logic signed [ML+5:0] quotient_high;
+
+    always_comb begin
+        moment_multiple[0] = '0;
+        moment_multiple[1] = (ML+2)'(s10_moment);
+        moment_multiple[2] = (ML+2)'(s10_moment) <<< 1;
+        moment_multiple[3] = s10_moment3;
+        quotient_low = '0;
+        for (int j = 0; j < 3; j++) begin
+            quotient_low = quotient_low + ((ML+6)'(moment_multiple[s10_reciprocal[2*j +: 2]]) <<< (2 * j));
+        end
+        quotient_high = '0;
+        for (int j = 0; j < 2; j++) begin
+            quotient_high = quotient_high + ((ML+6)'(moment_multiple[s10_reciprocal[6+2*j +: 2]]) <<< (2 * j));
+        end
+    end
+
     always_ff @(posedge gclk[11]) begin
-        s11_low <= s10_moment * $signed({1'b0, s10_reciprocal[4:0]});
-        s11_high <= s10_moment * $signed({1'b0, s10_reciprocal[9:5]});
+        s11_low <= quotient_low;
+        s11_high <= quotient_high;
         s11_zero <= s10_zero;
         s11_mean0 <= s10_mean0;
         s11_l <= s10_l;
@@ -311,7 +363,7 @@ module shr_upsample #(
 
     logic signed [ML+10:0] quotient_sum;
 
-    assign quotient_sum = (ML+11)'(s11_low) + ((ML+11)'(s11_high) <<< 5) + (ML+11)'(1 << 20);
+    assign quotient_sum = (ML+11)'(s11_low) + ((ML+11)'(s11_high) <<< 6) + (ML+11)'(1 << 20);
 
     always_ff @(posedge gclk[12]) begin
         s12_quotient <= quotient_sum[ML+10:21];
