@@ -63,6 +63,7 @@
       "+test=backpressure +seed=2",
       "+test=grid",
       "+test=wide",
+      "+test=tall",
       "+test=commit",
       "+test=table_pause +seed=3",
       "+test=errors",

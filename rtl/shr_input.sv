@@ -202,7 +202,7 @@ module shr_input #(
     assign long_frame = s1_row_over & !long_frame_seen;
     assign early_sof  = s1_tuser & frame_in_progress;
     assign frame_last = s1_last_col & s1_last_row;
-    assign frame_good = frame_last & s1_tlast & !frame_error;
+    assign frame_good = frame_last & s1_tlast & !frame_error & frame_in_progress;
 
     // Frame state and events at entry to stage 2
     always_ff @(posedge clk) begin

@@ -74,6 +74,9 @@ def pattern_pixel(kind, seed, x, y):
     elif top == 2:
         cb = 0
         cr = 4095
+    elif top == 3 and kind == 3:
+        cb = 4095
+        cr = 0
     luma = min(max(luma, 0), 4095)
     return luma, cb, cr
 
@@ -103,12 +106,17 @@ def curve(values):
 
 
 def table_sets():
-    """Return two sets of 512 entries: shadow curve, then highlight curve."""
+    """Return three sets of 512 entries: shadow curve, then highlight curve."""
     shadow_a = curve([(255 - i) * 12 for i in range(256)])
     highlight_a = curve([-8 * i for i in range(256)])
     shadow_b = curve([((255 - i) ** 2) >> 4 for i in range(256)])
     highlight_b = curve([-((i * i) >> 5) for i in range(256)])
-    return [shadow_a + highlight_a, shadow_b + highlight_b]
+
+    # Drive the interpolated curves past the Q4.12 range at both ends, so the gain saturates
+    shadow_c = [entry(-0x8000, -0x8000) if i < 40 else entry(0x7F00, 0x7F00) if i < 96 else entry(0, 0)
+                for i in range(256)]
+    highlight_c = [entry(-0x8000, -0x8000) if i >= 150 else entry(0, 0) for i in range(256)]
+    return [shadow_a + highlight_a, shadow_b + highlight_b, shadow_c + highlight_c]
 
 
 def settings_a(width_cells, height):
@@ -119,6 +127,11 @@ def settings_a(width_cells, height):
 def settings_b(width_cells, height):
     return {WIDTH: width_cells, HEIGHT: height, SIMILARITY: 2, LEVEL2: 0x2030,
             SHADOW: 0x00800600, HIGHLIGHT: 0x00600900, STEP: 0x40}
+
+
+def settings_c(width_cells, height):
+    return {WIDTH: width_cells, HEIGHT: height, SIMILARITY: 3, LEVEL2: 0x0490,
+            SHADOW: 0x00800800, HIGHLIGHT: 0x00600500, STEP: 0x005}
 
 
 class Frame:
@@ -258,11 +271,24 @@ def case_table_pause():
     case.load_tables(0)
     case.frame(Frame(128, 128, 0, 61))
     case.frame(Frame(128, 128, 0, 62))
-    case.load_tables(1)
+    case.load_tables(2)
     case.frame(Frame(128, 128, 0, 63))
     case.frame(Frame(128, 128, 0, 64))
-    case.write(HIGHLIGHT_CURVE + 7, case.tables[1][256 + 7] ^ 0x00010001)
+    case.write(HIGHLIGHT_CURVE + 7, case.tables[2][256 + 7] ^ 0x00010001)
     case.frame(Frame(128, 128, 0, 65))
+    return case
+
+
+def case_tall():
+    case = Case("tall")
+    case.configure(settings_c(2, 520))
+    case.load_tables(1)
+    first = Frame(128, 520, 3, 101)
+    case.frame(first, 0, 100)
+    case.write(SIMILARITY, 0)
+    case.write(CONTROL, 2)
+    case.frame(first, 100)
+    case.frame(Frame(128, 520, 3, 102))
     return case
 
 
@@ -319,6 +345,7 @@ BUILDERS = {
     "wide": case_wide,
     "commit": case_commit,
     "table_pause": case_table_pause,
+    "tall": case_tall,
     "errors": case_errors,
     "reset_core": case_reset_core,
     "reset_ring": case_reset_ring,
@@ -331,7 +358,7 @@ def write_tables():
         for table in table_sets():
             for value in table:
                 out.write(f"{value:08x}\n")
-    print("tables: 1024 entries")
+    print("tables: 1536 entries")
 
 
 def main():
