@@ -29,33 +29,67 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAGE_ENV = PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(DESIGN_DIR) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: platform synth place check_floorplan clean_place
+.PHONY: platform synth place check_floorplan clean_place views signoff faults FORCE
+
+# Stage stamps
+# Each stage depends on a stamp that holds the hash of its inputs and settings. The stamp is
+# rewritten only when that hash changes, so a stage is redone when the content of an input
+# changes and not when only its date does. A new stamp is dated 1970 so that results built
+# before it existed are kept.
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+define stamp
+	@set -o pipefail; mkdir -p $(dir $@); { echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if [ ! -e $@ ]; then mv $@.new $@; touch -d @0 $@; \
+	elif cmp -s $@.new $@; then rm $@.new; \
+	else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+FORCE:
 
 # Seven-layer platform
-platform: $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+PLATFORM_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+platform: $(PLATFORM_LEF)
 
-$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef: flow/make_platform.py
+$(STAMP_DIR)/platform: FORCE
+	$(call stamp,flow/make_platform.py,$(FLOW_HOME) $(PLATFORM_DIR))
+
+$(PLATFORM_LEF): $(STAMP_DIR)/platform
 	python3 flow/make_platform.py $(PLATFORM_DIR)
 
 # Synthesis at the slow corner
 synth: $(DESIGN_DIR)/1_synth.odb
 
-$(DESIGN_DIR)/1_synth.odb: $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef flow/config.mk flow/korat_shr_func.sdc $(wildcard rtl/*.sv)
+$(STAMP_DIR)/1_synth: $(STAMP_DIR)/platform FORCE
+	$(call stamp,$(STAMP_DIR)/platform flow/config.mk flow/korat_shr_func.sdc $(sort $(wildcard rtl/*.sv)),$(DONT_USE_CELLS))
+
+$(DESIGN_DIR)/1_synth.odb: $(STAMP_DIR)/1_synth | $(PLATFORM_LEF)
+	$(ORFS) clean_synth
 	$(ORFS) synth
 
 # Floorplan to scan stitching, one database each
 PLACE_STAGES = 2_floorplan 2_macros 2_pins 2_taps 2_pdn 3_scan 3_place 3_stitch
 
-$(DESIGN_DIR)/2_floorplan.odb: $(DESIGN_DIR)/1_synth.odb
-$(DESIGN_DIR)/2_macros.odb: $(DESIGN_DIR)/2_floorplan.odb
-$(DESIGN_DIR)/2_pins.odb: $(DESIGN_DIR)/2_macros.odb
-$(DESIGN_DIR)/2_taps.odb: $(DESIGN_DIR)/2_pins.odb
-$(DESIGN_DIR)/2_pdn.odb: $(DESIGN_DIR)/2_taps.odb
-$(DESIGN_DIR)/3_scan.odb: $(DESIGN_DIR)/2_pdn.odb
-$(DESIGN_DIR)/3_place.odb: $(DESIGN_DIR)/3_scan.odb
-$(DESIGN_DIR)/3_stitch.odb: $(DESIGN_DIR)/3_place.odb
+# Chain each stage's stamp to the one before and its database to the database before
+define chain_stage
+$(STAMP_DIR)/$(2): $(STAMP_DIR)/$(1)
+$(DESIGN_DIR)/$(2).odb: | $(DESIGN_DIR)/$(1).odb
+endef
+$(eval $(call chain_stage,1_synth,2_floorplan))
+$(eval $(call chain_stage,2_floorplan,2_macros))
+$(eval $(call chain_stage,2_macros,2_pins))
+$(eval $(call chain_stage,2_pins,2_taps))
+$(eval $(call chain_stage,2_taps,2_pdn))
+$(eval $(call chain_stage,2_pdn,3_scan))
+$(eval $(call chain_stage,3_scan,3_place))
+$(eval $(call chain_stage,3_place,3_stitch))
 
-$(DESIGN_DIR)/%.odb: flow/%.tcl flow/load.tcl flow/scan.tcl flow/korat_shr_func.sdc
+STAGE_SCRIPTS = flow/load.tcl flow/scan.tcl flow/korat_shr_func.sdc
+
+$(STAMP_DIR)/%: FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/$*.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS))
+
+$(DESIGN_DIR)/%.odb: $(STAMP_DIR)/%
 	mkdir -p $(DESIGN_DIR)/logs
 	$(STAGE_ENV) $(OPENROAD) -log $(DESIGN_DIR)/logs/$*.log flow/$*.tcl
 
@@ -65,5 +99,99 @@ place: $(DESIGN_DIR)/3_stitch.odb
 check_floorplan: $(DESIGN_DIR)/3_stitch.odb
 	$(STAGE_ENV) $(OPENROAD) -log $(DESIGN_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
 
+# Hand-off views of the final database
+VIEWS_DIR := $(DESIGN_DIR)/views
+VIEW_ENV = $(STAGE_ENV) DESIGN_DIR=$(DESIGN_DIR)
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,korat_shr.lef korat_shr_slow.spef korat_shr_fast.spef \
+	korat_shr_slow.lib korat_shr_fast.lib korat_shr.v korat_shr_func.sdc korat_shr_shift.sdc)
+views: $(VIEW_FILES)
+
+$(STAMP_DIR)/views: FORCE | $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.v
+	$(call stamp,$(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.v flow/views.tcl flow/korat_shr_func.sdc flow/korat_shr_shift.sdc,)
+
+$(VIEWS_DIR)/korat_shr.lef: $(STAMP_DIR)/views
+	mkdir -p $(DESIGN_DIR)/logs
+	$(VIEW_ENV) VIEW=lef $(OPENROAD) -log $(DESIGN_DIR)/logs/view_lef.log flow/views.tcl
+
+# One extraction gives both corners' files
+$(VIEWS_DIR)/korat_shr_slow.spef $(VIEWS_DIR)/korat_shr_fast.spef &: $(STAMP_DIR)/views
+	mkdir -p $(DESIGN_DIR)/logs
+	$(VIEW_ENV) VIEW=spef $(OPENROAD) -log $(DESIGN_DIR)/logs/view_spef.log flow/views.tcl
+
+# Write each timing model in a session of its own, with only its corner loaded
+$(VIEWS_DIR)/korat_shr_%.lib: $(VIEWS_DIR)/korat_shr_%.spef
+	$(VIEW_ENV) VIEW=lib CORNER=$* $(OPENROAD) -log $(DESIGN_DIR)/logs/view_lib_$*.log flow/views.tcl
+
+$(VIEWS_DIR)/korat_shr.v: $(STAMP_DIR)/views
+	mkdir -p $(VIEWS_DIR)
+	cp $(DESIGN_DIR)/6_final.v $@
+
+$(VIEWS_DIR)/korat_shr_%.sdc: $(STAMP_DIR)/views
+	mkdir -p $(VIEWS_DIR)
+	cp flow/korat_shr_$*.sdc $@
+
+# Full rebuild and sign-off, with the project's own checks
+signoff:
+	scripts/make_signoff.sh
+
+# Own checks against deliberately broken copies of the final layout and netlist
+faults:
+	tests/faults/run.sh
+
 clean_place:
 	rm -f $(foreach stage,$(PLACE_STAGES),$(DESIGN_DIR)/$(stage).odb)
+
+# Clock tree, routing and final views, one database each
+BACKEND_STAGES = 4_cts 5_route 6_final
+TIME = /usr/bin/time -v -o $(DESIGN_DIR)/logs/$*.time
+
+$(eval $(call chain_stage,3_stitch,4_cts))
+$(eval $(call chain_stage,4_cts,5_route))
+$(eval $(call chain_stage,5_route,6_final))
+$(foreach stage,$(BACKEND_STAGES),$(STAMP_DIR)/$(stage)): flow/corners.tcl
+$(STAMP_DIR)/4_cts: flow/clock_tree.tcl
+
+$(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb): $(DESIGN_DIR)/%.odb: $(STAMP_DIR)/%
+	mkdir -p $(DESIGN_DIR)/logs
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(DESIGN_DIR)/logs/$*.log flow/$*.tcl
+
+.PHONY: cts route final image power_sources clean_backend
+cts: $(DESIGN_DIR)/4_cts.odb
+route: $(DESIGN_DIR)/5_route.odb
+final: $(DESIGN_DIR)/6_final.gds
+
+# GDS streamed from the final DEF with the derived platform's layers and cell layouts
+$(STAMP_DIR)/6_gds: FORCE | $(DESIGN_DIR)/6_final.odb
+	$(call stamp,$(DESIGN_DIR)/6_final.def flow/stream_gds.py,)
+
+$(DESIGN_DIR)/6_final.gds: $(STAMP_DIR)/6_gds
+	/usr/bin/time -v -o $(DESIGN_DIR)/logs/6_gds.time klayout -zz -rd platform_dir=$(PLATFORM_DIR) \
+		-rd in_def=$(DESIGN_DIR)/6_final.def -rd out_gds=$@ -rd top=korat_shr \
+		-r flow/stream_gds.py 2>&1 | tee $(DESIGN_DIR)/logs/6_gds.log
+	python3 scripts/check_gds_layers.py $@ $(PLATFORM_DIR)
+
+# Layout picture of the routed design
+image: $(BUILD_DIR)/korat_shr_layout.png
+
+$(BUILD_DIR)/korat_shr_layout.png: $(DESIGN_DIR)/6_final.gds flow/layout_image.py
+	klayout -zz -rd platform_dir=$(PLATFORM_DIR) -rd in_gds=$< -rd out_png=$@ -r flow/layout_image.py
+
+# Bump feed points on the M7 straps, printed as the [power] sources of the sign-off configuration
+power_sources: $(DESIGN_DIR)/6_final.odb
+	$(STAGE_ENV) $(OPENROAD) -log $(DESIGN_DIR)/logs/power_sources.log flow/power_sources.tcl
+
+clean_backend:
+	rm -f $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb) $(DESIGN_DIR)/6_final.gds
+
+# Continuous integration: function checks, reset simulation, flow through placement, early sign-off
+.PHONY: ci function x_reset early
+ci: function x_reset place early check_floorplan
+
+function:
+	signoff run signoff/korat_shr.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
+
+x_reset:
+	tests/x_reset.sh
+
+early: $(DESIGN_DIR)/3_stitch.odb
+	signoff run signoff/korat_shr.toml --early $(DESIGN_DIR)/3_stitch.odb

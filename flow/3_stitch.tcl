@@ -102,4 +102,12 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     puts "stitch: chain $chain has [llength [lindex $chains $chain]] flops"
 }
 
+# Buffer the new scan branches, since a chain end's functional net now also runs to its scan_out pin
+load_constraints
+estimate_parasitics -placement
+repair_design
+detailed_placement
+report_worst_slack -max
+report_tns
+
 write_db $design_dir/3_stitch.odb

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] measure.tcl]
 if {[info exists ::env(CHECK_DB)]} {
     set stage [file rootname [file tail $::env(CHECK_DB)]]
     set design_dir [file dirname [file normalize $::env(CHECK_DB)]]
@@ -36,9 +37,7 @@ set core_height [expr {$core_y1 - $core_y0}]
 set zone [zones]
 
 # Check the utilization of the synthesized netlist and of the placed design
-set synth_area [expr {[[odb::dbDoubleProperty_find $block synth_cell_area_um2] getValue] + \
-    [[odb::dbDoubleProperty_find $block synth_macro_area_um2] getValue]}]
-set synth_utilization [expr {$synth_area / ($core_width * $core_height)}]
+set synth_utilization [synthesized_utilization]
 verdict [expr {abs($synth_utilization - 0.52) <= 0.015}] \
     [format "synthesized utilization %.1f%% (52%% +- 1.5)" [expr {100 * $synth_utilization}]]
 set placed_area 0.0
@@ -281,48 +280,7 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$high == 0}] "no supply wire or pin above M7 ($high found)"
 # Measure the share of M6 and M7 tracks that the supply straps take
 foreach {layer_name limit} {M6 0.20 M7 0.20} {
-    set layer [$tech findLayer $layer_name]
-    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-    set grid [$block findTrackGrid $layer]
-    set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
-    set band [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
-    set core [$block getCoreArea]
-    set low [expr {$horizontal ? [$core yMin] : [$core xMin]}]
-    set high_edge [expr {$horizontal ? [$core yMax] : [$core xMax]}]
-    set spans {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            continue
-        }
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [$box getTechLayer] ne $layer} {
-                    continue
-                }
-                if {$horizontal} {
-                    lappend spans [list [$box yMin] [$box yMax]]
-                } else {
-                    lappend spans [list [$box xMin] [$box xMax]]
-                }
-            }
-        }
-    }
-    set spans [lsort -integer -index 0 -unique $spans]
-    set total 0
-    set blocked 0
-    foreach track $tracks {
-        if {$track < $low || $track > $high_edge} {
-            continue
-        }
-        incr total
-        foreach span $spans {
-            if {[lindex $span 0] - $band < $track && [lindex $span 1] + $band > $track} {
-                incr blocked
-                break
-            }
-        }
-    }
-    set share [expr {$total ? double($blocked) / $total : 1.0}]
+    set share [strap_track_share $layer_name]
     verdict [expr {$share <= $limit}] [format "supply straps take %.1f%% of the %s tracks (at most %.0f%%)" \
         [expr {100 * $share}] $layer_name [expr {100 * $limit}]]
 }

@@ -4,9 +4,86 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/korat_shr/1_synth.v"
+synth = "build/korat_shr/1_2_yosys.v"
 odb = "build/korat_shr/6_final.odb"
 gds = "build/korat_shr/6_final.gds"
+
+# Seven-layer platform derived from the kit by flow/make_platform.py
+[platform]
+lef = [
+    "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+    "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# Bump feed points on the M7 straps, 40 um apart at most in x and y over the core, from
+# 'make power_sources' on the final database
+[power]
+sources.VDD = [
+    ["M7", 8.440, 21.168],
+    ["M7", 8.440, 59.184],
+    ["M7", 8.440, 97.200],
+    ["M7", 8.440, 135.216],
+    ["M7", 8.440, 173.232],
+    ["M7", 8.440, 211.248],
+    ["M7", 8.440, 249.264],
+    ["M7", 8.440, 287.280],
+    ["M7", 8.440, 325.296],
+    ["M7", 8.440, 363.312],
+    ["M7", 48.440, 21.168],
+    ["M7", 48.440, 59.184],
+    ["M7", 48.440, 97.200],
+    ["M7", 48.440, 135.216],
+    ["M7", 48.440, 173.232],
+    ["M7", 48.440, 211.248],
+    ["M7", 48.440, 249.264],
+    ["M7", 48.440, 287.280],
+    ["M7", 48.440, 325.296],
+    ["M7", 48.440, 363.312],
+    ["M7", 88.440, 21.168],
+    ["M7", 88.440, 59.184],
+    ["M7", 88.440, 97.200],
+    ["M7", 88.440, 135.216],
+    ["M7", 88.440, 173.232],
+    ["M7", 88.440, 211.248],
+    ["M7", 88.440, 249.264],
+    ["M7", 88.440, 287.280],
+    ["M7", 88.440, 325.296],
+    ["M7", 88.440, 363.312],
+]
+sources.VSS = [
+    ["M7", 27.160, 21.168],
+    ["M7", 27.160, 59.184],
+    ["M7", 27.160, 97.200],
+    ["M7", 27.160, 135.216],
+    ["M7", 27.160, 173.232],
+    ["M7", 27.160, 211.248],
+    ["M7", 27.160, 249.264],
+    ["M7", 27.160, 287.280],
+    ["M7", 27.160, 325.296],
+    ["M7", 27.160, 363.312],
+    ["M7", 47.160, 21.168],
+    ["M7", 47.160, 59.184],
+    ["M7", 47.160, 97.200],
+    ["M7", 47.160, 135.216],
+    ["M7", 47.160, 173.232],
+    ["M7", 47.160, 211.248],
+    ["M7", 47.160, 249.264],
+    ["M7", 47.160, 287.280],
+    ["M7", 47.160, 325.296],
+    ["M7", 47.160, 363.312],
+    ["M7", 87.160, 21.168],
+    ["M7", 87.160, 59.184],
+    ["M7", 87.160, 97.200],
+    ["M7", 87.160, 135.216],
+    ["M7", 87.160, 173.232],
+    ["M7", 87.160, 211.248],
+    ["M7", 87.160, 249.264],
+    ["M7", 87.160, 287.280],
+    ["M7", 87.160, 325.296],
+    ["M7", 87.160, 363.312],
+]
 
 [[mode]]
 name = "func"

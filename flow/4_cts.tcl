@@ -1,0 +1,147 @@
+# Clock tree and repair
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+load_corners 3_stitch
+load_constraints
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock.
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
+# registers, so they join the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clock_pins $pin [ungated_source [$pin getNet]]
+        $pin disconnect
+    }
+}
+puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins set aside"
+
+# Build one tree per clock with BUFx12 buffers, with clock wires estimated on M5
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -balance_levels \
+    -repair_clock_nets
+
+# Collect the leaf buffers that clock registers straight from the tree, outside any clock gate
+set leaves {}
+foreach net [$block getNets] {
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            if {[string match BUFx12* [$master getName]]} {
+                set driver [$iterm getInst]
+            }
+        } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+    }
+    if {$driver ne "" && $registers > 0} {
+        set clock [ungated_source $net]
+        if {$clock ne ""} {
+            lappend leaves [list $driver $clock]
+        }
+    }
+}
+puts "cts: [llength $leaves] ungated leaf buffers"
+
+# Give each SRAM a leaf buffer of its own beside its clock pin, fed like the nearest leaf buffer.
+# The SRAM then sees the registers' arrival without a long leaf wire, since its pins sit at the
+# macro edge, away from the register clusters.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+foreach {pin clock} $sram_clock_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+        lassign $leaf driver leaf_clock
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$leaf_clock eq $clock && $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no $clock leaf found for [[$pin getInst] getName]"
+    }
+    set sram [$pin getInst]
+    set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set macro_box [$sram getBBox]
+    if {$pin_x <= [$macro_box xMin] + ([$macro_box xMax] - [$macro_box xMin]) / 2} {
+        set x [expr {$pin_x - 3 * $dbu}]
+    } else {
+        set x [expr {$pin_x + 3 * $dbu}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked by %s, fed like %s at %.1f um" [$sram getName] $name [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+global_connect
+detailed_placement
+
+# Time the tree with clock wires on M5 once more, since the platform's RC set restores 51 ohm/um
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_insertion tree
+
+# Trim the surplus delay buffers of the latency balancer.
+# It delays many clock-gate branches and the ungated registers past the earliest gated branches,
+# which spreads the arrivals by about 120 ps at the slow corner.
+trim_delay_buffers clk 5.0
+
+# Delay the early clock-gate branches up to the upper quartile of the gated arrivals.
+# The latency balancer leaves them up to 40 ps ahead, which costs hold buffers on scan shift paths.
+pad_gated_branches clk 8.0 17.0
+detailed_placement
+
+# Read the constraints again, so that port budgets count from the mean clock arrival
+load_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_corners trimmed
+report_insertion trimmed
+report_clock_skew
+
+# Repair slew, capacitance and fanout
+repair_design -slew_margin 10 -cap_margin 10
+
+# Repair setup, with the slow corner binding, then hold, with the fast corner binding.
+# The hold margin covers the difference to extracted parasitics and to flat timing at the chip.
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+
+# Legalize the new buffers and resized cells, and tie their supply pins
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_corners repaired
+report_insertion repaired
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $design_dir/4_cts.odb

@@ -1,0 +1,202 @@
+# Clock tree queries and edits
+
+# Return the clock port that drives a net through buffers only, or nothing behind a clock gate
+proc ungated_source {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Return the clock arrival at the slow corner of every register clock pin, by instance name, in ps
+proc register_arrivals {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set arrivals {}
+    dict for {pin corners} $pins {
+        dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners slow] * 1e12}]
+    }
+    return $arrivals
+}
+
+# Return the earliest register arrival below an instance of the clock tree
+proc earliest_below {inst arrivals} {
+    set earliest 1e30
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$output eq "" || $output eq "NULL"} {
+        return $earliest
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm isInputSignal] == 0} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[dict exists $arrivals [$load getName]]} {
+            set earliest [expr {min($earliest, [dict get $arrivals [$load getName]])}]
+        } elseif {![[$load getMaster] isBlock]} {
+            set earliest [expr {min($earliest, [earliest_below $load $arrivals])}]
+        }
+    }
+    return $earliest
+}
+
+# Remove a buffer, moving its loads onto its input net
+proc bypass_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {$iterm ne [$inst findITerm Y]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Remove the latency balancer's delay buffers where every register below them stays at or above
+# the early end of the clock's arrivals (its 2nd percentile) less a tolerance, in rounds
+proc trim_delay_buffers {clock tolerance} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 12} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [register_arrivals $clock]
+        set values [lsort -real [dict values $arrivals]]
+        set target [lindex $values [expr {[llength $values] / 50}]]
+        # Find the buffers whose registers all stay at or above the target without them
+        set candidates {}
+        foreach inst [$block getInsts] {
+            if {![string match delaybuf_*_$clock [$inst getName]]} {
+                continue
+            }
+            set pin_a [get_pins [$inst getName]/A]
+            set pin_y [get_pins [$inst getName]/Y]
+            set arrival_a [dict get [::clock_arrival::at_vertex [lindex [$pin_a vertices] 0] rise] $clock slow]
+            set arrival_y [dict get [::clock_arrival::at_vertex [lindex [$pin_y vertices] 0] rise] $clock slow]
+            set delay [expr {($arrival_y - $arrival_a) * 1e12}]
+            if {[earliest_below $inst $arrivals] - $delay >= $target - $tolerance} {
+                lappend candidates [list $inst $arrival_a]
+            }
+        }
+
+        # Take one buffer a path each round, the upstream one first, so that no path loses more than its surplus
+        set removed {}
+        set chosen {}
+        foreach candidate [lsort -real -index 1 $candidates] {
+            set inst [lindex $candidate 0]
+            set upstream 0
+            set net [[$inst findITerm A] getNet]
+            while {$net ne "NULL" && !$upstream} {
+                set next "NULL"
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                        if {[dict exists $chosen [$driver getName]]} {
+                            set upstream 1
+                        }
+                        set input [$driver findITerm A]
+                        if {$input ne "NULL"} {
+                            set next [$input getNet]
+                        }
+                    }
+                }
+                set net $next
+            }
+            if {!$upstream} {
+                lappend removed [$inst getName]
+                dict set chosen [$inst getName] 1
+            }
+        }
+        if {![llength $removed]} {
+            break
+        }
+        foreach name $removed {
+            bypass_buffer [$block findInst $name]
+        }
+        puts [format "cts: round %d, target %.1f ps, removed %d delay buffers" $round $target [llength $removed]]
+    }
+}
+
+# Return the clock gate above a register clock pin, or nothing for an ungated register
+proc gate_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+            set input [$inst findITerm A]
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Delay the clock-gate branches whose registers arrive early, with buffers in front of the gate.
+# The target is the upper quartile of the gated registers' arrivals, and each buffer adds
+# about step ps at the slow corner.
+proc pad_gated_branches {clock tolerance step} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set arrivals [register_arrivals $clock]
+    set groups {}
+    dict for {name arrival} $arrivals {
+        set gate [gate_above [[$block findInst $name] findITerm CLK]]
+        if {$gate ne ""} {
+            dict lappend groups [$gate getName] $arrival
+        }
+    }
+    set gated [lsort -real [concat {*}[dict values $groups]]]
+    set target [lindex $gated [expr {[llength $gated] * 3 / 4}]]
+    set added 0
+    dict for {name values} $groups {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set count [expr {int(round(($target - $mean) / $step))}]
+        if {$target - $mean < $tolerance || $count < 1} {
+            continue
+        }
+        set gate [$block findInst $name]
+        set pin [$gate findITerm CLK]
+        set net [$pin getNet]
+        lassign [$gate getLocation] x y
+        $pin disconnect
+        for {set i 0} {$i < $count} {incr i} {
+            set buffer [odb::dbInst_create $block $master "clkpad_${added}_$clock"]
+            set output [odb::dbNet_create $block "clkpad_${added}_${clock}_net"]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net $output
+            incr added
+        }
+        $pin connect $net
+    }
+    global_connect
+    puts [format "cts: target %.1f ps, added %d buffers in front of clock gates" $target $added]
+}

@@ -1,0 +1,149 @@
+#!/bin/bash
+# Full rebuild and sign-off
+set -u
+cd "$(dirname "$0")/.."
+
+DESIGN_DIR=build/korat_shr
+LOG_DIR=build/make_signoff
+SUMMARY=$LOG_DIR/steps.log
+THREADS=${NUM_CORES:-8}
+PYTHON=${PYTHON_EXE:-python3}
+mkdir -p "$LOG_DIR"
+rm -f "$LOG_DIR"/*.log "$LOG_DIR"/*.time
+printf "%-12s %-6s %12s %12s\n" step result "wall time" "peak MB" > "$SUMMARY"
+
+misses=()
+build_ok=1
+
+# Run one step under /usr/bin/time and log its run time and peak memory
+run_step() {
+    local name=$1
+    shift
+    echo "make_signoff: $name: $*"
+    /usr/bin/time -v -o "$LOG_DIR/$name.time" "$@" > "$LOG_DIR/$name.log" 2>&1
+    local status=$?
+    local wall peak result
+    wall=$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' "$LOG_DIR/$name.time")
+    peak=$(sed -n 's/.*Maximum resident set size (kbytes): //p' "$LOG_DIR/$name.time")
+    result=$([ "$status" -eq 0 ] && echo PASS || echo FAIL)
+    printf "%-12s %-6s %12s %12s\n" "$name" "$result" "${wall:-?}" "$(( ${peak:-0} / 1024 ))" >> "$SUMMARY"
+    echo "make_signoff: $name: $result in ${wall:-?}, peak $(( ${peak:-0} / 1024 )) MB, log $LOG_DIR/$name.log"
+    return "$status"
+}
+
+# Rebuild in order, stopping at the first stage that fails
+for step in \
+    "platform make platform" \
+    "synth make synth" \
+    "place make place" \
+    "cts make $DESIGN_DIR/4_cts.odb" \
+    "route make $DESIGN_DIR/5_route.odb" \
+    "final make $DESIGN_DIR/6_final.odb" \
+    "gds make $DESIGN_DIR/6_final.gds" \
+    "views make views"; do
+    read -r name command <<< "$step"
+    if [ "$build_ok" -eq 0 ]; then
+        echo "make_signoff: $name: not run, because an earlier stage failed"
+        printf "%-12s %-6s\n" "$name" "SKIP" >> "$SUMMARY"
+        continue
+    fi
+    if ! run_step "$name" $command; then
+        build_ok=0
+        misses+=("$name	build stage $name failed (see $LOG_DIR/$name.log)")
+        tail -n 5 "$LOG_DIR/$name.log" | sed 's/^/    /'
+    fi
+done
+
+# Run the sign-off command on the rebuilt design
+report=build/signoff/korat_shr/report.json
+if [ "$build_ok" -eq 1 ]; then
+    rm -f "$report"
+    run_step signoff signoff run signoff/korat_shr.toml
+    tail -n 1 "$LOG_DIR/signoff.log"
+    if [ ! -f "$report" ]; then
+        misses+=("signoff	signoff wrote no $report (see $LOG_DIR/signoff.log)")
+    elif ! python3 - "$report" > "$LOG_DIR/signoff_misses.txt" <<'PYTHON'
+import json
+import sys
+
+with open(sys.argv[1]) as handle:
+    report = json.load(handle)
+verdict = report.get("verdict", "none")
+name = report.get("name", "korat_shr")
+found = 0
+for check_name, check in report.get("checks", {}).items():
+    if check.get("status") in ("pass", "na"):
+        continue
+    items = [item for item in check.get("items", []) if item.get("status") not in ("pass", "na")]
+    for item in items:
+        print("%s:%s:%s\tsignoff %s %s: %s" % (name, check_name, item.get("name"), check_name, item.get("name"),
+                                                item.get("text", "")))
+    if not items:
+        print("%s:%s\tsignoff %s %s" % (name, check_name, check_name, check.get("status")))
+    found += 1
+if verdict != "PASS" and not found:
+    print("%s\tsignoff verdict %s" % (name, verdict))
+sys.exit(0 if verdict == "PASS" else 1)
+PYTHON
+    then
+        while read -r line; do
+            misses+=("$line")
+        done < "$LOG_DIR/signoff_misses.txt"
+        if [ ! -s "$LOG_DIR/signoff_misses.txt" ]; then
+            misses+=("signoff	$report could not be read")
+        fi
+    fi
+else
+    misses+=("signoff	signoff run not started, because the build failed")
+fi
+
+# Run the project's own checks, each under the keys that signoff/pending uses
+run_check() {
+    local key=$1
+    shift
+    if run_step "$key" "$@"; then
+        return
+    fi
+    local line keyed=0
+    while read -r line; do
+        if [[ "$line" =~ ^check_targets:\ FAIL\ ([a-z0-9_]+):\  ]]; then
+            misses+=("${BASH_REMATCH[1]}	$line")
+            keyed=1
+        fi
+    done < <(grep -E ": FAIL " "$LOG_DIR/$key.log")
+    if [ "$keyed" -eq 0 ]; then
+        line=$(grep -E ": FAIL" "$LOG_DIR/$key.log" | tail -n 1)
+        misses+=("$key	${line:-$key failed without a FAIL line, see $LOG_DIR/$key.log}")
+    fi
+}
+run_check x_reset sh tests/x_reset.sh
+run_check gds_layers "$PYTHON" scripts/check_gds_layers.py "$DESIGN_DIR/6_final.gds"
+run_check targets openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_targets.tcl
+run_check scan_shift scripts/scan_shift.sh "$DESIGN_DIR/6_final.v"
+run_check floorplan make check_floorplan
+
+# List every miss, marking those that stand in signoff/pending
+echo
+echo "make_signoff: run time and peak memory of each step (also in $SUMMARY)"
+cat "$SUMMARY"
+echo
+if [ "${#misses[@]}" -eq 0 ]; then
+    echo "make_signoff: PASS signed off, and every own check passed"
+    exit 0
+fi
+pending_keys=$(grep -v '^\s*#' signoff/pending 2>/dev/null | awk 'NF {print $1}')
+echo "make_signoff: ${#misses[@]} miss(es), each with its key:"
+for miss in "${misses[@]}"; do
+    key=${miss%%	*}
+    listed=""
+    set -f
+    for pending in $pending_keys; do
+        case "$key" in
+            $pending) listed=" (in signoff/pending)" ;;
+        esac
+    done
+    set +f
+    echo "  $key: ${miss#*	}$listed"
+done
+echo "make_signoff: FAIL"
+exit 1
