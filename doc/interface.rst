@@ -171,35 +171,50 @@ Port timing
      - ``shift``
    * - Pixel inputs (``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``,
        ``m_axis_tready``)
-     - 350 ps input delay
-     - 4.5 ns
+     - 350 ps input delay on ``clk``
+     - 4.5 ns on ``clk``
    * - Pixel outputs (``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``,
        ``s_axis_tready``)
-     - 400 ps output delay
-     - 4.5 ns
-   * - Ring ports
-     - 4.5 ns
-     - 4.5 ns
-   * - Other ports (``scan_out`` in ``func``)
-     - 45% of the clock period
-     - 4.5 ns
+     - 400 ps output delay on ``clk``
+     - 4.5 ns on ``clk``
+   * - Ring ports (``rng_node_id``, ``rng_in_valid``, ``rng_in_data``, ``rng_out_valid``,
+       ``rng_out_data``)
+     - 4.5 ns on ``rng_clk``
+     - 4.5 ns on ``rng_clk``
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - 450 ps on ``clk`` (45% of the period)
+     - 4.5 ns on ``clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 4.5 ns on ``rng_clk``
+     - 4.5 ns on ``rng_clk``
+   * - ``rst_n``, ``rng_rst_n``
+     - At most 1 ns from the port to the reset synchronizer, no hold check
+     - The same
 
 The pixel budgets cover both sides of the abutted interface. Every input is driven by a
-BUFx2_ASAP7_75t_R and every output is loaded with 5 fF. Delays count from the mean clock arrival at
-the registers.
+BUFx2_ASAP7_75t_R and every port is loaded with 5 fF. Delays count from the mean clock arrival
+at the registers. In ``shift`` both clocks have a period of 10 ns.
 
 Pixel latency and flow control
 ------------------------------
 
 A pair whose input transfer completes at edge n completes its output transfer at edge n + 29
-when ``m_axis_tready`` is high and the frame gate does not hold it. While ``m_axis_tready`` is
-low the block stops in step, taking at most one more pair into its skid buffer. With the source
-and the sink both ready, one pair moves every cycle, inside lines and across line ends.
+when ``m_axis_tready`` is high and the frame gate does not hold it (``m_axis_tvalid`` is high
+from edge n + 28). While ``m_axis_tready`` is low the block stops in step, taking at most one
+more pair into its skid buffer. With the source and the sink both ready, one pair moves every
+cycle, inside lines and across line ends.
 
 ``s_axis_tready`` is low in three cases: in core reset, while the output stalls the pipe, and
 while stage 1 holds a pair with TUSER that the frame gate keeps. The gate holds a start of frame
-until the previous frame's grid writes have landed, the fetch unit is ready, no commit is pending
-and the pause bit is clear. With normal vertical blanking it never holds.
+until the grid is idle (the previous frame's grid writes have landed and the banks have
+swapped), the fetch unit is ready, no commit is pending and the pause bit is clear. With normal
+vertical blanking it never holds. In back-to-back frames the testbench allows a hold of 160
+cycles, or 190 after a commit.
+
+A pair that arrives when no frame is in progress and has no TUSER is outside a frame. It gets a
+target gain of 0 in both lanes, so it passes unchanged, except that on a line that started
+inside a frame the gain falls toward 0 by at most the step per pixel. Pairs after a core reset
+and before the first TUSER are outside a frame.
 
 Registers
 ---------
@@ -219,7 +234,7 @@ changes nothing. A read of an unmapped address is answered with error and data 0
    * - 0x0000
      - ID
      - RO
-     - [31:8] 0x4B5300, [7:0] LOG_BITS
+     - [31:8] 0x4B5300, [7:0] LOG_BITS (0x4B53000A as built, with LOG_BITS = 10)
    * - 0x0001
      - CONTROL
      - RW
@@ -229,7 +244,8 @@ changes nothing. A read of an unmapped address is answered with error and data 0
      - STATUS
      - RO
      - [0] frame in progress, [1] start of frame held by the gate, [2] pipe empty, [3] table
-       window open, [4] read bank valid, [5] read bank index, [6] grid idle, [7] commit pending
+       window open, [4] read bank valid, [5] read bank index, [6] grid idle (from a bank swap
+       or a core reset until the next TUSER pair enters the pipe), [7] commit pending
    * - 0x0003
      - LINE_ERRORS
      - RW
@@ -241,7 +257,7 @@ changes nothing. A read of an unmapped address is answered with error and data 0
    * - 0x0005
      - FRAME_COUNT
      - RO
-     - [31:0] good frames, wraps
+     - [31:0] good frames, wraps. Only a frame in progress can complete a good frame.
    * - 0x0010
      - WIDTH
      - RW staging
@@ -326,10 +342,12 @@ Field details:
 Commit and table window
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A commit copies every staging setting into the active copy at once. It is applied when the pipe
-is empty, the builder has swapped banks after the previous frame, and either no frame is in
-progress or the gate holds a start of frame. A commit that changes WIDTH or HEIGHT makes both
-banks invalid, so the next frame passes unchanged.
+A commit copies every staging setting into the active copy at once. A pending commit closes the
+frame gate, and it is applied once the gate has been closed for a full cycle, the pipe is empty,
+the grid is idle (STATUS bit 6), and either no frame is in progress or the gate holds a start of
+frame. After a frame that ended early the grid stays busy until the next start of frame is
+held, and the commit waits for it. A commit that changes WIDTH or HEIGHT makes both banks
+invalid, so the next frame passes unchanged.
 
 Table accesses are carried out only in the table window, which is open when the pipe is empty
 and either no frame is in progress or the gate holds a start of frame. Outside the window a table
@@ -413,7 +431,9 @@ The node keeps at most one access. Its answer to a request for this node depends
      - Result discarded, the new access outstanding
 
 Two requests are identical when their kind and address are equal and, for writes, their data.
-An access whose result is discarded has still been carried out, so a discarded write has taken
+A completed result is handed out once. After an identical repeat has collected it, the next
+identical request launches a new access, so software that polls a register sees fresh data. An
+access whose result is discarded has still been carried out, so a discarded write has taken
 effect. A not-done result arises only from a table access outside the window. Software that
 repeats a table write while the window is shut keeps getting retry, and the write is carried
 out on the first repeat after the window opens.
@@ -449,21 +469,30 @@ Where requests meet
      - They never meet. The window requires an empty pipe, and a pair that enters stage 2 after
        the window was sampled reaches the tables 14 stages later, after the access.
    * - Commit against a start of frame
-     - A commit that completes before the TUSER pair enters stage 2 closes the gate, is applied
-       when the pipe has drained, and applies to that frame. One that completes later applies
-       to the next frame. The pair enters stage 2 one cycle after its input transfer at the
-       earliest, so for a commit that completes within the two cycles after the TUSER transfer
-       the order is free, and the testbench accepts either frame.
+     - The gate is a register, so a commit carried out in the core at edge E holds a start of
+       frame from edge E + 2 on. A commit carried out at least two cycles before the TUSER pair
+       would enter stage 2 applies to that frame, once the pipe has drained. One carried out
+       later applies to the next frame. The pair enters stage 2 one cycle after its input
+       transfer at the earliest, so for a commit that completes around the TUSER transfer the
+       order is free, and the testbench accepts either frame.
    * - Register write and commit in the same cycle
      - The active copy takes the staging value from before the write, and the new value waits
-       for the next commit. A commit request written in the cycle in which the previous commit
-       is applied stays pending and is applied at the next opportunity.
+       for the next commit. A commit request carried out at the edge that applies the previous
+       commit is merged with it, which has the same effect, because only one access is carried
+       out at a time and the staging copy cannot change in between. A request carried out one
+       cycle or more after that edge stays pending and is applied at the next opportunity.
+   * - Commit and a pair outside a frame
+     - The input's copy of the frame limits follows the active copy one cycle later, so a pair
+       outside a frame that is accepted in the cycle after a commit is placed with the previous
+       width and height. Only its line events can differ, because its target gain is 0 either
+       way.
    * - Counter clear and event in the same cycle
      - The counter is left at 1, so the event is not lost.
    * - Builder and fetch unit on a grid bank
      - They never meet. The builder writes only its write bank and the fetch unit reads only
        the read bank. The swap happens only after the builder's last write has landed and
-       before the next start of frame leaves stage 1.
+       before the next start of frame leaves stage 1. The fetch unit takes read data from the
+       bank it addressed, even across a swap.
    * - Output stall against the frame gate
      - Both hold ``s_axis_tready`` low and stop stage 1. A held start of frame enters stage 2 in
        the first cycle in which the gate is open and the pipe advances, whichever releases
@@ -495,8 +524,9 @@ edge. No port accepts a transfer while the logic behind it is in reset.
        after it. Pairs before the next TUSER are outside a frame, pass unchanged and count one
        long frame.
    * - ``rst_n`` during pixel output
-     - ``m_axis_tvalid`` falls when the internal reset asserts, and the pair that it presented is
-       not delivered.
+     - ``m_axis_tvalid`` stays high in the first cycle of the internal reset and falls at the
+       next edge, the third after ``rst_n`` falls. The pair that it presented is delivered if
+       the sink accepts it at that edge, and is lost otherwise.
    * - ``rst_n`` during a ring access
      - The node answers retry. After the reset the core sees the request still raised and
        carries the access out again, and the repeat collects its result. A read then returns

@@ -74,9 +74,12 @@ frame before it, and the first frame after a reset passes unchanged.
 Number formats
 --------------
 
-The log-luma width ``LOG_BITS`` (L) is a parameter from 10 to 13, planned at 12. It is fixed
-after the first synthesis to bring the placed instance count nearest 50,000. F = L - 4 is the
-number of fraction bits. The macro sizes and the throughput do not change with L.
+The log-luma width ``LOG_BITS`` (L) is a parameter from 10 to 13, and the block is built with
+L = 10. Synthesis gave more cells than the estimated 50,000 placed instances at every width
+(68,138 at L = 10 and 75,916 at L = 13, run record *Run 02: log-luma width from the cell
+count*), so the narrowest width, which comes nearest, was chosen. F = L - 4 is the number of
+fraction bits, six at L = 10. The macro sizes and the throughput do not change with L, and the
+ID register reports L.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +129,10 @@ below it:
    down to F bits (``CORRECTION[m >> 7] >> (12 - F)``). The table is ``CORRECTION`` in
    ``model/shr_log2.py``, in units of 2^-12.
 
-The worst error against log2 is -0.016 at L = 12. The largest result is 3073 at L = 12
-(12.004), so ``l`` can exceed 12.0 by a few LSB.
+At L = 10 the worst error against log2 is -0.040 (at Y = 2175) and the largest result is 767
+(11.98). At L = 12 and above the largest result exceeds 12.0 by a few LSB (3073 at L = 12).
+At L = 10 the result never falls as Y rises. At L = 11 to 13 the truncated correction makes it
+fall by one LSB at a few values of Y, the first at Y = 224.
 
 Grid
 ----
@@ -164,7 +169,7 @@ Words and addresses
      - [L-1:0] mean, [2L-1:L] spread, upper bits 0
 
 Here i and j are the level-1 column and row, and i2 and j2 the level-2 column and row. At
-L = 12 ``rs`` has 15 bits with 11 fraction bits.
+L = 10 ``rs`` has 19 bits with 15 fraction bits.
 
 Builder
 ~~~~~~~
@@ -203,12 +208,18 @@ L + 14 low bits and q in the remaining 50 - L bits. The horizontal sum over one 
 (64 pairs) is held in registers, so the port sees one read and one write per 64 cycles. The
 first line of a band writes without reading, so no clear pass is needed.
 
+The finalizer works through the cells of the last line of a band one at a time, within one cell
+span each. It reads a level-2 partial sum from the macro into its sum register in a cycle of its
+own and adds the cell's contribution in the next cycle, because the macro's clock-to-output time
+leaves no room for the adder in the same cycle. The last grid write of a frame therefore lands
+some tens of cycles after the frame's last pair, and the frame gate covers that time.
+
 Fetch and position values
 -------------------------
 
-Every value that depends only on the pixel position is computed by the fetch unit in parallel
-with stages 1 to 7 (``position_values`` in ``model/shr_upsample.py``). Along each axis with
-level-1 count n, a pixel coordinate p gives:
+Every value that depends only on the pixel position is computed by the fetch unit
+(``position_values`` in ``model/shr_upsample.py``). Along each axis with level-1 count n, a
+pixel coordinate p gives:
 
 1. u = p - 64, first = u >> 7 (can be -1) and f = u mod 128
 2. cells i0 = max(first, 0) and i1 = min(first + 1, n - 1)
@@ -258,8 +269,8 @@ Each gain unit turns ``b`` into a target log gain ``t`` (``log_gain`` in
 4. t = clamp((mask_shadow x c_shadow + mask_highlight x c_highlight) >> 8, -32768, 32767)
 
 While the frame's read bank is not valid, and for a pair outside a frame, ``t`` is forced to 0
-for both lanes. Since ``b`` stays within a few LSB of the range of ``l`` (about 12.0 at most),
-table entries above 192 are not reached.
+for both lanes. Since ``b`` stays within a few LSB of the range of ``l`` (11.98 at most at
+L = 10), table entries above 192 are not reached.
 
 Gain limiter
 ~~~~~~~~~~~~
@@ -274,10 +285,12 @@ At the first pair of a line g is replaced by t0, so g0 = t0. The first pair of a
 pair with TUSER and every pair after a pair with TLAST. The step is in the same units as the
 gain, and the default 0xFFF allows a change of about one stop per pixel.
 
-In hardware the loop holds one adder, one comparator and two multiplexers. Everything that
-does not depend on g is registered in the stage before, including clamp(t1, t0 - s, t0 + s) and
-2s, and the three candidates for g1 (one for each outcome of the first clamp) are selected by
-that outcome.
+In hardware both clamps are done in stage 22, from the registered g, the targets t0 and t1 of
+stage 21 and a registered copy of the step. The outcome of the first clamp (t0 below g - s,
+above g + s, or between) is found by comparisons that each take one carry-save level and one
+adder. In parallel, the candidate for g1 of each outcome is formed, which is clamp(t1, g - 2s,
+g) after a low outcome, clamp(t1, g, g + 2s) after a high one and clamp(t1, t0 - s, t0 + s)
+otherwise. The outcome then selects g0 and g1.
 
 Apply
 -----
@@ -339,8 +352,10 @@ passes unchanged. The clamped pairs after a last programmed pair without TLAST c
 line, so their gain moves toward 0 by at most the step per pixel. Pairs between a core reset
 and the first TUSER are outside a frame and count as one long frame.
 
-A frame is good when its last programmed pair has TLAST and no event was raised in the frame
-before it. FRAME_COUNT counts good frames.
+A frame is good when its last programmed pair has TLAST, arrives while the frame is in
+progress, and no event was raised in the frame before it. FRAME_COUNT counts good frames. A pair
+outside a frame never completes a good frame, even when it reaches the last programmed position
+(for example on lines without TUSER after a commit that raised the height).
 
 Bank validity
 -------------
@@ -349,7 +364,8 @@ The two banks of each level alternate. After a core reset the read bank is bank 
 frame writes bank 1. The banks swap when the builder has finished its frame: after the last
 programmed pair has passed the builder and the finalizer is idle, or, for a frame that ended
 early, once its start of frame waits in stage 1, stages 2 and 3 are empty and the finalizer is
-idle.
+idle. The grid is idle (STATUS bit 6) from a swap, or from a core reset, until the next TUSER
+pair enters stage 2. The frame gate and the commit both wait for it.
 
 The read bank is valid only if it holds the grid of a good frame with the current geometry:
 
@@ -379,34 +395,103 @@ here changes with it.
    :header-rows: 1
    :widths: 14 18 68
 
-   * - Stages
+   * - Stage
      - Unit
      - Work
    * - 1
      - Input
      - Register TDATA, TUSER and TLAST, position, frame gate
-   * - 2 to 3
+   * - 2
      - Input
-     - log2 of Y, leading-zero count and normalization, then the correction
-   * - 4 to 15
+     - Leading-zero count and normalization of Y, correction lookup, frame events
+   * - 3
+     - Input
+     - Correction added, giving ``l``
+   * - 4
      - Upsampler
-     - Distance times reciprocal spread, similarity weight, times the distance weight, sums,
-       reciprocal, normalized product, level-2 blend
-   * - 16 to 21
+     - Distance to each cell mean, deviations from cell 0, reciprocal spread and its triple
+       shifted by the similarity shift
+   * - 5
+     - Upsampler
+     - Radix-4 partial products of distance and reciprocal spread
+   * - 6
+     - Upsampler
+     - Normalized distance and similarity weight
+   * - 7
+     - Upsampler
+     - Similarity weight times distance weight
+   * - 8
+     - Upsampler
+     - Weight sum W, partial products of weights and deviations
+   * - 9
+     - Upsampler
+     - Moment M, leading-zero normalization of W
+   * - 10
+     - Upsampler
+     - Reciprocal table, M shifted and its triple
+   * - 11
+     - Upsampler
+     - Radix-4 partial products of M and the reciprocal
+   * - 12
+     - Upsampler
+     - Rounded quotient q
+   * - 13
+     - Upsampler
+     - b1, saturated
+   * - 14
+     - Upsampler
+     - Blend products of b1 and b2 with beta
+   * - 15
+     - Upsampler
+     - Blended ``b``
+   * - 16
      - Gain
-     - Table address and masks, macro read, interpolation, masks times curves and sum
+     - Register ``b``. The tables capture its index at the same edge.
+   * - 17
+     - Gain
+     - Table words, fraction, mask distances
+   * - 18
+     - Gain
+     - Partial products of slope and fraction, and of mask distance and mask slope
+   * - 19
+     - Gain
+     - Interpolated curves, saturated masks
+   * - 20
+     - Gain
+     - Products of curves and mask nibbles
+   * - 21
+     - Gain
+     - Sum, saturation and forcing to 0, giving ``t``
    * - 22
      - Gain limiter
      - g0 and g1
-   * - 23 to 28
+   * - 23
      - Apply
-     - Luma ceiling, exp2, three products, rounding and clamps
+     - Luma ceiling, exp2 segment and shift
+   * - 24
+     - Apply
+     - exp2 mantissa within the segment
+   * - 25
+     - Apply
+     - Partial products of the mantissa and 3-bit parts of each sample
+   * - 26
+     - Apply
+     - Products summed, rounding bit
+   * - 27
+     - Apply
+     - Rounded products
+   * - 28
+     - Apply
+     - Shifts and clamps
    * - 29
      - Output
      - Head of the skid buffer drives ``m_axis``
 
-Position values (fetch reads, distance weights, the bilinear level-2 value and the blend
-weight) are computed in parallel with stages 1 to 7 and never add latency. An 8 x 8 product
+The fetch unit has its own stages, which advance with the pair from stage 2 to stage 13 and
+never add latency. It delivers the four level-1 cells at stage 3 and the distance weights at
+stage 6. The level-2 interpolation runs along y in stages 4 to 6 and along x in stages 7 to 10,
+the blend weight follows in stages 11 and 12, and the level-2 value and blend weight reach the
+upsampler at stage 13. An 8 x 8 product
 fits one stage at the slow corner with the synthesis settings of the flow, and wider products
 take two.
 
@@ -440,20 +525,27 @@ true:
 * the pause bit is clear.
 
 A bubble is allowed between frames and never inside a line. With the vertical blanking of
-normal video (tens of lines) the gate never holds. With no blanking it holds for about 160
-cycles after the previous frame's last pair by estimate, and for about 30 cycles more after a
-commit, because the pipe must drain first. The testbench measures the hold in back-to-back
-frames.
+normal video (tens of lines) the gate never holds. With no blanking the hold after the previous
+frame's last pair is set by the finalizer and the first-line prefetch. The testbench measures it
+in back-to-back frames against a limit of 160 cycles, and has measured at most 79. After a
+commit the pipe must also drain, so the limit there is 190 cycles.
 
 Settings, commit and pause
 --------------------------
 
 Settings are written into a staging copy and read back from it. The frame logic uses an active
-copy. Writing 1 to CONTROL.commit requests a commit, and the active copy takes the whole staging
-copy when the pipe is empty, the builder has swapped banks after the previous frame, and either
-no frame is in progress or a start of frame is held. A commit therefore applies to every pair of
-the next frame and to no pair of the frame before it. CONTROL.commit reads 1 until the commit is
-applied.
+copy. Writing 1 to CONTROL.commit requests a commit. A pending commit closes the frame gate,
+and the active copy takes the whole staging copy once the gate has been closed for a full
+cycle, the pipe is empty, the grid is idle (the builder has swapped banks after the previous
+frame), and either no frame is in progress or a start of frame is held. A commit therefore
+applies to every pair of the next frame and to no pair of the frame before it. CONTROL.commit
+reads 1 until the commit is applied.
+
+A frame that ends early keeps the grid busy until the next start of frame is held, so a commit
+requested in such a frame waits for that start of frame. The input's copy of the frame limits
+follows the active copy one cycle later. A pair outside a frame that is accepted in the cycle
+after a commit is therefore placed with the previous width and height, which can change only
+its line events, because its target gain is 0 either way.
 
 The pause bit (CONTROL.pause) makes the gate hold the next start of frame. Once the frame in
 progress has entered the pipe completely and the pipe has drained, the table window opens.
@@ -522,11 +614,11 @@ synchronous reset or none, and data registers have none. Both clocks must run du
      - Clears the pipeline (pairs in flight are lost), the frame state, the counters, pause,
        a pending commit and both settings copies, which return to their defaults. Both banks
        become invalid and the read bank is bank 0. The tables keep their contents.
-       ``s_axis_tready`` and ``m_axis_tvalid`` are low from two cycles after ``rst_n`` falls
-       until two cycles after it rises, and ``m_axis_tvalid`` stays low until a new pair
-       reaches the output. The ring node keeps forwarding flits and answers this
-       node's requests with retry, and an access that was in progress is carried out again
-       after the reset.
+       ``s_axis_tready`` is low from the second rising edge of ``clk`` after ``rst_n`` falls
+       until the second edge after it rises. ``m_axis_tvalid`` falls at the third edge after
+       ``rst_n`` falls and stays low until a new pair reaches the output. The ring node keeps
+       forwarding flits and answers this node's requests with retry, and an access that was
+       in progress is carried out again after the reset.
    * - ``rng_rst_n`` alone
      - 8 ``rng_clk`` cycles
      - Returns the ring node to idle and drops its outstanding access and stored result.
@@ -550,44 +642,58 @@ Floorplan
 ---------
 
 The block is a 4:1 rectangle with its long edges west and east, matching the data flow from
-color correction on the west to noise reduction on the east.
+color correction on the west to noise reduction on the east. The floorplan script sizes the core
+from the synthesized area at 52% starting utilization. The outline below comes from the
+synthesized netlist at L = 10 of run record *Run 04: trial netlist placed within the period*.
+It is fixed at RTL freeze, and from then on it stands in the sign-off limits and no longer
+follows the area of the netlist.
 
 Outline
 ~~~~~~~
 
-The outline below is the estimate from before the first synthesis. It is fixed from the area of
-the first synthesis with its final settings, at RTL freeze, and the figures here are updated
-then.
-
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 56 22 22
 
    * - Item
-     - Estimate
+     - Value
      - Source
-   * - Standard cells (50,000 instances, about 8,000 scan flops)
-     - 6,300 um2
-     - First estimate
-   * - Synthesis settings for one-stage 8 x 8 products (+23%)
-     - 7,750 um2
-     - Estimate
+   * - Standard cells of the synthesized netlist
+     - 9,092 um2
+     - Run 04
    * - Macros (2 x 3,387 + 2 x 375 + 361 + 4 x 351)
      - 9,290 um2
      - Macro LEFs
-   * - Core at 52% starting utilization, (7,750 + 9,290) / 0.52
-     - 32,800 um2
+   * - Core area at 52%, (9,092 + 9,290) / 0.52
+     - 35,350 um2
      -
-   * - Core at 4:1, sqrt(32,800 / 4) by 4 times that
-     - 90.5 x 362 um
+   * - Core width at 4:1, sqrt(35,350 / 4) = 94.0 um, rounded to 44 steps of 2.16 um
+     - 95.04 um
      -
+   * - Core height, 4 x 95.04 um
+     - 380.16 um
+     -
+   * - Die, with a 2.16 um margin on every side
+     - 99.36 x 384.48 um
+     -
+   * - Utilization of the synthesized netlist in the rounded core
+     - 50.9%
+     - Run 04
+   * - Utilization after scan replacement, taps and placement repair
+     - 53%
+     - Run 04
 
-The macro areas come from the kit's abstracts: fakeram7_2048x39 is 20.33 x 166.6 um,
-fakeram7_256x34 8.93 x 42.0 um, fakeram7_128x64 16.72 x 21.6 um and fakeram7_256x32 8.36 x
-42.0 um. Every macro has its pins on M4 along one long side, which faces west in R0.
+The width steps by 2.16 um so that the height is a whole number of cell rows and both edges stay
+on the site and M5 track grids. The macro areas come from the kit's abstracts:
+fakeram7_2048x39 is 20.33 x 166.6 um, fakeram7_256x34 8.93 x 42.0 um, fakeram7_256x32 8.36 x
+42.0 um and fakeram7_128x64 16.72 x 21.6 um. Every macro has its pins on M4 along one long side,
+which faces west in R0.
 
 Zones
 ~~~~~
+
+The zone heights are set in ``flow/load.tcl``. The ring and grid zones have fixed heights, and
+the two lanes share the rest of the core equally.
 
 .. list-table::
    :header-rows: 1
@@ -597,68 +703,97 @@ Zones
      - Height
      - Contents
    * - Lane 1
-     - about 85 um
+     - 100.08 um
      - Upsampler, gain with its two tables, apply
    * - Lane 0
-     - about 85 um
+     - 100.08 um
      - The same for lane 0. The gain limiter and the output stage sit at the east end of the
        boundary between the lanes.
    * - Grid
-     - about 170 um
+     - 170 um
      - Level-1 bank 0 against the west edge (MY, pins east) and bank 1 against the east edge
-       (R0, pins west). The builder, the row accumulator, both level-2 banks and the fetch
-       unit fill the space between them. The input stage sits at the west edge where this
-       zone meets lane 0.
+       (R0, pins west). Both level-2 banks and the row accumulator are stacked in the channel
+       between them with the builder and the fetch unit. The input stage sits at the west edge
+       where this zone meets lane 0.
    * - Ring
-     - about 10 um
+     - 10 um
      - Ring node, register file, reset synchronizers
 
-The grid zone is set by the 166.6 um height of the level-1 banks plus their halos. Side by
-side, the two banks take 40.7 um of the 90.5 um width, which leaves 49.8 um between them, or
-about 46 um after a halo of about 2 um on each inner edge. The level-2 banks and the row
-accumulator need 2 x 8.93 + 16.72 = 34.6 um of that width. The zone heights add up to 350 um,
-and the remaining 12 um of the 362 um outline go to the lane zones.
+The grid zone holds the 166.6 um level-1 banks with about 1.7 um above and below them. Side by side,
+the two banks take 40.66 um of the 95.04 um width, which leaves a channel of 54.38 um, or
+50.38 um inside the 2 um macro halos. The level-2 banks and the accumulator stand in a column at
+the centre of the channel, level-2 bank 0 (R0) to the north, the accumulator (R0) in the middle
+and level-2 bank 1 (MY) to the south, so each level-2 bank faces the level-1 bank of its own
+index and the accumulator faces the input stage. Their heights add up to 2 x 42 + 21.6 = 105.6
+um, which leaves four gaps of about 16 um in the zone. Each lane is (380.16 - 170 - 10) / 2 =
+100.08 um high.
 
-Inside each lane the data flows from west to east. The two tables of a lane stand near its
-centre, one in MY west of the gain unit and one in R0 east of it, with their pins facing the
-gain unit, because access, wire and address logic share one period. The 42 um tables fit the
-85 um lane with rows of cells above and below them.
+Inside each lane the data flows from west to east. The two tables of a lane stand at its
+centre, one in MY west of the gain logic and one in R0 east of it, 20 um apart with their pins
+facing each other, because access, wire and address logic share one period. A 42 um table in a
+100.08 um lane leaves 29.04 um of rows above and below it.
 
 Pins
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 14 10 10 66
 
    * - Edge
      - Pins
+     - Layer
      - Placement
    * - West
      - 76
-     - Pixel input, near the input stage at the boundary of the grid zone and lane 0
+     - M4
+     - Pixel input, just below level-1 bank 0 where the grid zone meets lane 0
    * - East
      - 76
-     - Pixel output, near the output stage at the boundary of the two lanes
+     - M4
+     - Pixel output, around the boundary of the two lanes
    * - North
      - 155
-     - Clocks, resets, register ring and scan
+     - M5
+     - Register ring, then clocks and resets, then scan, from west to east
 
-The north edge is the tightest. At a 0.048 um track pitch on M5 it offers about 1,885 tracks, so
-its 155 pins need one track in twelve. North-south buses (pixels to the lanes and the builder,
-grid words to the lanes, lane outputs to the output stage) run on M5 and M7, and the grid
-shares M7 with them.
+Pins are placed two tracks apart (0.096 um). The north edge holds the most pins, but its 99.36
+um give 2,070 M5 tracks, so its 155 pins need one track in thirteen. North-south buses (pixels
+to the lanes and the builder, grid words to the lanes, lane outputs to the output stage) run on
+M5 and M7, and the power grid shares M7 with them. The Korat-SHR chip integration document
+lists the pin order and positions.
 
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 straps, M6 horizontal straps and M7 vertical straps. Straps
-take at most 20% of the tracks on M6 and on M7. The chip's bumps feed M7 at points no more than
-40 um apart, and these are the sources for the static IR drop, which must stay within 3% per
-rail. The macros draw 3 mW per fakeram7_2048x39 and 2 mW per other macro, 20 mW in all. Macro
-pins on M4 are joined by M5 straps over each macro. The drop is highest at a table pair midway
-between feed points (about 2.1% by estimate), so it is checked first once the tables are
-placed.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Layer
+     - Direction
+     - Shapes
+   * - M1, M2
+     - Horizontal
+     - Rails on every cell row, 0.018 um wide
+   * - M5
+     - Vertical
+     - Straps 0.12 um wide, a VDD and VSS pair every 5.4 um, and over each macro every 2.16 um
+       to join its M4 supply pins
+   * - M6
+     - Horizontal
+     - Straps 0.288 um wide, a pair every 5.4 um
+   * - M7
+     - Vertical
+     - Straps 0.544 um wide, a pair every 20 um, which are the block's supply pins
+
+Straps may take at most 20% of the tracks on M6 and on M7. At placement they take 14.3% of the
+M6 tracks and 6.7% of the M7 tracks (run 04). Each net's M7 straps stand 20 um apart, so the
+chip's bumps, which feed M7 at points no more than 40 um apart, always find a strap of each net.
+These feed points are the sources for the static IR drop, which must stay within 3% per rail.
+The macros draw 3 mW per fakeram7_2048x39 and 2 mW per other macro, 20 mW in all. The drop is
+expected to be highest at a table pair midway between feed points (about 2.1% by estimate).
+It has not been measured yet, because no routed design exists.
 
 Clocking
 ~~~~~~~~
@@ -666,9 +801,10 @@ Clocking
 Both clocks enter at the north edge. One ``clk`` tree serves registers and macros together, and
 the ``rng_clk`` tree serves only the ring zone. The stall register drives both
 ``s_axis_tready`` at the west edge and the clock-gate enables of every stage, and its path to
-the west edge is the longest in the block (about 870 ps of the 1,000 ps period by estimate).
-If placement shows it over budget, the stall is registered once more near the input and the
-skid buffer grows to three entries, which keeps the latency unchanged.
+the west edge was estimated at about 870 ps of the 1,000 ps period. The placed design of run
+record *Run 04: trial netlist placed within the period* meets every path with ideal clocks
+(WNS +14.0 ps at SS), so the skid buffer keeps two entries. Had the stall path missed, it would
+have been registered once more near the input, with a third skid entry and the same latency.
 
 Reference model
 ---------------
@@ -682,7 +818,7 @@ It has no pipeline, so it gives the output pairs in order, without timing.
 
    from korat_shr import KoratShr
 
-   model = KoratShr(log_bits=12)
+   model = KoratShr(log_bits=10)
    model.write(0x0010, 2)           # staging width, two level-1 columns
    model.write(0x0001, 2)           # commit
    model.push(tdata, tuser, tlast)  # one accepted input pair
@@ -694,7 +830,8 @@ behaves as if the pipe had drained, so STATUS reads show an empty pipe and no he
 frame. A testbench places a commit before the push of the first TUSER pair that it applies to.
 
 ``python3 model/korat_shr.py --self-check`` runs a 256 x 128 two-frame case and the error,
-commit and reset rules, and ``--log-bits`` selects L. ``--run FILE`` reads a command file with
-one command per line (``w ADDR DATA``, ``r ADDR``, ``p TDATA TUSER TLAST``, ``reset``, numbers
-in hexadecimal) and prints every expected output pair as ``o TDATA TUSER TLAST`` and every read
-as ``r ADDR STATUS DATA``.
+commit and reset rules, and ``--log-bits`` selects L. The model's own default is L = 12, so
+pass ``--log-bits 10`` (or ``log_bits=10``) for the block as built. ``--run FILE`` reads a
+command file with one command per line (``w ADDR DATA``, ``r ADDR``, ``p TDATA TUSER TLAST``,
+``reset``, numbers in hexadecimal) and prints every expected output pair as
+``o TDATA TUSER TLAST`` and every read as ``r ADDR STATUS DATA``.
