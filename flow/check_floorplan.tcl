@@ -207,6 +207,25 @@ foreach inst [$block getInsts] {
         dict set flops [$inst getName] 0
     }
 }
+# Nets that a net reaches through buffers and inverters, which repair may put on a chain link
+proc link_nets {net} {
+    set found [list $net]
+    for {set index 0} {$index < [llength $found]} {incr index} {
+        foreach iterm [[lindex $found $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $found [$output getNet]] < 0} {
+                    lappend found [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 set lengths {}
 for {set chain 0} {$chain < 16} {incr chain} {
     set clock [expr {$chain < 15 ? "clk" : "rng_clk"}]
@@ -215,13 +234,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set ok 1
     set last ""
     while {$net ne "NULL"} {
-        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+        set nets [link_nets $net]
+        set at_end 0
+        foreach link $nets {
+            if {[lsearch -exact [lmap bterm [$link getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+                set at_end 1
+            }
+        }
+        if {$at_end} {
             break
         }
         set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} {
-                set next [$iterm getInst]
+        foreach link $nets {
+            foreach iterm [$link getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} {
+                    set next [$iterm getInst]
+                }
             }
         }
         if {$next eq "" || [dict get $flops [$next getName]]} {
