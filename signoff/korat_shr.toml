@@ -112,3 +112,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops and the chains are stitched by location after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the port and enters clk only through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rng_rst_n"]
+to = ["u_ring_reset.stage1"]
+modes = ["func"]
+reason = "the ring reset is asynchronous at the port and enters rng_clk only through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_regs.ack", "u_regs.busy"]
+reason = "the four-phase handshake levels between the ring node and the register file, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata"]
+reason = "request fields held by the node from before req rises until after ack is seen, and used by the core only after its synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_status", "u_regs.rsp_rdata"]
+reason = "response held by the core while ack is high, and taken by the node only after its synchronized ack rises"
+
+# Registers that synthesis drops or renames
+[[retimed]]
+registers = ["u_fetch.s4_weight_y*", "u_fetch.s5_level1_wy*", "u_fetch.s5_corner*", "u_fetch.s8_base*", "u_fetch.s9_base*", "u_fetch.f6_dw0*", "u_fetch.f6_dw1*", "u_upsample0.s10_reciprocal*", "u_upsample1.s10_reciprocal*", "u_fetch.u_level1.slot_column*", "u_fetch.u_level2.slot_column*"]
+reason = "synthesis removes register bits that always hold one value (the lowest bit of every interpolation weight is 1, the top bits of the level-2 bases and of the reciprocal are 0), which leaves no partner for them, and it gives the level-1 and level-2 windows' column slots a fourth element for a slot index of 3, which the slot counter (0 to 2) never reaches"
