@@ -106,8 +106,8 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/,korat_shr.lef korat_shr_slow.spef korat_s
 	korat_shr_slow.lib korat_shr_fast.lib korat_shr.v korat_shr_func.sdc korat_shr_shift.sdc)
 views: $(VIEW_FILES)
 
-$(STAMP_DIR)/views: FORCE | $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.v
-	$(call stamp,$(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.v flow/views.tcl flow/korat_shr_func.sdc flow/korat_shr_shift.sdc,)
+$(STAMP_DIR)/views: FORCE | $(DESIGN_DIR)/7_eco.odb $(DESIGN_DIR)/7_eco.v
+	$(call stamp,$(DESIGN_DIR)/7_eco.odb $(DESIGN_DIR)/7_eco.v flow/views.tcl flow/korat_shr_func.sdc flow/korat_shr_shift.sdc,)
 
 $(VIEWS_DIR)/korat_shr.lef: $(STAMP_DIR)/views
 	mkdir -p $(DESIGN_DIR)/logs
@@ -124,7 +124,7 @@ $(VIEWS_DIR)/korat_shr_%.lib: $(VIEWS_DIR)/korat_shr_%.spef
 
 $(VIEWS_DIR)/korat_shr.v: $(STAMP_DIR)/views
 	mkdir -p $(VIEWS_DIR)
-	cp $(DESIGN_DIR)/6_final.v $@
+	cp $(DESIGN_DIR)/7_eco.v $@
 
 $(VIEWS_DIR)/korat_shr_%.sdc: $(STAMP_DIR)/views
 	mkdir -p $(VIEWS_DIR)
@@ -141,13 +141,14 @@ faults:
 clean_place:
 	rm -f $(foreach stage,$(PLACE_STAGES),$(DESIGN_DIR)/$(stage).odb)
 
-# Clock tree, routing and final views, one database each
-BACKEND_STAGES = 4_cts 5_route 6_final
+# Clock tree, routing, final views and timing ECO, one database each
+BACKEND_STAGES = 4_cts 5_route 6_final 7_eco
 TIME = /usr/bin/time -v -o $(DESIGN_DIR)/logs/$*.time
 
 $(eval $(call chain_stage,3_stitch,4_cts))
 $(eval $(call chain_stage,4_cts,5_route))
 $(eval $(call chain_stage,5_route,6_final))
+$(eval $(call chain_stage,6_final,7_eco))
 $(foreach stage,$(BACKEND_STAGES),$(STAMP_DIR)/$(stage)): flow/corners.tcl
 $(STAMP_DIR)/4_cts: flow/clock_tree.tcl
 
@@ -155,10 +156,11 @@ $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb): $(DESIGN_DIR)/%.o
 	mkdir -p $(DESIGN_DIR)/logs
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(DESIGN_DIR)/logs/$*.log flow/$*.tcl
 
-.PHONY: cts route final image power_sources clean_backend
+.PHONY: cts route final eco image power_sources clean_backend
 cts: $(DESIGN_DIR)/4_cts.odb
 route: $(DESIGN_DIR)/5_route.odb
 final: $(DESIGN_DIR)/6_final.gds
+eco: $(DESIGN_DIR)/7_eco.gds
 
 # GDS streamed from the final DEF with the derived platform's layers and cell layouts
 $(STAMP_DIR)/6_gds: FORCE | $(DESIGN_DIR)/6_final.odb
@@ -168,6 +170,16 @@ $(DESIGN_DIR)/6_final.gds: $(STAMP_DIR)/6_gds
 	/usr/bin/time -v -o $(DESIGN_DIR)/logs/6_gds.time klayout -zz -rd platform_dir=$(PLATFORM_DIR) \
 		-rd in_def=$(DESIGN_DIR)/6_final.def -rd out_gds=$@ -rd top=korat_shr \
 		-r flow/stream_gds.py 2>&1 | tee $(DESIGN_DIR)/logs/6_gds.log
+	python3 scripts/check_gds_layers.py $@ $(PLATFORM_DIR)
+
+# GDS of the timing ECO, streamed the same way
+$(STAMP_DIR)/7_gds: FORCE | $(DESIGN_DIR)/7_eco.odb
+	$(call stamp,$(DESIGN_DIR)/7_eco.def flow/stream_gds.py,)
+
+$(DESIGN_DIR)/7_eco.gds: $(STAMP_DIR)/7_gds
+	/usr/bin/time -v -o $(DESIGN_DIR)/logs/7_gds.time klayout -zz -rd platform_dir=$(PLATFORM_DIR) \
+		-rd in_def=$(DESIGN_DIR)/7_eco.def -rd out_gds=$@ -rd top=korat_shr \
+		-r flow/stream_gds.py 2>&1 | tee $(DESIGN_DIR)/logs/7_gds.log
 	python3 scripts/check_gds_layers.py $@ $(PLATFORM_DIR)
 
 # Layout picture of the routed design
@@ -181,7 +193,7 @@ power_sources: $(DESIGN_DIR)/6_final.odb
 	$(STAGE_ENV) $(OPENROAD) -log $(DESIGN_DIR)/logs/power_sources.log flow/power_sources.tcl
 
 clean_backend:
-	rm -f $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb) $(DESIGN_DIR)/6_final.gds
+	rm -f $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb) $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/7_eco.gds
 
 # Continuous integration: function checks, reset simulation, flow through placement, early sign-off
 .PHONY: ci function x_reset early

@@ -172,9 +172,9 @@ Hand-off views
 --------------
 
 Every view is written under ``build/korat_shr/`` of the checkout (``DESIGN_DIR``), and the
-derived seven-layer platform under ``build/platform/asap7_m7/``. ``make views`` reads the final
-database and netlist that ``make final`` writes. None of these files has been built yet, because
-the routed design does not exist.
+derived seven-layer platform under ``build/platform/asap7_m7/``. ``make final`` routes the
+design, and ``make eco`` then buffers the ports, splits long clock leaves and repairs hold on the
+routed database. ``make views`` reads the database and netlist that ``make eco`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +188,8 @@ the routed design does not exist.
        kit by removing V7 to Pad
      - ``make platform``
    * - Layout
-     - ``build/korat_shr/6_final.gds``, checked for shapes above M7
-     - ``make final``
+     - ``build/korat_shr/7_eco.gds``, checked for shapes above M7
+     - ``make eco``
    * - Abstract
      - ``build/korat_shr/views/korat_shr.lef``
      - ``make views``

@@ -5,7 +5,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set design_dir $::env(DESIGN_DIR)
 set views_dir $design_dir/views
 set view $::env(VIEW)
-set database [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$design_dir/6_final.odb"}]
+set database [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$design_dir/7_eco.odb"}]
 set macro_masters {fakeram7_2048x39 fakeram7_256x34 fakeram7_128x64 fakeram7_256x32}
 file mkdir $views_dir
 

@@ -3,7 +3,7 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 source $project_dir/flow/measure.tcl
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$project_dir/build/platform/asap7_m7"}]
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$project_dir/build/korat_shr/6_final.odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$project_dir/build/korat_shr/7_eco.odb"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "[file dirname $database]/reports"}]
 set macro_masters {fakeram7_2048x39 fakeram7_256x34 fakeram7_128x64 fakeram7_256x32}
 set failures 0

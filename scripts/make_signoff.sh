@@ -40,6 +40,7 @@ for step in \
     "route make $DESIGN_DIR/5_route.odb" \
     "final make $DESIGN_DIR/6_final.odb" \
     "gds make $DESIGN_DIR/6_final.gds" \
+    "eco make eco" \
     "views make views"; do
     read -r name command <<< "$step"
     if [ "$build_ok" -eq 0 ]; then
@@ -117,9 +118,9 @@ run_check() {
     fi
 }
 run_check x_reset sh tests/x_reset.sh
-run_check gds_layers "$PYTHON" scripts/check_gds_layers.py "$DESIGN_DIR/6_final.gds"
+run_check gds_layers "$PYTHON" scripts/check_gds_layers.py "$DESIGN_DIR/7_eco.gds"
 run_check targets openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_targets.tcl
-run_check scan_shift scripts/scan_shift.sh "$DESIGN_DIR/6_final.v"
+run_check scan_shift scripts/scan_shift.sh "$DESIGN_DIR/7_eco.v"
 run_check floorplan make check_floorplan
 
 # List every miss, marking those that stand in signoff/pending

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/korat_shr/1_2_yosys.v"
-odb = "build/korat_shr/6_final.odb"
-gds = "build/korat_shr/6_final.gds"
+odb = "build/korat_shr/7_eco.odb"
+gds = "build/korat_shr/7_eco.gds"
 
 # Seven-layer platform derived from the kit by flow/make_platform.py
 [platform]

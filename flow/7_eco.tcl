@@ -1,0 +1,248 @@
+# Timing ECO
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+load_corners 6_final
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+file mkdir $design_dir/reports
+
+# Annotate both corners with the parasitics that 6_final extracted.
+# Extracting here instead would drop the router's patches from the database that is routed again.
+foreach corner {slow fast} {
+    read_spef -corner $corner $design_dir/6_final.spef
+}
+report_corners before
+
+# Take the fillers out, so that new and resized cells find room
+remove_fillers
+
+# Return a signature of each signal net: its pins with their masters, locations and orientations
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Record the cells and nets as routed
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+set routed_nets [net_signatures]
+puts "eco: [dict size $routed_masters] cells and [dict size $routed_nets] signal nets without fill"
+
+# Repair hold at the fast corner, and setup at the slow corner only where it misses.
+# The margins cover the wires of the new nets, which are known only after extraction.
+set hold_margin 5.0
+set setup_margin 5.0
+global_route -start_incremental
+
+# Put a buffer between every data port and the logic, as sign-off's electrical check wants
+buffer_ports -inputs -outputs
+puts "eco: ports buffered"
+
+# Split each clock leaf whose far sinks see a slow clock-pin slew over the limit's share.
+# Sign-off holds clock-pin slew to 60 ps at TT, and the first routed layout read up to 76 ps
+# there on long gated leaves. The property is already in ps.
+set slew_limit 57.0
+set clock_buffer BUFx12f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set slow_sinks [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} {
+        dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+}
+set split 0
+dict for {net pins} $slow_sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin_name $pins {
+        lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+        -buffer_name eco_clock_ -net_name eco_clock_net_
+    puts "eco: $net split for $count sinks over $slew_limit ps"
+    incr split
+}
+puts "eco: $split clock leaves split"
+repair_timing -hold -hold_margin $hold_margin -verbose
+if {[sta::worst_slack -max -corner slow] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+}
+report_corners repaired
+
+# Delay each endpoint that repair_timing left below the margin with a buffer beside its pin.
+# repair_timing can leave a few endpoints behind (RSZ-0064), so each of them gets a buffer of its own.
+set hold_buffer BUFx2_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set added 0
+for {set round 1} {$round <= 3} {incr round} {
+    set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+        -group_path_count 100 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        break
+    }
+    foreach path $paths {
+        set pin [$path pin]
+        set pin_name [get_full_name $pin]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $hold_buffer -load_pins $pin_name \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_hold_ -net_name eco_hold_net_
+        puts [format "eco: %s at %.1f ps, now on %s" $pin_name [sta::time_sta_ui [$path slack]] \
+            [[[sta::sta_to_db_pin $pin] getNet] getName]]
+        incr added
+    }
+}
+puts "eco: $added hold buffers inserted by hand"
+report_corners buffered
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set new_cells 0
+set resized_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_masters $name]} {
+        incr new_cells
+    } elseif {[dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+        incr resized_cells
+    }
+}
+set removed_cells [expr {[dict size $routed_masters] + $new_cells - [llength [$block getInsts]]}]
+puts "eco: $new_cells cells added, $resized_cells resized, $removed_cells removed"
+
+# Destroy the wires of every net whose pins changed or moved, and route those nets again
+set rerouted 0
+dict for {name pins} [net_signatures] {
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets to route again"
+
+# Route the neighbours' nets again too, since a new cell can cover a neighbour's pin access
+# (DRT-1231 stopped the first run of this stage on u_input.s2_correction[0][1]/SI)
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    dict lappend by_row [lindex [$inst getLocation] 1] $inst
+}
+set reach [expr {$dbu}]
+set neighbour_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $routed_masters [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach y [list [$box yMin] [expr {[$box yMin] - $row_height}] [expr {[$box yMin] + $row_height}]] {
+        if {![dict exists $by_row $y]} {
+            continue
+        }
+        foreach other [dict get $by_row $y] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                    dict set neighbour_nets [$net getName] $net
+                }
+            }
+        }
+    }
+}
+dict for {name net} $neighbour_nets {
+    if {[dict exists $routed_nets $name] && [dict get $routed_nets $name] ne "" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets to route again, neighbours included"
+global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_eco.rpt
+
+# Route in detail
+set_thread_count $::env(NUM_CORES)
+detailed_route \
+    -output_drc $design_dir/reports/7_eco_drc.rpt \
+    -save_guide_updates \
+    -verbose 1
+set report [open $design_dir/reports/7_eco_drc.rpt]
+set drc_count [llength [lsearch -all [split [read $report] "\n"] "violation type:*"]]
+close $report
+puts "eco: $drc_count violations after detailed route"
+check_antennas
+
+# Fill the rows again with the fillers of 5_route
+set fillers {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+filler_placement $fillers
+global_connect
+check_placement
+
+# Write the database, the DEF and the netlist ahead of extraction
+write_db $design_dir/7_eco.odb
+write_def $design_dir/7_eco.def
+write_verilog -remove_cells $fillers $design_dir/7_eco.v
+
+# Extract once and annotate both corners, as 6_final does
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $design_dir/7_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $design_dir/7_eco.spef
+}
+
+# Report timing and checks on the extracted layout
+report_corners after
+report_insertion after
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+if {$drc_count > 0} {
+    error "eco: $drc_count routing violations left, see reports/7_eco_drc.rpt"
+}
