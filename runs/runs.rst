@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something; its record is in this folder. Timing is at SS with the
-func constraints. Until a clock tree exists the clocks are ideal and the parasitics come from
-placement. Area is the cell and macro area of the database.
+func constraints. Runs 01 to 04 have ideal clocks and placement parasitics; runs 05 and 07 are
+extracted with propagated clocks, and their hold figure is the worst of SS and FF. Area is the cell and macro area of the database.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +53,39 @@ placement. Area is the cell and macro area of the database.
      - not routed
      - not routed
      - 19,167
+   * - 05
+     - ``518a8e1``
+     - routed, GDS, full sign-off (FAIL, 23 checks pass)
+     - +21.7
+     - 0
+     - -5.2 (FF)
+     - 0
+     - 0
+     - 20,050
+   * - 06
+     - ``0408992``
+     - ECO attempts, stopped in detailed route (DRT-1231)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 664 when stopped
+     - not written
+   * - 07
+     - ``0408992``
+     - ECO routed, GDS
+     - +22.0
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 20,050
+   * - 08
+     - ``0408992``
+     - full sign-off of run 07 (FAIL on three stale pending rows, 25 checks pass)
+     - +22.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 20,069

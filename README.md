@@ -11,32 +11,33 @@ corner, with nine SRAM macros.
 
 ![Routed layout](runs/korat_shr_routed.png)
 
-**The design is not signed off.** The last full sign-off (run 05, RTL of commit `f18d857`)
-gave SIGNOFF FAIL with 23 checks passed, and the open items stand in `signoff/pending`. The
-table gives each target against its latest measured figure, with the run record that gave it.
+**The design is not signed off.** The last full sign-off (run 08, on the ECO layout of run
+07, RTL of commit `f18d857`) passed 25 checks and failed only slack, clocks and electrical, each
+because a pending row for a miss that the ECO closed was still listed; those rows are now
+removed, and a full run with the cleaned list has not been made yet. The table gives each target
+against its latest measured figure, with the run record that gave it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 05 | met |
-| Pixel latency | at most 32 cycles | 29, exact in every run | 05 | met |
-| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +21.7 ps (func), +103.6 ps (shift) | 05 | met |
-| Hold, every mode and corner | slack at least 0 | -5.2 ps at FF on 2 endpoints | 05 | open, ECO stage 7_eco |
-| Clock-pin slew at TT | at most 60 ps | 75.8 ps on 24 pins | 05 | open, ECO stage 7_eco |
-| Port buffers | a buffer at every port | 70 ports without | 05 | open, ECO stage 7_eco |
-| SLVT share | at most 25% of instances | 8.3% | 05 | met |
-| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.61% (18.3 mV) at 66.8 mW | 05 | met |
-| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 05 | met |
-| Routing layers | M1 to M7, no shape above M7 | 38 layers in the GDS, none above M7 | 05 | met |
-| DRC and LVS | no class beyond a stock block's | pass | 05 | met |
+| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 08 | met |
+| Pixel latency | at most 32 cycles | 29, exact in every run | 08 | met |
+| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +22.0 ps (func), +103.7 ps (shift) | 08 | met |
+| Hold, every mode and corner | slack at least 0 | +4.7 ps (FF) | 08 | met |
+| Clock-pin slew at TT | at most 60 ps | 55.6 ps | 08 | met |
+| Port buffers | a buffer at every port | every port buffered | 08 | met |
+| SLVT share | at most 25% of instances | 8.3% | 08 | met |
+| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.61% (18.3 mV) at 66.9 mW, an estimate | 08 | met |
+| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 08 | met |
+| Routing layers | M1 to M7, no shape above M7 | 38 layers in the GDS, none above M7 | 07 | met |
+| DRC and LVS | no class beyond a stock block's | pass | 08 | met |
 | Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um, 50.9% | 04 | met |
-| Placed instances | about 50,000 | 78,804 cells at LOG_BITS 10, the narrowest width | 05 | above the estimate |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.5% | CI | met |
+| Placed instances | about 50,000 | 79,048 cells at LOG_BITS 10, the narrowest width | 08 | above the estimate |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.5% | 08 | met |
 
-The rtl and crossings checks failed in run 05 for lack of configuration; a rerun of those two
-checks on the same layout passed both. Run 05 was built by `make final` and checked with
-`signoff run`; `make signoff` has not yet been run once from a clean checkout. Where the
-sign-off command is not the judge (SLVT share, strap share, utilization, GDS layers, scan shift,
-four-state reset), the project's own scripts in `scripts/` and `tests/` measure the figure.
+Run 08 was built by `make final` and the ECO stage and checked with `signoff run`; `make
+signoff` has not yet been run once from a clean checkout. Where the sign-off command is not the
+judge (SLVT share, strap share, utilization, GDS layers, scan shift, four-state reset), the
+project's own scripts in `scripts/` and `tests/` measure the figure.
 
 ## What you need
 
@@ -89,10 +90,10 @@ reuses the results under `build/`. Make `build/` a link to a cache folder of you
 
 ## Open items
 
-- Hold at FF, clock-pin slew at TT and port buffers, from run 05, are repaired by the scripted
-  ECO stage `flow/7_eco.tcl` on the routed database; its layout has not passed a full sign-off
-  yet (run records 06 and later).
+- A full sign-off run with the cleaned pending list, and `make signoff` from a clean checkout.
+- RTL freeze is not declared yet.
 - The log2 of luma is monotonic at the built width of 10 bits but not at 11 to 13
   (`python3 model/shr_log2.py` fails there), so a change of LOG_BITS needs a finer correction.
 - The placed count lies above the 50,000 estimate at every legal LOG_BITS (run 02).
-- `make signoff` has not yet run from a clean checkout to a verdict.
+- Power and IR drop rest on the fakeram macros' typical-only views and the per-macro power of the
+  specification, so they are estimates.
