@@ -89,3 +89,12 @@ extracted with propagated clocks, and their hold figure is the worst of SS and F
      - 0
      - 0
      - 20,069
+   * - 09
+     - ``2a4fdb6``
+     - full sign-off of run 07, SIGNOFF PASS
+     - +22.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 20,069

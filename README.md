@@ -11,28 +11,28 @@ corner, with nine SRAM macros.
 
 ![Routed layout](runs/korat_shr_routed.png)
 
-**The design is not signed off.** The last full sign-off (run 08, on the ECO layout of run
-07, RTL of commit `f18d857`) passed 25 checks and failed only slack, clocks and electrical, each
-because a pending row for a miss that the ECO closed was still listed; those rows are now
-removed, and a full run with the cleaned list has not been made yet. The table gives each target
+**The sign-off command gives SIGNOFF PASS** (run 09, on the ECO layout of run 07, RTL of commit
+`f18d857`, configuration of commit `2a4fdb6`). That layout was built in the build folder by
+`make final` and the ECO stage; `make signoff` has not yet been run from a clean checkout, and
+one project row (`log2_order`) stays open in `signoff/pending`. The table gives each target
 against its latest measured figure, with the run record that gave it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 08 | met |
-| Pixel latency | at most 32 cycles | 29, exact in every run | 08 | met |
-| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +22.0 ps (func), +103.7 ps (shift) | 08 | met |
-| Hold, every mode and corner | slack at least 0 | +4.7 ps (FF) | 08 | met |
-| Clock-pin slew at TT | at most 60 ps | 55.6 ps | 08 | met |
-| Port buffers | a buffer at every port | every port buffered | 08 | met |
-| SLVT share | at most 25% of instances | 8.3% | 08 | met |
-| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.61% (18.3 mV) at 66.9 mW, an estimate | 08 | met |
-| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 08 | met |
+| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 09 | met |
+| Pixel latency | at most 32 cycles | 29, exact in every run | 09 | met |
+| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +22.0 ps (func), +103.7 ps (shift) | 09 | met |
+| Hold, every mode and corner | slack at least 0 | +4.7 ps (FF) | 09 | met |
+| Clock-pin slew at TT | at most 60 ps | 55.6 ps | 09 | met |
+| Port buffers | a buffer at every port | every port buffered | 09 | met |
+| SLVT share | at most 25% of instances | 8.3% | 09 | met |
+| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.61% (18.3 mV) at 66.9 mW, an estimate | 09 | met |
+| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 09 | met |
 | Routing layers | M1 to M7, no shape above M7 | 38 layers in the GDS, none above M7 | 07 | met |
-| DRC and LVS | no class beyond a stock block's | pass | 08 | met |
+| DRC and LVS | no class beyond a stock block's | pass | 09 | met |
 | Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um, 50.9% | 04 | met |
-| Placed instances | about 50,000 | 79,048 cells at LOG_BITS 10, the narrowest width | 08 | above the estimate |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.5% | 08 | met |
+| Placed instances | about 50,000 | 79,048 cells at LOG_BITS 10, the narrowest width | 09 | above the estimate |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.5% | 09 | met |
 
 Run 08 was built by `make final` and the ECO stage and checked with `signoff run`; `make
 signoff` has not yet been run once from a clean checkout. Where the sign-off command is not the
@@ -90,7 +90,7 @@ reuses the results under `build/`. Make `build/` a link to a cache folder of you
 
 ## Open items
 
-- A full sign-off run with the cleaned pending list, and `make signoff` from a clean checkout.
+- `make signoff` from a clean checkout.
 - RTL freeze is not declared yet.
 - The log2 of luma is monotonic at the built width of 10 bits but not at 11 to 13
   (`python3 model/shr_log2.py` fails there), so a change of LOG_BITS needs a finer correction.
