@@ -18,20 +18,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a 4:1 core for 52% utilization
-# The width steps by 2.16 um, so that the height (4 x width) is a whole number of rows and
-# both edges stay on the site and M5 track grids.
-set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width_step 2.16
-set core_width [expr {round(sqrt($core_area / 4.0) / $width_step) * $width_step}]
+# Keep the outline frozen with the RTL
+# At the RTL freeze (commit f18d857), 52% starting utilization of the synthesized cells and
+# macros gave a 4:1 core of 95.04 x 380.16 um: the width steps by 2.16 um, so that the height
+# (4 x width) is a whole number of rows and both edges stay on the site and M5 track grids, and
+# the step nearest 52% gave 50.9%. That outline stays, whatever area later synthesis gives; the
+# floorplan check reports the starting utilization it then has.
+set core_width 95.04
 set core_height [expr {4.0 * $core_width}]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f%% utilization)" \
+set width_step 2.16
+set sized_width [expr {round(sqrt(($cell_area + $macro_area) / 0.52 / 4.0) / $width_step) * $width_step}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, frozen core %.2f x %.2f um (%.1f%% utilization; 52%% would give a %.2f um width)" \
     $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $sized_width]
 
 # Check that the zones fit
 set lane_height [expr {($core_height - $ring_zone_height - $grid_zone_height) / 2.0}]
