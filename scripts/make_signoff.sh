@@ -36,10 +36,9 @@ for step in \
     "platform make platform" \
     "synth make synth" \
     "place make place" \
-    "cts make $DESIGN_DIR/4_cts.odb" \
-    "route make $DESIGN_DIR/5_route.odb" \
-    "final make $DESIGN_DIR/6_final.odb" \
-    "gds make $DESIGN_DIR/6_final.gds" \
+    "cts make cts" \
+    "route make route" \
+    "final make final" \
     "eco make eco" \
     "views make views"; do
     read -r name command <<< "$step"

@@ -39,6 +39,21 @@ signoff` has not yet been run once from a clean checkout. Where the sign-off com
 judge (SLVT share, strap share, utilization, GDS layers, scan shift, four-state reset), the
 project's own scripts in `scripts/` and `tests/` measure the figure.
 
+## RTL freeze
+
+The RTL is frozen at commit `f18d857` (LOG_BITS 10). A later change to `rtl/` needs a reason
+from a report, a review or a failing test, and its commit gives that reason. The outline was
+sized from the frozen RTL's synthesized area (9,092 um2 of cells and 9,290 um2 of macros) for
+52% starting utilization, on a width step of 2.16 um, and it is kept from the freeze on:
+
+| Outline | Width | Height | Area |
+|---|---|---|---|
+| Core | 95.04 um | 380.16 um | 36,130 um2 |
+| Die | 99.36 um | 384.48 um | 38,202 um2 |
+
+The core is 4:1 with its long edges west and east, and the frozen RTL fills 50.9% of it at the
+start. `flow/2_floorplan.tcl` holds these sizes as fixed numbers.
+
 ## What you need
 
 The project builds from its own checkout with these installed tools:
