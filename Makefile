@@ -156,7 +156,7 @@ $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb): $(DESIGN_DIR)/%.o
 	mkdir -p $(DESIGN_DIR)/logs
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(DESIGN_DIR)/logs/$*.log flow/$*.tcl
 
-.PHONY: cts route final eco image power_sources clean_backend
+.PHONY: cts route final eco image congestion power_sources clean_backend
 cts: $(DESIGN_DIR)/4_cts.odb
 route: $(DESIGN_DIR)/5_route.odb
 final: $(DESIGN_DIR)/6_final.gds
@@ -187,6 +187,19 @@ image: $(BUILD_DIR)/korat_shr_layout.png
 
 $(BUILD_DIR)/korat_shr_layout.png: $(DESIGN_DIR)/6_final.gds flow/layout_image.py
 	klayout -zz -rd platform_dir=$(PLATFORM_DIR) -rd in_gds=$< -rd out_png=$@ -r flow/layout_image.py
+
+# Global-route congestion picture of the clock-tree database.
+# The database is hashed into the stamp and not named as a prerequisite, so that this
+# target never rebuilds a stage.
+CONGESTION_FILES = $(addprefix $(DESIGN_DIR)/reports/,congestion.png congestion_layers.txt)
+congestion: $(CONGESTION_FILES)
+
+$(STAMP_DIR)/congestion: FORCE
+	$(call stamp,$(DESIGN_DIR)/4_cts.odb flow/congestion_image.tcl flow/load.tcl flow/corners.tcl flow/korat_shr_func.sdc,$(DONT_USE_CELLS))
+
+$(CONGESTION_FILES) &: $(STAMP_DIR)/congestion
+	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit -threads $(NUM_CORES) \
+		flow/congestion_image.tcl </dev/null
 
 # Bump feed points on the M7 straps, printed as the [power] sources of the sign-off configuration
 power_sources: $(DESIGN_DIR)/6_final.odb
