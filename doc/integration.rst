@@ -9,8 +9,9 @@ built with LOG_BITS = 10, so its ID register reads 0x4B53000A. What each port an
 is given in the Korat-SHR interface document. This document gives what the chip must provide at
 the boundary and what you receive.
 
-The block is not signed off yet. The last section lists what is still open, and every figure
-below names the run record that gave it.
+The block is signed off. A rebuild from a clean checkout by ``make signoff`` gives SIGNOFF PASS,
+and every own check passes (run record *Run 10: make signoff from a clean checkout*). The last
+section lists what is still open, and every figure below names the run record that gave it.
 
 Clocks and resets
 -----------------
@@ -52,7 +53,38 @@ without timing them to a clock.
 The port budgets count from the mean arrival of the clock at the block's registers. Your clock
 tree must therefore deliver ``clk`` to the registers of the block and of its two neighbours at
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
-delay will come with the timing model once the routed design exists. No run record holds it yet.
+delays, from the port to the clock pins of its registers on the routed layout, are given below
+(run 10). The timing models carry them in their arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 22 24
+
+   * - Clock
+     - Corner
+     - Mean at the registers
+     - Range
+     - Port registers from the mean
+   * - ``clk``
+     - SS
+     - 375 ps
+     - 327 to 438 ps
+     - at most 31 ps
+   * - ``clk``
+     - FF
+     - 225 ps
+     - 195 to 277 ps
+     - at most 30 ps
+   * - ``rng_clk``
+     - SS
+     - 107 ps
+     - 95 to 119 ps
+     - at most 2.5 ps
+   * - ``rng_clk``
+     - FF
+     - 57 ps
+     - 50 to 65 ps
+     - at most 2.3 ps
 
 Port budgets
 ------------
@@ -160,19 +192,22 @@ your bump map feeds the straps differently, the IR drop must be analysed again w
 The static IR drop must stay within 3% per rail inside the block. That is the block's share of
 the chip's budget, because the drop in your grid up to the feed points adds to it. The analysis
 assumes 3 mW for each fakeram7_2048x39 and 2 mW for each other macro, 20 mW in all for the nine
-macros. The drop has not been measured yet, because no routed design exists.
+macros. On the routed layout the worst static drop is 2.61% (18.3 mV) on VDD and 2.29%
+(16.1 mV) on VSS, both at the curve-table macros of lane 0, at 66.9 mW in all (run 10). The
+fakeram views are typical only, so these figures are estimates.
 
-The power grid shares M6 and M7 with signals. At placement its straps take 14.3% of the M6
-tracks and 6.7% of the M7 tracks, against a limit of 20% on each (``make check_floorplan`` in
-run record *Run 04: trial netlist placed within the period*). The figures on the routed design
-will be recorded in the run records when it is built. The abstract blocks every layer that the
+The power grid shares M6 and M7 with signals. Its straps take 14.3% of the M6 tracks and 6.7%
+of the M7 tracks on the final layout, against a limit of 20% on each (``scripts/check_targets.tcl``
+in run 10). The abstract blocks every layer that the
 block uses, so chip signals cannot be routed over the block on M1 to M7.
 
 Hand-off views
 --------------
 
 Every view is written under ``build/korat_shr/`` of the checkout (``DESIGN_DIR``), and the
-derived seven-layer platform under ``build/platform/asap7_m7/``. ``make final`` routes the
+derived seven-layer platform under ``build/platform/asap7_m7/``. The abstract and both timing
+models of the signed-off layout are also committed in ``views/``, and the sign-off command
+checks that a rebuild gives the same files. ``make final`` routes the
 design, and ``make eco`` then buffers the ports, splits long clock leaves and repairs hold on the
 routed database. ``make views`` reads the database and netlist that ``make eco`` writes.
 
@@ -252,14 +287,13 @@ on the final netlist before the scan shift simulation and writes the table to
 ``build/scan_shift/chains.txt``. Use that table for your test patterns, because the lengths
 above are from placement.
 
-What is not signed off
-----------------------
+What is still open
+------------------
 
-The design has no routed database yet, so no run of the sign-off command on the whole design
-has passed and the README says that the block is not signed off. The flow through placement and
-scan stitching has run (run 04), with setup WNS +14.0 ps and hold WNS +9.4 ps at SS with ideal
-clocks and placement parasitics, and the early sign-off run passed on its first stitched
-database. The items below stand in ``signoff/pending`` and are still open.
+The sign-off command passes every check on the layout that ``make signoff`` rebuilds, in
+``func`` and ``shift`` and at SS, TT and FF, and the own checks of SLVT share, strap share,
+starting utilization, GDS layers, scan shift and four-state reset pass (run 10). These items
+stay open.
 
 .. list-table::
    :header-rows: 1
@@ -267,20 +301,13 @@ database. The items below stand in ``signoff/pending`` and are still open.
 
    * - Item
      - State
-   * - ``gds_layers``
-     - The routed GDS is not built. The GDS streamed from the placed design has no shape above
-       M7.
-   * - ``slvt_share``
-     - Measured at placement only, 8.8% of the logic cells (run 04) against at most 25%
-   * - ``start_utilization``
-     - Read at placement only, 50.9% from the synthesized area in the fixed core (run 04)
-   * - ``m6_strap_share``, ``m7_strap_share``
-     - Measured at placement only, 14.3% and 6.7% (run 04)
-   * - ``scan_shift``
-     - A scan shift simulation has flushed all 16 chains of a placed netlist only. The routed
-       netlist is not built.
-
-Beyond these, the clock tree, timing with propagated clocks and extracted parasitics at both
-corners, the static IR drop, routing, DRC, LVS and antennas have no result yet, and none of the
-hand-off views exists. Until the block signs off, take the hand-off views from the best routed
-database, and treat its figures as provisional.
+   * - ``log2_order``
+     - The log2 of luma is monotonic at the built LOG_BITS of 10, but decreases by one LSB at a
+       few inputs at 11 to 13 (``python3 model/shr_log2.py``). It matters only if the block is
+       built again at another width.
+   * - Macro views
+     - The fakeram macros have typical views only. Timing through them is derated, and their
+       power is the specification's figure per macro, so the IR drop and power are estimates.
+   * - Instance count
+     - The block places 79,048 cells, above the estimate of about 50,000, at the narrowest
+       log-luma width.

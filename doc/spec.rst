@@ -642,11 +642,11 @@ Floorplan
 ---------
 
 The block is a 4:1 rectangle with its long edges west and east, matching the data flow from
-color correction on the west to noise reduction on the east. The floorplan script sizes the core
-from the synthesized area at 52% starting utilization. The outline below comes from the
-synthesized netlist at L = 10 of run record *Run 04: trial netlist placed within the period*.
-It is fixed at RTL freeze, and from then on it stands in the sign-off limits and no longer
-follows the area of the netlist.
+color correction on the west to noise reduction on the east. The core was sized from the
+synthesized area at 52% starting utilization, and the outline below comes from the synthesized
+netlist at L = 10 of run record *Run 04: trial netlist placed within the period*. It is fixed
+at the RTL freeze (commit ``f18d857``): the floorplan script holds it as fixed sizes and no
+longer follows the area of the netlist.
 
 Outline
 ~~~~~~~
@@ -787,13 +787,15 @@ Power grid
      - Vertical
      - Straps 0.544 um wide, a pair every 20 um, which are the block's supply pins
 
-Straps may take at most 20% of the tracks on M6 and on M7. At placement they take 14.3% of the
-M6 tracks and 6.7% of the M7 tracks (run 04). Each net's M7 straps stand 20 um apart, so the
-chip's bumps, which feed M7 at points no more than 40 um apart, always find a strap of each net.
+Straps may take at most 20% of the tracks on M6 and on M7. They take 14.3% of the M6 tracks and
+6.7% of the M7 tracks, at placement (run 04) and on the final layout (run 10). Each net's M7
+straps stand 20 um apart, so the chip's bumps, which feed M7 at points no more than 40 um
+apart, always find a strap of each net.
 These feed points are the sources for the static IR drop, which must stay within 3% per rail.
 The macros draw 3 mW per fakeram7_2048x39 and 2 mW per other macro, 20 mW in all. The drop is
 expected to be highest at a table pair midway between feed points (about 2.1% by estimate).
-It has not been measured yet, because no routed design exists.
+On the routed layout it is 2.61% on VDD, at a curve-table macro of lane 0 (run record *Run 10:
+make signoff from a clean checkout*).
 
 Clocking
 ~~~~~~~~

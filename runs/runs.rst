@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is a run that decided something; its record is in this folder. Timing is at SS with the
-func constraints. Runs 01 to 04 have ideal clocks and placement parasitics; runs 05 and 07 are
+func constraints. Runs 01 to 04 have ideal clocks and placement parasitics; runs 05, 07 and 10 are
 extracted with propagated clocks, and their hold figure is the worst of SS and FF. Area is the cell and macro area of the database.
 
 .. list-table::
@@ -92,6 +92,15 @@ extracted with propagated clocks, and their hold figure is the worst of SS and F
    * - 09
      - ``2a4fdb6``
      - full sign-off of run 07, SIGNOFF PASS
+     - +22.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 20,069
+   * - 10
+     - ``ed380d7``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, every own check passed
      - +22.0
      - 0
      - +4.7 (FF)

@@ -147,3 +147,16 @@ reason = "response held by the core while ack is high, and taken by the node onl
 [[retimed]]
 registers = ["u_fetch.s4_weight_y*", "u_fetch.s5_level1_wy*", "u_fetch.s5_corner*", "u_fetch.s8_base*", "u_fetch.s9_base*", "u_fetch.f6_dw0*", "u_fetch.f6_dw1*", "u_upsample0.s10_reciprocal*", "u_upsample1.s10_reciprocal*", "u_fetch.u_level1.slot_column*", "u_fetch.u_level2.slot_column*"]
 reason = "synthesis removes register bits that always hold one value (the lowest bit of every interpolation weight is 1, the top bits of the level-2 bases and of the reciprocal are 0), which leaves no partner for them, and it gives the level-1 and level-2 windows' column slots a fourth element for a slot index of 3, which the slot counter (0 to 2) never reaches"
+
+# Hand-off views committed for chip integration
+[[rebuilt]]
+committed = "views/korat_shr.lef"
+built = "build/korat_shr/views/korat_shr.lef"
+
+[[rebuilt]]
+committed = "views/korat_shr_slow.lib"
+built = "build/korat_shr/views/korat_shr_slow.lib"
+
+[[rebuilt]]
+committed = "views/korat_shr_fast.lib"
+built = "build/korat_shr/views/korat_shr_fast.lib"

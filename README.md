@@ -11,33 +11,33 @@ corner, with nine SRAM macros.
 
 ![Routed layout](runs/korat_shr_routed.png)
 
-**The sign-off command gives SIGNOFF PASS** (run 09, on the ECO layout of run 07, RTL of commit
-`f18d857`, configuration of commit `2a4fdb6`). That layout was built in the build folder by
-`make final` and the ECO stage; `make signoff` has not yet been run from a clean checkout, and
-one project row (`log2_order`) stays open in `signoff/pending`. The table gives each target
-against its latest measured figure, with the run record that gave it.
+**The block is signed off.** `make signoff`, run from a clean checkout of commit `ed380d7` with
+an empty build folder, rebuilt the design from synthesis to the ECO layout in 1 h 37 min (peak
+14.6 GB) and gave SIGNOFF PASS with every own check passing (run 10). One project row
+(`log2_order`) stays open in `signoff/pending`, and it does not touch the built width. The
+table gives each target against its measured figure, with the run record that gave it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 09 | met |
-| Pixel latency | at most 32 cycles | 29, exact in every run | 09 | met |
-| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +22.0 ps (func), +103.7 ps (shift) | 09 | met |
-| Hold, every mode and corner | slack at least 0 | +4.7 ps (FF) | 09 | met |
-| Clock-pin slew at TT | at most 60 ps | 55.6 ps | 09 | met |
-| Port buffers | a buffer at every port | every port buffered | 09 | met |
-| SLVT share | at most 25% of instances | 8.3% | 09 | met |
-| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.61% (18.3 mV) at 66.9 mW, an estimate | 09 | met |
-| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 09 | met |
-| Routing layers | M1 to M7, no shape above M7 | 38 layers in the GDS, none above M7 | 07 | met |
-| DRC and LVS | no class beyond a stock block's | pass | 09 | met |
-| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um, 50.9% | 04 | met |
-| Placed instances | about 50,000 | 79,048 cells at LOG_BITS 10, the narrowest width | 09 | above the estimate |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.5% | 09 | met |
+| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 10 | met |
+| Pixel latency | at most 32 cycles | 29, exact in every run | 10 | met |
+| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +22.0 ps (func), +103.7 ps (shift), TNS 0 | 10 | met |
+| Hold, every mode and corner | slack at least 0 | +4.7 ps (FF), +18.9 ps (SS) | 10 | met |
+| Clock-pin slew at TT | at most 60 ps | 55.6 ps | 10 | met |
+| Port registers from the mean clock arrival | at most 50 ps | 31 ps | 10 | met |
+| Port buffers | a buffer at every port | every port buffered | 10 | met |
+| SLVT share | at most 25% of instances | 8.3% | 10 | met |
+| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.61% (18.3 mV) at 66.9 mW, an estimate | 10 | met |
+| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 10 | met |
+| Routing layers | M1 to M7, no shape above M7 | 38 layers in the GDS, none above M7 | 10 | met |
+| DRC and LVS | no class beyond a stock block's | pass | 10 | met |
+| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um, 50.9% | 10 | met |
+| Placed instances | about 50,000 | 79,048 cells at LOG_BITS 10, the narrowest width | 10 | above the estimate |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.5% | 10 | met |
 
-Run 08 was built by `make final` and the ECO stage and checked with `signoff run`; `make
-signoff` has not yet been run once from a clean checkout. Where the sign-off command is not the
-judge (SLVT share, strap share, utilization, GDS layers, scan shift, four-state reset), the
-project's own scripts in `scripts/` and `tests/` measure the figure.
+Where the sign-off command is not the judge (SLVT share, strap share, utilization, GDS layers,
+scan shift, four-state reset), the project's own scripts in `scripts/` and `tests/` measure the
+figure, and `make signoff` runs them after the command.
 
 ## RTL freeze
 
@@ -84,11 +84,15 @@ Other targets:
 | `make place` | placed, scan-stitched database `build/korat_shr/3_stitch.odb` |
 | `make final` | clock tree, routing, fill and the GDS `build/korat_shr/6_final.gds` |
 | `make eco` | port buffers, clock-leaf splits and hold repair on the routed database, `build/korat_shr/7_eco.gds` |
-| `make views` | LEF, Liberty, SPEF, netlist and SDC for chip integration |
-| `make signoff` | everything from a clean checkout, then the full sign-off and the own checks |
+| `make views` | LEF, Liberty, SPEF, netlist and SDC for chip integration (the LEF and Liberty of the signed-off layout are also committed in `views/`) |
+| `make congestion` | global-route congestion picture of the clock-tree database |
+| `make signoff` | every result that is out of date, then the full sign-off and the own checks (1 h 37 min and 14.6 GB from an empty build folder with 8 threads, run 10) |
 
-A stage is redone when the content of its inputs changes, not their dates, so a fresh checkout
-reuses the results under `build/`. Make `build/` a link to a cache folder of your own.
+A stage is redone when the content of its scripts, settings or RTL changes, or of those of an
+earlier stage, not their dates, so a fresh checkout reuses the results under `build/`. Make
+`build/` a link to a cache folder of your own. `NUM_CORES` sets the thread count (8 by default),
+and the databases of runs 04, 05 and 07, built with 6 and 7 threads, equal those of run 10
+with 8.
 
 ## Repository
 
@@ -102,11 +106,10 @@ reuses the results under `build/`. Make `build/` a link to a cache folder of you
 | `scripts/` | own checks that the sign-off command does not make |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
+| `views/` | abstract and timing models of the signed-off layout, generated by `make views` |
 
 ## Open items
 
-- `make signoff` from a clean checkout.
-- RTL freeze is not declared yet.
 - The log2 of luma is monotonic at the built width of 10 bits but not at 11 to 13
   (`python3 model/shr_log2.py` fails there), so a change of LOG_BITS needs a finer correction.
 - The placed count lies above the 50,000 estimate at every legal LOG_BITS (run 02).
