@@ -46,8 +46,9 @@ set routed_nets [net_signatures]
 puts "eco: [dict size $routed_masters] cells and [dict size $routed_nets] signal nets without fill"
 
 # Repair hold at the fast corner, and setup at the slow corner only where it misses.
-# The margins cover the wires of the new nets, which are known only after extraction.
-set hold_margin 5.0
+# The margins cover the wires of the new nets, which are known only after extraction. Hold
+# keeps 12 ps, because flat timing at the chip reads hold inside a block 4 to 6 ps worse.
+set hold_margin 12.0
 set setup_margin 5.0
 global_route -start_incremental
 
