@@ -13,27 +13,29 @@ corner, with nine SRAM macros.
 
 **The block is signed off.** `make signoff`, run from a clean checkout of commit `ed380d7` with
 an empty build folder, rebuilt the design from synthesis to the ECO layout in 1 h 37 min (peak
-14.6 GB) and gave SIGNOFF PASS with every own check passing (run 10). One project row
-(`log2_order`) stays open in `signoff/pending`, and it does not touch the built width. The
-table gives each target against its measured figure, with the run record that gave it.
+14.6 GB) and gave SIGNOFF PASS with every own check passing (run 10). The ECO stage then kept
+12 ps of hold margin in place of 5 ps, and `make signoff` on that layout gave SIGNOFF PASS again
+with every own check passing (run 11). One project row (`log2_order`) stays open in
+`signoff/pending`, and it does not touch the built width. The table gives each target against
+its measured figure, with the run record that gave it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 10 | met |
-| Pixel latency | at most 32 cycles | 29, exact in every run | 10 | met |
-| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +22.0 ps (func), +103.7 ps (shift), TNS 0 | 10 | met |
-| Hold, every mode and corner | slack at least 0 | +4.7 ps (FF), +18.9 ps (SS) | 10 | met |
-| Clock-pin slew at TT | at most 60 ps | 55.6 ps | 10 | met |
-| Port registers from the mean clock arrival | at most 50 ps | 31 ps | 10 | met |
-| Port buffers | a buffer at every port | every port buffered | 10 | met |
+| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 11 | met |
+| Pixel latency | at most 32 cycles | 29, exact in every run | 11 | met |
+| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +22.5 ps (func), +105.2 ps (shift), TNS 0 | 11 | met |
+| Hold, every mode and corner | slack at least 0 | +8.4 ps (FF), +15.9 ps (TT), +19.7 ps (SS) | 11 | met |
+| Clock-pin slew at TT | at most 60 ps | 55.4 ps | 11 | met |
+| Port registers from the mean clock arrival | at most 50 ps | 31 ps | 11 | met |
+| Port buffers | a buffer at every port | every port buffered | 11 | met |
 | SLVT share | at most 25% of instances | 8.3% | 10 | met |
-| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.61% (18.3 mV) at 66.9 mW, an estimate | 10 | met |
+| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.61% (18.3 mV) at 66.9 mW, an estimate | 11 | met |
 | Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 10 | met |
 | Routing layers | M1 to M7, no shape above M7 | 38 layers in the GDS, none above M7 | 10 | met |
-| DRC and LVS | no class beyond a stock block's | pass | 10 | met |
+| DRC and LVS | no class beyond a stock block's | pass | 11 | met |
 | Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um, 50.9% | 10 | met |
-| Placed instances | about 50,000 | 79,048 cells at LOG_BITS 10, the narrowest width | 10 | above the estimate |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.5% | 10 | met |
+| Placed instances | about 50,000 | 79,331 cells at LOG_BITS 10, the narrowest width | 11 | above the estimate |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.5% | 11 | met |
 
 Where the sign-off command is not the judge (SLVT share, strap share, utilization, GDS layers,
 scan shift, four-state reset), the project's own scripts in `scripts/` and `tests/` measure the
