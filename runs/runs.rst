@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is a run that decided something; its record is in this folder. Timing is at SS with the
-func constraints. Runs 01 to 04 have ideal clocks and placement parasitics; runs 05, 07 and 10 are
+func constraints. Runs 01 to 04 have ideal clocks and placement parasitics; runs 05, 07, 10 and 11 are
 extracted with propagated clocks, and their hold figure is the worst of SS and FF. Area is the cell and macro area of the database.
 
 .. list-table::
@@ -107,3 +107,12 @@ extracted with propagated clocks, and their hold figure is the worst of SS and F
      - 0
      - 0
      - 20,069
+   * - 11
+     - ``69217dd``
+     - ECO with 12 ps of hold margin, ``make signoff`` in the project's checkout, SIGNOFF PASS
+     - +22.5
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 20,089
