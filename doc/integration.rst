@@ -10,7 +10,8 @@ is given in the Korat-SHR interface document. This document gives what the chip 
 the boundary and what you receive.
 
 The block is signed off. A rebuild from a clean checkout by ``make signoff`` gives SIGNOFF PASS,
-and every own check passes (run record *Run 10: make signoff from a clean checkout*). The last
+and every own check passes (run record *Run 12: make signoff from an empty build folder at the
+hold margin*). The last
 section lists what is still open, and every figure below names the run record that gave it.
 
 Clocks and resets
@@ -54,7 +55,7 @@ The port budgets count from the mean arrival of the clock at the block's registe
 tree must therefore deliver ``clk`` to the registers of the block and of its two neighbours at
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
 delays, from the port to the clock pins of its registers on the routed layout, are given below
-(run 10). The timing models carry them in their arcs.
+(run 12). The timing models carry them in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -68,23 +69,23 @@ delays, from the port to the clock pins of its registers on the routed layout, a
    * - ``clk``
      - SS
      - 375 ps
-     - 327 to 438 ps
-     - at most 31 ps
+     - 328 to 439 ps
+     - at most 30 ps
    * - ``clk``
      - FF
      - 225 ps
      - 195 to 277 ps
-     - at most 30 ps
+     - at most 31 ps
    * - ``rng_clk``
      - SS
      - 107 ps
-     - 95 to 119 ps
-     - at most 2.5 ps
+     - 95 to 120 ps
+     - at most 2.6 ps
    * - ``rng_clk``
      - FF
      - 57 ps
      - 50 to 65 ps
-     - at most 2.3 ps
+     - at most 2.4 ps
 
 Port budgets
 ------------
@@ -193,12 +194,12 @@ The static IR drop must stay within 3% per rail inside the block. That is the bl
 the chip's budget, because the drop in your grid up to the feed points adds to it. The analysis
 assumes 3 mW for each fakeram7_2048x39 and 2 mW for each other macro, 20 mW in all for the nine
 macros. On the routed layout the worst static drop is 2.61% (18.3 mV) on VDD and 2.29%
-(16.1 mV) on VSS, both at the curve-table macros of lane 0, at 66.9 mW in all (run 10). The
+(16.1 mV) on VSS, both at the curve-table macros of lane 0, at 66.9 mW in all (run 12). The
 fakeram views are typical only, so these figures are estimates.
 
 The power grid shares M6 and M7 with signals. Its straps take 14.3% of the M6 tracks and 6.7%
 of the M7 tracks on the final layout, against a limit of 20% on each (``scripts/check_targets.tcl``
-in run 10). The abstract blocks every layer that the
+in run 12). The abstract blocks every layer that the
 block uses, so chip signals cannot be routed over the block on M1 to M7.
 
 Hand-off views
@@ -292,7 +293,7 @@ What is still open
 
 The sign-off command passes every check on the layout that ``make signoff`` rebuilds, in
 ``func`` and ``shift`` and at SS, TT and FF, and the own checks of SLVT share, strap share,
-starting utilization, GDS layers, scan shift and four-state reset pass (run 10). These items
+starting utilization, GDS layers, scan shift and four-state reset pass (run 12). These items
 stay open.
 
 .. list-table::
@@ -309,5 +310,5 @@ stay open.
      - The fakeram macros have typical views only. Timing through them is derated, and their
        power is the specification's figure per macro, so the IR drop and power are estimates.
    * - Instance count
-     - The block places 79,048 cells, above the estimate of about 50,000, at the narrowest
+     - The block places 79,331 cells, above the estimate of about 50,000, at the narrowest
        log-luma width.

@@ -788,14 +788,14 @@ Power grid
      - Straps 0.544 um wide, a pair every 20 um, which are the block's supply pins
 
 Straps may take at most 20% of the tracks on M6 and on M7. They take 14.3% of the M6 tracks and
-6.7% of the M7 tracks, at placement (run 04) and on the final layout (run 10). Each net's M7
+6.7% of the M7 tracks, at placement (run 04) and on the final layout (run 12). Each net's M7
 straps stand 20 um apart, so the chip's bumps, which feed M7 at points no more than 40 um
 apart, always find a strap of each net.
 These feed points are the sources for the static IR drop, which must stay within 3% per rail.
 The macros draw 3 mW per fakeram7_2048x39 and 2 mW per other macro, 20 mW in all. The drop is
 expected to be highest at a table pair midway between feed points (about 2.1% by estimate).
-On the routed layout it is 2.61% on VDD, at a curve-table macro of lane 0 (run record *Run 10:
-make signoff from a clean checkout*).
+On the routed layout it is 2.61% on VDD, at a curve-table macro of lane 0 (run record *Run 12:
+make signoff from an empty build folder at the hold margin*).
 
 Clocking
 ~~~~~~~~

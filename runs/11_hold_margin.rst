@@ -70,4 +70,5 @@ the same figure. The worst setup paths per mode and corner are those of run 10, 
 corner.
 
 Not checked in this run: the own checks of ``make signoff`` were not rerun on this layout by
-this run itself. They ran on it in the project's own checkout afterwards (see the README).
+this run itself. Run 12 rebuilt the same layout from an empty build folder with ``make signoff``
+and ran them there.

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is a run that decided something; its record is in this folder. Timing is at SS with the
-func constraints. Runs 01 to 04 have ideal clocks and placement parasitics; runs 05, 07, 10 and 11 are
-extracted with propagated clocks, and their hold figure is the worst of SS and FF. Area is the cell and macro area of the database.
+Each row is a run that decided something, and its record is in this folder. Timing is at SS with
+the func constraints. Runs 01 to 04 have ideal clocks and placement parasitics. Runs 05, 07 and
+10 to 12 are extracted with propagated clocks, and their hold figure is the worst of SS and FF.
+Area is the cell and macro area of the database.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +110,16 @@ extracted with propagated clocks, and their hold figure is the worst of SS and F
      - 20,069
    * - 11
      - ``69217dd``
-     - ECO with 12 ps of hold margin, ``make signoff`` in the project's checkout, SIGNOFF PASS
+     - ECO with 12 ps of hold margin on the routed database of run 10, SIGNOFF PASS
+     - +22.5
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 20,089
+   * - 12
+     - ``4078ba4``
+     - ``make signoff`` from an empty build folder, same layout as run 11, SIGNOFF PASS
      - +22.5
      - 0
      - +8.4 (FF)

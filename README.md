@@ -11,31 +11,31 @@ corner, with nine SRAM macros.
 
 ![Routed layout](runs/korat_shr_routed.png)
 
-**The block is signed off.** `make signoff`, run from a clean checkout of commit `ed380d7` with
-an empty build folder, rebuilt the design from synthesis to the ECO layout in 1 h 37 min (peak
-14.6 GB) and gave SIGNOFF PASS with every own check passing (run 10). The ECO stage then kept
-12 ps of hold margin in place of 5 ps, and `make signoff` on that layout gave SIGNOFF PASS again
-with every own check passing (run 11). One project row (`log2_order`) stays open in
+**The block is signed off.** `make signoff`, run in a checkout of commit `4078ba4` on a new
+machine with an empty build folder, rebuilt the design from synthesis to the ECO layout in
+1 h 27 min (peak 14.2 GB) and gave SIGNOFF PASS with every own check passing (run 12). The same
+command in a fresh clone of the earlier commit `ed380d7`, whose ECO kept 5 ps of hold margin in
+place of 12, also passed (run 10). One project row (`log2_order`) stays open in
 `signoff/pending`, and it does not touch the built width. The table gives each target against
-its measured figure, with the run record that gave it.
+its measured figure, with the run record that gave it. Runs 11 and 12 give the same layout.
 
-| Target | Specification | Measured | Run | Status |
+| Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 11 | met |
-| Pixel latency | at most 32 cycles | 29, exact in every run | 11 | met |
-| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +22.5 ps (func), +105.2 ps (shift), TNS 0 | 11 | met |
-| Hold, every mode and corner | slack at least 0 | +8.4 ps (FF), +15.9 ps (TT), +19.7 ps (SS) | 11 | met |
-| Clock-pin slew at TT | at most 60 ps | 55.4 ps | 11 | met |
-| Port registers from the mean clock arrival | at most 50 ps | 31 ps | 11 | met |
-| Port buffers | a buffer at every port | every port buffered | 11 | met |
-| SLVT share | at most 25% of instances | 8.3% | 10 | met |
-| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.61% (18.3 mV) at 66.9 mW, an estimate | 11 | met |
-| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 10 | met |
-| Routing layers | M1 to M7, no shape above M7 | 38 layers in the GDS, none above M7 | 10 | met |
-| DRC and LVS | no class beyond a stock block's | pass | 11 | met |
-| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um, 50.9% | 10 | met |
-| Placed instances | about 50,000 | 79,331 cells at LOG_BITS 10, the narrowest width | 11 | above the estimate |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.5% | 11 | met |
+| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 12 (`4078ba4`) | met |
+| Pixel latency | at most 32 cycles | 29, exact in every run | 12 (`4078ba4`) | met |
+| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +22.5 ps (func), +105.2 ps (shift), TNS 0 | 12 (`4078ba4`) | met |
+| Hold, every mode and corner | slack at least 0 | +8.4 ps (FF), +15.9 ps (TT), +19.7 ps (SS) | 12 (`4078ba4`) | met |
+| Clock-pin slew at TT | at most 60 ps | 55.4 ps | 12 (`4078ba4`) | met |
+| Port registers from the mean clock arrival | at most 50 ps | 31 ps | 12 (`4078ba4`) | met |
+| Port buffers | a buffer at every port | every port buffered | 12 (`4078ba4`) | met |
+| SLVT share | at most 25% of instances | 8.3% | 12 (`4078ba4`) | met |
+| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.61% (18.3 mV) at 66.9 mW, an estimate | 12 (`4078ba4`) | met |
+| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 12 (`4078ba4`) | met |
+| Routing layers | M1 to M7, no shape above M7 | 38 layers in the GDS, none above M7 | 12 (`4078ba4`) | met |
+| DRC and LVS | no class beyond a stock block's | pass | 12 (`4078ba4`) | met |
+| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um, 50.9% | 12 (`4078ba4`) | met |
+| Placed instances | about 50,000 | 79,331 cells at LOG_BITS 10, the narrowest width | 12 (`4078ba4`) | above the estimate |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.5% | 12 (`4078ba4`) | met |
 
 Where the sign-off command is not the judge (SLVT share, strap share, utilization, GDS layers,
 scan shift, four-state reset), the project's own scripts in `scripts/` and `tests/` measure the
@@ -88,13 +88,13 @@ Other targets:
 | `make eco` | port buffers, clock-leaf splits and hold repair on the routed database, `build/korat_shr/7_eco.gds` |
 | `make views` | LEF, Liberty, SPEF, netlist and SDC for chip integration (the LEF and Liberty of the signed-off layout are also committed in `views/`) |
 | `make congestion` | global-route congestion picture of the clock-tree database |
-| `make signoff` | every result that is out of date, then the full sign-off and the own checks (1 h 37 min and 14.6 GB from an empty build folder with 8 threads, run 10) |
+| `make signoff` | every result that is out of date, then the full sign-off and the own checks (1 h 27 min and 14.2 GB from an empty build folder with 8 threads, run 12) |
 
 A stage is redone when the content of its scripts, settings or RTL changes, or of those of an
 earlier stage, not their dates, so a fresh checkout reuses the results under `build/`. Make
 `build/` a link to a cache folder of your own. `NUM_CORES` sets the thread count (8 by default),
 and the databases of runs 04, 05 and 07, built with 6 and 7 threads, equal those of run 10
-with 8.
+with 8. Run 12 on another machine gave the ECO database of run 11 byte for byte.
 
 ## Repository
 
