@@ -4,7 +4,7 @@ set -eu
 cd "$(dirname "$0")/.."
 
 KIT="$FLOW_HOME/platforms/asap7/verilog"
-OUT=build/x_reset
+OUT=${X_RESET_DIR:-build/x_reset}
 mkdir -p "$OUT"
 
 # Strip the timing blocks that Icarus cannot parse from the kit's SRAM models

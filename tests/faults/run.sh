@@ -3,9 +3,9 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-GDS=${FAULT_GDS:-build/korat_shr/6_final.gds}
-DATABASE=${FAULT_DB:-build/korat_shr/6_final.odb}
-NETLIST=${FAULT_NETLIST:-build/korat_shr/6_final.v}
+GDS=${FAULT_GDS:-build/korat_shr/7_eco.gds}
+DATABASE=${FAULT_DB:-build/korat_shr/7_eco.odb}
+NETLIST=${FAULT_NETLIST:-build/korat_shr/7_eco.v}
 OUT=build/faults
 PYTHON=${PYTHON_EXE:-python3}
 mkdir -p "$OUT"
@@ -30,6 +30,19 @@ expect_fail() {
     fi
 }
 
+# Expect a further line in the log of a check that failed
+expect_line() {
+    local name=$1
+    local says=$2
+    if grep -q -- "$says" "$OUT/$name.log"; then
+        echo "faults: $name also caught: $(grep -m 1 -- "$says" "$OUT/$name.log")"
+        caught=$((caught + 1))
+    else
+        echo "faults: $name failed without '$says', see $OUT/$name.log"
+        missed=$((missed + 1))
+    fi
+}
+
 # Add one M8 shape to the GDS
 "$PYTHON" tests/faults/gds_m8_shape.py "$GDS" "$OUT/m8_shape.gds"
 expect_fail m8_shape "shapes above M7 on M8" "$PYTHON" scripts/check_gds_layers.py "$OUT/m8_shape.gds"
@@ -38,6 +51,30 @@ expect_fail m8_shape "shapes above M7 on M8" "$PYTHON" scripts/check_gds_layers.
 FAULT_IN=$DATABASE FAULT_OUT=$OUT/slvt_share.odb openroad -no_init -no_splash -exit -threads 3 tests/faults/slvt_share.tcl
 expect_fail slvt_share "FAIL slvt_share" env CHECK_DB="$OUT/slvt_share.odb" REPORT_DIR="$OUT/reports" \
     openroad -no_init -no_splash -exit -threads 3 scripts/check_targets.tcl
+
+# Raise the synthesized area, and add supply straps on M6 and M7
+FAULT_IN=$DATABASE FAULT_OUT=$OUT/start_utilization.odb openroad -no_init -no_splash -exit -threads 3 tests/faults/start_utilization.tcl
+expect_fail start_utilization "FAIL start_utilization" env CHECK_DB="$OUT/start_utilization.odb" REPORT_DIR="$OUT/reports" \
+    openroad -no_init -no_splash -exit -threads 3 scripts/check_targets.tcl
+FAULT_IN=$DATABASE FAULT_OUT=$OUT/strap_share.odb openroad -no_init -no_splash -exit -threads 3 tests/faults/strap_share.tcl
+expect_fail strap_share "FAIL m6_strap_share" env CHECK_DB="$OUT/strap_share.odb" REPORT_DIR="$OUT/reports" \
+    openroad -no_init -no_splash -exit -threads 3 scripts/check_targets.tcl
+expect_line strap_share "FAIL m7_strap_share"
+
+# Move one macro of the stitched database off its track
+mkdir -p "$OUT/floorplan"
+FAULT_IN=$(dirname "$DATABASE")/3_stitch.odb FAULT_OUT=$OUT/floorplan/3_stitch.odb \
+    openroad -no_init -no_splash -exit -threads 3 tests/faults/macro_shift.tcl
+expect_fail macro_shift "FAIL u_grid.u_row_acc.u_ram fixed" env CHECK_DB="$OUT/floorplan/3_stitch.odb" \
+    PROJECT_DIR=$PWD PLATFORM_DIR=$PWD/build/platform/asap7_m7 DESIGN_DIR=$OUT/floorplan \
+    openroad -no_init -no_splash -exit -threads 3 flow/check_floorplan.tcl
+
+# Drop the reset of the output valid
+rm -rf "$OUT/x_reset_rtl"
+mkdir -p "$OUT/x_reset_rtl"
+cp rtl/*.sv "$OUT/x_reset_rtl/"
+sed -i '/^ *m_axis_tvalid <= 1.b0;/d' "$OUT/x_reset_rtl/shr_output.sv"
+expect_fail x_reset "X_RESET FAIL" env X_RESET_DIR="$OUT/x_reset" sh tests/x_reset.sh "$OUT"/x_reset_rtl/*.sv
 
 # Cut one chain link, and stop one chain flop's clock
 python3 tests/faults/scan_break.py cut "$NETLIST" "$OUT/scan_cut.v"
