@@ -309,6 +309,10 @@ stay open.
    * - Macro views
      - The fakeram macros have typical views only. Timing through them is derated, and their
        power is the specification's figure per macro, so the IR drop and power are estimates.
+   * - Mutants
+     - Three mutants of the RTL survive the benches, in the register file's table-read flag, the
+       row accumulator's finalize grant and the input stage's last-row flag. The bars of the
+       sign-off command are met, but no test catches these three yet.
    * - Instance count
      - The block places 79,331 cells, above the estimate of about 50,000, at the narrowest
        log-luma width.

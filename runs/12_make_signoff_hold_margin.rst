@@ -140,6 +140,29 @@ The insertion ranges come from ``scripts/check_targets.tcl``, and the means and 
 port-register spread from the sign-off command. The layout, and so the routed picture and the
 congestion of run 10, are unchanged up to the routed database.
 
+Own checks on broken inputs
+---------------------------
+
+``make faults`` then ran each own check on a deliberately broken copy of this layout, at commit
+``63a4fbf``, and every check failed as it must:
+
+.. code-block:: text
+
+   faults: m8_shape caught: check_gds_layers: FAIL shapes above M7 on M8 80/0 (1)
+   faults: slvt_share caught: check_targets: FAIL slvt_share: SLVT share 30.0% of instances (at most 25%)
+   faults: start_utilization caught: check_targets: FAIL start_utilization: starting utilization 55.9% from the synthesized area (52% +- 1.5)
+   faults: strap_share caught: check_targets: FAIL m6_strap_share: power straps take 45.4% of the M6 tracks (at most 20%)
+   faults: strap_share also caught: check_targets: FAIL m7_strap_share: power straps take 40.7% of the M7 tracks (at most 20%)
+   faults: macro_shift caught: check: FAIL u_grid.u_row_acc.u_ram fixed, on the grid, clk pin on an M4 track
+   faults: x_reset caught: X_RESET FAIL
+   faults: scan_cut caught: scan_chains: chain 8: after u_fetch.u_level2.rd_addr[7]$_DFF_P_ the chain reaches no scan flop and not scan_out
+   faults: scan_clock caught: SCAN SHIFT FAIL
+   faults: 9 caught, 0 missed
+
+The reset fault drops the reset of ``m_axis_tvalid`` in a copy of the RTL, and the simulation
+then saw an unknown control output in all 483 samples. The clock insertion and skew report of
+``scripts/check_targets.tcl`` sets no limit and has no fault of its own.
+
 Not checked
 -----------
 

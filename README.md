@@ -88,6 +88,7 @@ Other targets:
 | `make eco` | port buffers, clock-leaf splits and hold repair on the routed database, `build/korat_shr/7_eco.gds` |
 | `make views` | LEF, Liberty, SPEF, netlist and SDC for chip integration (the LEF and Liberty of the signed-off layout are also committed in `views/`) |
 | `make congestion` | global-route congestion picture of the clock-tree database |
+| `make faults` | each own check on a deliberately broken copy of the final layout, netlist or RTL, where it must fail (9 caught, 0 missed, run 12) |
 | `make signoff` | every result that is out of date, then the full sign-off and the own checks (1 h 27 min and 14.2 GB from an empty build folder with 8 threads, run 12) |
 
 A stage is redone when the content of its scripts, settings or RTL changes, or of those of an
@@ -115,5 +116,9 @@ with 8. Run 12 on another machine gave the ECO database of run 11 byte for byte.
 - The log2 of luma is monotonic at the built width of 10 bits but not at 11 to 13
   (`python3 model/shr_log2.py` fails there), so a change of LOG_BITS needs a finer correction.
 - The placed count lies above the 50,000 estimate at every legal LOG_BITS (run 02).
+- Three mutants survive the benches (a table write that also raises the table-read flag of the
+  register file, the row accumulator's finalize grant given during a line write, and the
+  input stage's last-row flag without its row-overflow term). The mutant bars are met, but no
+  test catches these three yet (run 12).
 - Power and IR drop rest on the fakeram macros' typical-only views and the per-macro power of the
   specification, so they are estimates.
