@@ -311,6 +311,20 @@ def case_errors():
     case.frame(Frame(128, 128, 0, 76))
     for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
         case.read(address)
+    case.write(LINE_ERRORS, 0)
+    case.write(FRAME_ERRORS, 0)
+
+    # Line after the frame, then a commit that adds one line
+    case.frame(Frame(128, 2, 0, 77), 1)
+    case.write(HEIGHT, 129)
+    case.write(CONTROL, 2)
+
+    # Line outside a frame directly followed by two frames of the new height
+    case.frame(Frame(128, 2, 0, 78), 1)
+    case.frame(Frame(128, 129, 0, 79))
+    case.frame(Frame(128, 129, 0, 80))
+    for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
+        case.read(address)
     return case
 
 
