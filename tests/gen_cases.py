@@ -328,6 +328,21 @@ def case_errors():
     return case
 
 
+def case_outside_commit():
+    case = Case("outside_commit")
+    case.configure(settings_a(2, 128))
+    case.load_tables(0)
+    case.frame(Frame(128, 128, 0, 211))
+    case.write(HEIGHT, 129)
+    case.write(CONTROL, 2)
+    case.frame(Frame(128, 2, 0, 212), 1)
+    case.frame(Frame(128, 129, 0, 213))
+    case.frame(Frame(128, 129, 0, 214))
+    for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
+        case.read(address)
+    return case
+
+
 def case_reset_core():
     case = Case("reset_core")
     case.configure(settings_a(2, 128))
@@ -361,6 +376,7 @@ BUILDERS = {
     "table_pause": case_table_pause,
     "tall": case_tall,
     "errors": case_errors,
+    "outside_commit": case_outside_commit,
     "reset_core": case_reset_core,
     "reset_ring": case_reset_ring,
 }
