@@ -309,10 +309,14 @@ stay open.
    * - Macro views
      - The fakeram macros have typical views only. Timing through them is derated, and their
        power is the specification's figure per macro, so the IR drop and power are estimates.
+   * - Height commit
+     - After a commit that raises HEIGHT by exactly one, a line without TUSER that runs straight
+       into the next start of frame makes the following frame pass uncorrected. Avoid a height
+       change of one between frames until the RTL is corrected, or send the frame start without a
+       stray line ahead of it. The testbench run ``+test=outside_commit`` fails on this.
    * - Mutants
-     - Three mutants of the RTL survive the benches, in the register file's table-read flag, the
-       row accumulator's finalize grant and the input stage's last-row flag. The bars of the
-       sign-off command are met, but no test catches these three yet.
+     - Two mutants of the RTL survive the benches, in the register file's table-read flag and the
+       row accumulator's finalize grant, and no legal stimulus reaches either.
    * - Instance count
      - The block places 79,331 cells, above the estimate of about 50,000, at the narrowest
        log-luma width.

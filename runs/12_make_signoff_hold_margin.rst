@@ -168,8 +168,10 @@ Not checked
 
 Antenna rules are not applicable, because the kit has none. Power and IR drop rest on the
 fakeram macros' typical-only views and the specification's power per macro, so they are
-estimates. Three mutants survive: the table-read flag of the register file set on a table
-write, the finalize grant of the row accumulator given during a line write, and the last-row
-flag of the input stage without its row-overflow term. The mutant bars are met, but no test
-yet catches these three. The project's own pending row ``log2_order`` (log2 of luma not
+estimates. Three mutants survived this run. Commit ``5112a51`` later added a height commit between
+lines outside a frame to the errors run, which catches the input stage's last-row flag. The
+other two cannot be reached by legal stimulus (see the README). Commit ``7de22e4`` added the
+testbench run ``+test=outside_commit``, which fails on this RTL: after a commit that raises
+HEIGHT by one, a stray line ahead of the frame start makes the following frame pass
+uncorrected. It is not in the bench list, so this sign-off did not see it. The project's own pending row ``log2_order`` (log2 of luma not
 monotonic at LOG_BITS 11 to 13) is outside this build, which uses 10.

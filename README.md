@@ -17,7 +17,9 @@ machine with an empty build folder, rebuilt the design from synthesis to the ECO
 command in a fresh clone of the earlier commit `ed380d7`, whose ECO kept 5 ps of hold margin in
 place of 12, also passed (run 10). One project row (`log2_order`) stays open in
 `signoff/pending`, and it does not touch the built width. The table gives each target against
-its measured figure, with the run record that gave it. Runs 11 and 12 give the same layout.
+its measured figure, with the run record that gave it. Runs 11 and 12 give the same layout. A
+functional fault that a later testbench run found, a frame passed uncorrected after a height
+commit of one line, is open and outside what the sign-off bench runs (see the open items).
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
@@ -116,9 +118,18 @@ with 8. Run 12 on another machine gave the ECO database of run 11 byte for byte.
 - The log2 of luma is monotonic at the built width of 10 bits but not at 11 to 13
   (`python3 model/shr_log2.py` fails there), so a change of LOG_BITS needs a finer correction.
 - The placed count lies above the 50,000 estimate at every legal LOG_BITS (run 02).
-- Three mutants survive the benches (a table write that also raises the table-read flag of the
-  register file, the row accumulator's finalize grant given during a line write, and the
-  input stage's last-row flag without its row-overflow term). The mutant bars are met, but no
-  test catches these three yet (run 12).
+- A frame can pass uncorrected after a commit that raises HEIGHT by exactly one, when the next
+  line arrives without TUSER and runs straight into the next start of frame. The line is
+  placed on the new last row, so the grid takes its last pair as the end of the frame that
+  opens next. The model corrects that frame. The testbench run `+test=outside_commit` shows it
+  (first wrong pair 33024) and fails on the frozen RTL. It is not in the bench list of
+  `design.json`, which holds the sign-off command's maximum of twelve runs, so sign-off does not
+  see it. The fix is an RTL change after the freeze, with this failing test as its reason.
+- Two mutants survive the benches, and no legal stimulus reaches either. A table write that also
+  raises the register file's table-read flag differs only if the ring request falls within two
+  core cycles of the write, and the ring holds it for at least nine. The row accumulator's
+  finalize grant during a line write differs only if a finalize request meets a line write, and
+  line writes are at least 64 cycles apart against a finalize window of four. The errors run
+  now catches the third former survivor, the input stage's last-row flag.
 - Power and IR drop rest on the fakeram macros' typical-only views and the per-macro power of the
   specification, so they are estimates.
