@@ -35,11 +35,12 @@ STAGE_ENV = PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$
 # Each stage depends on a stamp that holds the hash of its inputs and settings. The stamp is
 # rewritten only when that hash changes, so a stage is redone when the content of an input
 # changes and not when only its date does. A new stamp is dated 1970 so that results built
-# before it existed are kept.
+# before it existed are kept. Paths in a stamp count from the checkout and the build folder, so
+# that a build folder serves a checkout at another path.
 STAMP_DIR := $(BUILD_DIR)/stamps
 
 define stamp
-	@set -o pipefail; mkdir -p $(dir $@); { echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@set -o pipefail; mkdir -p $(dir $@); { echo '$(2)'; sha256sum $(1) | sed 's|  $(BUILD_DIR)/|  build/|; s|  $(PROJECT_DIR)/|  |'; } | sha256sum > $@.new
 	@if [ ! -e $@ ]; then mv $@.new $@; touch -d @0 $@; \
 	elif cmp -s $@.new $@; then rm $@.new; \
 	else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
@@ -52,7 +53,7 @@ PLATFORM_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 platform: $(PLATFORM_LEF)
 
 $(STAMP_DIR)/platform: FORCE
-	$(call stamp,flow/make_platform.py,$(FLOW_HOME) $(PLATFORM_DIR))
+	$(call stamp,flow/make_platform.py,$(FLOW_HOME) $(patsubst $(BUILD_DIR)/%,build/%,$(PLATFORM_DIR)))
 
 $(PLATFORM_LEF): $(STAMP_DIR)/platform
 	python3 flow/make_platform.py $(PLATFORM_DIR)
