@@ -262,6 +262,9 @@ def case_commit():
     case.frame(second, 64)
     case.frame(Frame(128, 128, 0, 53))
     case.frame(Frame(128, 128, 0, 54))
+
+    # Height commit of one line ahead of a line outside a frame
+    outside_commit(case)
     return case
 
 
@@ -328,8 +331,7 @@ def case_errors():
     return case
 
 
-def case_outside_commit():
-    case = Case("outside_commit")
+def outside_commit(case):
     case.configure(settings_a(2, 128))
     case.load_tables(0)
     case.frame(Frame(128, 128, 0, 211))
@@ -340,6 +342,11 @@ def case_outside_commit():
     case.frame(Frame(128, 129, 0, 214))
     for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
         case.read(address)
+
+
+def case_outside_commit():
+    case = Case("outside_commit")
+    outside_commit(case)
     return case
 
 
