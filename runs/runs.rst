@@ -126,3 +126,12 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 20,089
+   * - 13
+     - ``09383d7``
+     - sign-off bench on the frozen RTL with the height commit in the ``commit`` run (FAIL in that run)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
