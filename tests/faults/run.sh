@@ -76,6 +76,20 @@ cp rtl/*.sv "$OUT/x_reset_rtl/"
 sed -i '/^ *m_axis_tvalid <= 1.b0;/d' "$OUT/x_reset_rtl/shr_output.sv"
 expect_fail x_reset "X_RESET FAIL" env X_RESET_DIR="$OUT/x_reset" sh tests/x_reset.sh "$OUT"/x_reset_rtl/*.sv
 
+# Raise the first log2 correction entry, so that the log is wrong and drops at every width
+rm -rf "$OUT/log2_rtl"
+mkdir -p "$OUT/log2_rtl"
+cp rtl/shr_input.sv rtl/shr_clock_gate.sv "$OUT/log2_rtl/"
+sed -i "s/9'd146, 9'd54$/9'd146, 9'd511/" "$OUT/log2_rtl/shr_input.sv"
+if cmp -s rtl/shr_input.sv "$OUT/log2_rtl/shr_input.sv"; then
+    echo "faults: log2_widths not run, because the correction entry was not found in rtl/shr_input.sv"
+    missed=$((missed + 1))
+else
+    expect_fail log2_widths "LOG_BITS 10: FAIL lane 0 at y = " env LOG2_WIDTHS_DIR="$OUT/log2_widths" \
+        python3 tests/log2_widths.py "$OUT"/log2_rtl/*.sv
+    expect_line log2_widths "LOG_BITS 10: FAIL lane 0 drops at y = "
+fi
+
 # Cut one chain link, and stop one chain flop's clock
 python3 tests/faults/scan_break.py cut "$NETLIST" "$OUT/scan_cut.v"
 expect_fail scan_cut "reaches no scan flop" env SCAN_SHIFT_DIR="$OUT/scan_cut" scripts/scan_shift.sh "$OUT/scan_cut.v"
