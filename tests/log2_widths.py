@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Log2 of luma in the RTL at LOG_BITS 10 to 13 against the model."""
 
+import glob
 import os
 import re
 import shutil
@@ -51,7 +52,7 @@ def judge(width, values):
 
 def main():
     out = os.environ.get("LOG2_WIDTHS_DIR", os.path.join(ROOT, "build", "log2_widths"))
-    rtl = sys.argv[1:] or [os.path.join(ROOT, "rtl", name) for name in ("shr_input.sv", "shr_clock_gate.sv")]
+    rtl = sys.argv[1:] or sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     cells = os.path.join(flow_home, "platforms", "asap7", "verilog", "stdcell", "asap7sc7p5t_SEQ_RVT_TT_220101.v")
     os.makedirs(out, exist_ok=True)
@@ -65,7 +66,7 @@ def main():
             fail(f"missing file {path}")
 
     # Compile the input stage at each width
-    print(f"log2_widths: compiling {' '.join(os.path.relpath(path, ROOT) for path in rtl)}")
+    print(f"log2_widths: compiling {len(rtl)} RTL files")
     image = os.path.join(out, "log2_widths.vvp")
     if os.path.exists(image):
         os.remove(image)
