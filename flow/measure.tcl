@@ -1,38 +1,69 @@
 # Layout measurements
 
-# Return the share of a layer's tracks over the core that the supply straps take.
+# Measure the supply straps of one layer over the core.
 # A track counts as taken where a strap comes closer to it than half a wire plus the spacing.
-proc strap_track_share {layer_name} {
+# The result is a dict with the layer's direction, its tracks over the core, the tracks taken, and
+# for each supply net the straps as {centre width low high} in database units and the tracks
+# that they take.
+proc strap_tracks {layer_name} {
     set block [ord::get_db_block]
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        error "the technology has no layer $layer_name"
+    }
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
     set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "the block has no track grid on $layer_name"
+    }
     set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
     set band [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
     set core [$block getCoreArea]
     set low [expr {$horizontal ? [$core yMin] : [$core xMin]}]
     set high [expr {$horizontal ? [$core yMax] : [$core xMax]}]
+
+    # Collect the strap shapes of every supply net
     set spans {}
+    set nets [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {
             continue
         }
+        set straps [dict create]
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia] || [$box getTechLayer] ne $layer} {
                     continue
                 }
                 if {$horizontal} {
-                    lappend spans [list [$box yMin] [$box yMax]]
+                    set span [list [$box yMin] [$box yMax]]
+                    set along [list [$box xMin] [$box xMax]]
                 } else {
-                    lappend spans [list [$box xMin] [$box xMax]]
+                    set span [list [$box xMin] [$box xMax]]
+                    set along [list [$box yMin] [$box yMax]]
                 }
+                lappend spans $span
+                set key [join $span ,]
+                if {[dict exists $straps $key]} {
+                    lassign [dict get $straps $key] start end
+                    set along [list [expr {min($start, [lindex $along 0])}] [expr {max($end, [lindex $along 1])}]]
+                }
+                dict set straps $key $along
             }
         }
+        set list {}
+        foreach key [dict keys $straps] {
+            lassign [split $key ,] bottom top
+            lassign [dict get $straps $key] start end
+            lappend list [list [expr {($bottom + $top) / 2.0}] [expr {$top - $bottom}] $start $end]
+        }
+        dict set nets [$net getName] [dict create straps [lsort -real -index 0 $list] taken 0]
     }
+
+    # Count the tracks over the core that the straps take, in all and for each net
     set spans [lsort -integer -index 0 -unique $spans]
     set total 0
-    set blocked 0
+    set taken 0
     foreach track $tracks {
         if {$track < $low || $track > $high} {
             continue
@@ -40,12 +71,29 @@ proc strap_track_share {layer_name} {
         incr total
         foreach span $spans {
             if {[lindex $span 0] - $band < $track && [lindex $span 1] + $band > $track} {
-                incr blocked
+                incr taken
                 break
             }
         }
+        dict for {name entry} $nets {
+            foreach strap [dict get $entry straps] {
+                lassign $strap centre width
+                if {$centre - $width / 2.0 - $band < $track && $centre + $width / 2.0 + $band > $track} {
+                    dict set nets $name taken [expr {[dict get $nets $name taken] + 1}]
+                    break
+                }
+            }
+        }
     }
-    return [expr {$total ? double($blocked) / $total : 1.0}]
+    return [dict create direction [expr {$horizontal ? "horizontal" : "vertical"}] \
+        tracks $total taken $taken first [lindex $tracks 0] nets $nets]
+}
+
+# Return the share of a layer's tracks over the core that the supply straps take
+proc strap_track_share {layer_name} {
+    set measured [strap_tracks $layer_name]
+    set total [dict get $measured tracks]
+    return [expr {$total ? double([dict get $measured taken]) / $total : 1.0}]
 }
 
 # Return the utilization of the core by the area that the floorplan recorded from synthesis

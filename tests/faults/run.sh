@@ -60,6 +60,14 @@ FAULT_IN=$DATABASE FAULT_OUT=$OUT/strap_share.odb openroad -no_init -no_splash -
 expect_fail strap_share "FAIL m6_strap_share" env CHECK_DB="$OUT/strap_share.odb" REPORT_DIR="$OUT/reports" \
     openroad -no_init -no_splash -exit -threads 3 scripts/check_targets.tcl
 expect_line strap_share "FAIL m7_strap_share"
+expect_fail strap_tracks "FAIL m6_strap_share" env STRAP_DB="$OUT/strap_share.odb" STRAP_REPORT="$OUT/reports/strap_tracks.txt" \
+    openroad -no_init -no_splash -exit -threads 3 scripts/strap_tracks.tcl
+expect_line strap_tracks "FAIL m7_strap_share"
+
+# Remove the VSS straps from M7
+FAULT_IN=$DATABASE FAULT_OUT=$OUT/strap_missing.odb openroad -no_init -no_splash -exit -threads 3 tests/faults/strap_missing.tcl
+expect_fail strap_missing "VSS has no strap on M7" env STRAP_DB="$OUT/strap_missing.odb" STRAP_REPORT="$OUT/reports/strap_missing.txt" \
+    openroad -no_init -no_splash -exit -threads 3 scripts/strap_tracks.tcl
 
 # Move one macro of the stitched database off its track
 mkdir -p "$OUT/floorplan"
