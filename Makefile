@@ -131,6 +131,16 @@ $(VIEWS_DIR)/korat_shr_%.sdc: $(STAMP_DIR)/views
 	mkdir -p $(VIEWS_DIR)
 	cp flow/korat_shr_$*.sdc $@
 
+# Power-grid track share on M6 and M7 of the final layout
+.PHONY: strap_tracks handoff
+strap_tracks: $(DESIGN_DIR)/7_eco.odb
+	mkdir -p $(DESIGN_DIR)/logs
+	STRAP_DB=$(DESIGN_DIR)/7_eco.odb $(OPENROAD) -log $(DESIGN_DIR)/logs/strap_tracks.log scripts/strap_tracks.tcl
+
+# Hand-off set in one folder, with its manifest
+handoff: $(VIEW_FILES) $(DESIGN_DIR)/7_eco.gds
+	DESIGN_DIR=$(DESIGN_DIR) NUM_CORES=$(NUM_CORES) scripts/handoff.sh
+
 # Full rebuild and sign-off, with the project's own checks
 signoff:
 	scripts/make_signoff.sh
