@@ -3,7 +3,7 @@ Korat-SHR chip integration
 
 Korat-SHR is delivered as one flat hard block, ``korat_shr``, on ASAP7 with the metal stack cut
 back to M7. Its die is 99.36 x 384.48 um with the long edges west and east. Pixels enter on the
-west edge from color correction and leave on the east edge to noise reduction, the register
+west edge from color correction and leave on the east edge to noise reduction. The register
 ring, clocks, resets and scan use the north edge, and the south edge has no pins. The block is
 built with LOG_BITS = 10, so its ID register reads 0x4B53000A. What each port and register does
 is given in the Korat-SHR interface document. This document gives what the chip must provide at
@@ -11,8 +11,111 @@ the boundary and what you receive.
 
 The block is signed off. A rebuild from a clean checkout by ``make signoff`` gives SIGNOFF PASS,
 and every own check passes (run record *Run 12: make signoff from an empty build folder at the
-hold margin*). The last
-section lists what is still open, and every figure below names the run record that gave it.
+hold margin*, commit ``4078ba4``). Every figure below names the run that gave it. When the block
+is built again, you rerun the commands named with each figure and replace it together with its
+run.
+
+Hand-off set
+------------
+
+``make handoff`` gathers every view of the signed-off database into ``build/korat_shr/handoff/``
+and writes a manifest (``MANIFEST``) with the size and SHA-256 of each file, the commit of the
+checkout and the SHA-256 of the database it was taken from. It builds whatever is out of date
+first, through the rules of ``make eco`` and ``make views``, so the set always belongs to the
+database beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 24 14 24
+
+   * - View
+     - File
+     - How it is built
+     - Corner, mode
+     - Rests on
+   * - Metal stack
+     - ``make_platform.py``
+     - The committed script ``flow/make_platform.py`` itself. Run it with an output folder to
+       derive the seven-layer platform from your installed kit.
+     - Every corner
+     - The ASAP7 platform of OpenROAD-flow-scripts, from which it removes V7, M8, V8, M9, V9
+       and Pad and the vias that use them
+   * - Netlist
+     - ``korat_shr.v``
+     - ``flow/7_eco.tcl`` writes ``7_eco.v`` from the ECO database, and ``make views`` copies it.
+       It holds the scan chains, port buffers, clock tree, hold buffers and tap cells, and no fill.
+     - Every corner and mode
+     - ``7_eco.odb``
+   * - Constraints
+     - ``korat_shr_func.sdc``, ``korat_shr_shift.sdc``
+     - Copies of ``flow/korat_shr_func.sdc`` and ``flow/korat_shr_shift.sdc``
+     - ``func``, ``shift``
+     - The port budgets of the specification. They source ``/opt/signoff/sdc.tcl`` of the
+       sign-off command (see below).
+   * - Abstract
+     - ``korat_shr.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/views.tcl``
+     - None
+     - ``7_eco.odb``. Every layer from M1 to M7 is blocked over the block.
+   * - Timing models
+     - ``korat_shr_slow.lib``, ``korat_shr_fast.lib``
+     - ``write_timing_model`` in ``flow/views.tcl``, in an OpenROAD session of its own for each
+       corner, with only that corner's cell views loaded, the extracted parasitics, propagated
+       clocks and the ``func`` constraints without their driving cells
+     - SS 0.63 V 100 C and FF, ``func``
+     - The kit's SS or FF cell views, and the fakeram views, which are typical only. Paths that
+       reach a macro are estimates.
+   * - Parasitics
+     - ``korat_shr_slow.spef``, ``korat_shr_fast.spef``
+     - ``extract_parasitics`` in ``flow/views.tcl``, one extraction written twice
+     - SS and FF
+     - The kit's single set of RC rules, so the two files differ only in their date line
+   * - Layout
+     - ``korat_shr.gds``
+     - ``flow/stream_gds.py`` (KLayout) streams ``7_eco.def`` with the derived platform's layers
+       and the kit's cell layouts, and ``scripts/check_gds_layers.py`` checks it for shapes
+       above M7
+     - None
+     - The kit's cell GDS. The nine fakeram macros have no layout in the kit and stay empty
+       cells, which you replace with the SRAM layouts of your chip.
+   * - Power-grid tracks
+     - ``strap_tracks.txt``
+     - ``scripts/strap_tracks.tcl`` on ``7_eco.odb``
+     - None
+     - ``7_eco.odb``
+   * - Pin list
+     - ``pins.csv``, ``pins.rst``
+     - ``scripts/pin_table.py`` on the abstract
+     - None
+     - ``korat_shr.lef``
+
+The abstract and both timing models of the signed-off layout are also committed in ``views/``,
+and the sign-off command checks that a rebuild gives the same files. The power and IR-drop
+figures below rest on the fakeram views and the specification's power per macro, so they are
+estimates too.
+
+The constraints count the port budgets from the mean clock arrival at the block's registers,
+which they take from ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``. A chip-level timing run
+must either source that file or replace each ``at_mean_arrival`` call with the mean insertion
+delays given below. The timing models are written for ``func`` only. For ``shift`` at the chip
+level, time the netlist with its parasitics and ``korat_shr_shift.sdc``.
+
+Run 12 gave this set (``make handoff NUM_CORES=3`` on the build of run 12, in a checkout of the
+commit named in the manifest):
+
+.. code-block:: text
+
+   file                          bytes  sha256
+   korat_shr.gds             120000906  d5de84cd7494101deab38136eaf9d8b5bac33b9520515816cf11ceddf52ff422
+   korat_shr.lef                 50778  873b34a3f5201b04a8a34ce64297da1b055dc9efe6dc1f7dc488165d95664946
+   korat_shr.v                 9804639  960cf0dc3aa67cc0112ed29e64007bdabe30ee44035846c8084dce6e26aac8d6
+   korat_shr_fast.lib           254144  dc1646ed4349b63b025bd658ac34600777a68705397141c3d9c230a2d4624d59
+   korat_shr_fast.spef       111567868  9f4e873e116051f73224cfbb4a7de820dc4983f04ed996d53fbfc7c7bc8f45f3
+   korat_shr_func.sdc             4108  9cac7b654baf5bfc07f75f0df5955af165155d0de901550c26d47ccf241a7c8f
+   korat_shr_shift.sdc            4129  8b5309a38c25db04286bef503f3263b8da7517b21c61771d9cbfb9c8f0c81fea
+   korat_shr_slow.lib           254859  271e8135e94c46380b91719fb6e13774c11ca9056f3cb671a288233b945b031e
+   korat_shr_slow.spef       111567868  e390ad31a5311d5f9af0abe3dca46202ed66a95a8f7d674e754593115b224315
+   make_platform.py               6779  ca3bf5745a5c93d2a0a4508966b048c3aed4ac2aa2991a24d26e3ebabecc4bd8
 
 Clocks and resets
 -----------------
@@ -43,19 +146,24 @@ Clocks and resets
      - Ring node reset, active low, asynchronous
 
 The two clocks are asynchronous to each other, and the block's only crossing between them is the
-ring handshake. The constraints assume 30 ps of setup and 8 ps of hold uncertainty on both
-clocks. Both clocks must run while either reset is asserted, because each reset passes through a
+ring handshake. Their ratio is fixed by a rule of the next section. The constraints assume 30 ps
+of setup and 8 ps of hold uncertainty on both clocks.
+
+Both clocks must run while either reset is asserted, because each reset passes through a
 two-flop synchronizer that asserts and releases it two cycles of its own clock after the port's
-edge. The minimum lengths are set by the ring handshake that a reset can cut, and they hold
-whether you assert the resets alone or together. Inside the block the path from each reset port
-to its synchronizer is held to 1 ns, so you can drive the resets from any chip-level source
-without timing them to a clock.
+edge. No order between the resets is required. You can assert either alone, both together, or
+both overlapping in any order, as long as each one lasts at least its minimum length. At
+power-up, start both clocks, assert both resets for at least 80 ns (8 ``rng_clk`` cycles, which
+covers 64 ``clk`` cycles), and release them in any order. Inside the block the path from each
+reset port to its synchronizer is held to 1 ns, so you can drive the resets from any chip-level
+source without timing them to a clock.
 
 The port budgets count from the mean arrival of the clock at the block's registers. Your clock
 tree must therefore deliver ``clk`` to the registers of the block and of its two neighbours at
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
 delays, from the port to the clock pins of its registers on the routed layout, are given below
-(run 12). The timing models carry them in their arcs.
+(run 12, from the sign-off command's port-register check and ``scripts/check_targets.tcl``). The
+timing models carry them in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +195,49 @@ delays, from the port to the clock pins of its registers on the routed layout, a
      - 50 to 65 ps
      - at most 2.4 ps
 
+Rules the chip must keep
+------------------------
+
+Two rules come from the block's own logic rather than from its timing, and two mutants that the
+testbench cannot catch rest on them. The specification, section Integration rules, derives both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Rule
+     - What you must keep
+     - What rests on it
+   * - Clock ratio
+     - ``clk`` runs at ten times the frequency of ``rng_clk`` (1.0 GHz and 100 MHz), as the
+       block is timed and verified. A chip that scales the clocks must keep the ``rng_clk``
+       period between 5 and 16 ``clk`` periods.
+     - The minimum ``rst_n`` length of 64 ``clk`` cycles (at most 16), and the surviving
+       mutant of the register file's table-read flag (at least 5)
+   * - Line-write spacing
+     - Nothing beyond one pair per ``clk`` cycle at most, which the AXI4-Stream port gives. The
+       row accumulator's line writes close a cell span of 64 accepted pairs, so they are always
+       at least 64 cycles apart.
+     - The surviving mutant of the row accumulator's finalize grant, which needs a line write
+       within a finalize window of four cycles
+
+.. list-table:: Mutants that survive the testbench (sign-off mutants check, run 12)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no legal stimulus reaches it
+   * - ``rtl/shr_regs.sv``: ``tbl_we == 2'b00`` stuck at 1 in ``table_read``
+     - A table write then also raises the table-read flag, which sets the acknowledge again two
+       cycles later. That differs only if the synchronized ring request has fallen by then,
+       that is within three core cycles of being seen. The node holds a request until it has
+       seen the acknowledge, and even a ring reset holds it for one ``rng_clk`` period, which
+       the core sees for at least nine cycles at the ratio of ten.
+   * - ``rtl/shr_grid.sv``: ``line_write`` stuck at 0 in ``fin_grant``
+     - The finalizer is then granted the row accumulator during a line write. Its accesses
+       fall 41 and 44 cycles after it starts on a cell, while the next line write closes the
+       next span of 64 pairs, at least 64 cycles after that start.
+
 Port budgets
 ------------
 
@@ -112,141 +263,222 @@ Port budgets
    * - ``scan_in[15]``, ``scan_out[15]``
      - 4.5 ns on ``rng_clk``
      - 4.5 ns on ``rng_clk``
+   * - ``rst_n``, ``rng_rst_n``
+     - At most 1 ns to the reset synchronizer, no hold check
+     - The same
 
 The pixel budgets cover both sides of the abutted interface, that is the neighbour's launch
 path and the wire to the pin. Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and
 every port to be loaded with 5 fF. If your drivers are weaker or your loads heavier, the block
 must be timed again with your figures. ``rng_node_id`` must be tied to a constant, and
-``scan_en`` must be held at 0 in functional operation.
+``scan_en`` must be held at 0 in functional operation. On the layout of run 12 the worst setup
+slack at SS is +22.5 ps in ``func`` and +105.2 ps in ``shift``, and the worst hold slack is
++8.4 ps at FF.
 
 Pins
 ----
 
 Pins are placed by ``flow/2_pins.tcl`` two tracks apart (0.096 um), in groups by interface, with
-the names of each group in dictionary order. The positions below are pin centres in die
-coordinates, with the origin at the south-west corner, read from the placed database of run
-record *Run 04: trial netlist placed within the period*.
+the bits of every bus in rising order. The positions below are pin centres in die coordinates,
+with the origin at the south-west corner. The table is generated from the abstract of run 12 by
+``python3 scripts/pin_table.py views/korat_shr.lef --update doc/integration.rst``, and
+``make handoff`` writes every pin with its position to ``pins.csv``.
 
-.. list-table::
+.. Pin table begin
+
+.. list-table:: Pins of ``views/korat_shr.lef``, generated by ``scripts/pin_table.py``
    :header-rows: 1
-   :widths: 10 8 44 38
+   :widths: 10 8 30 8 8 36
 
    * - Edge
      - Layer
-     - Order
-     - Position
+     - Pins
+     - Count
+     - Dir.
+     - Pin centres (um)
    * - West
      - M4
-     - From south to north: ``s_axis_tdata[0]`` to ``s_axis_tdata[71]``, ``s_axis_tlast``,
-       ``s_axis_tready``, ``s_axis_tuser``, ``s_axis_tvalid``
-     - y = 186.732 to 193.932 um, just below level-1 bank 0, beside the input stage
+     - ``s_axis_tdata[71:0]``
+     - 72
+     - in
+     - y = 186.732 to 193.548, bit 0 first
+   * - West
+     - M4
+     - ``s_axis_tlast``
+     - 1
+     - in
+     - y = 193.644
+   * - West
+     - M4
+     - ``s_axis_tready``
+     - 1
+     - out
+     - y = 193.740
+   * - West
+     - M4
+     - ``s_axis_tuser``
+     - 1
+     - in
+     - y = 193.836
+   * - West
+     - M4
+     - ``s_axis_tvalid``
+     - 1
+     - in
+     - y = 193.932
    * - East
      - M4
-     - From south to north: ``m_axis_tdata[0]`` to ``m_axis_tdata[71]``, ``m_axis_tlast``,
-       ``m_axis_tready``, ``m_axis_tuser``, ``m_axis_tvalid``
-     - y = 97.548 to 104.748 um, around the boundary of the two lanes at 102.24 um
+     - ``m_axis_tdata[71:0]``
+     - 72
+     - out
+     - y = 97.548 to 104.364, bit 0 first
+   * - East
+     - M4
+     - ``m_axis_tlast``
+     - 1
+     - out
+     - y = 104.460
+   * - East
+     - M4
+     - ``m_axis_tready``
+     - 1
+     - in
+     - y = 104.556
+   * - East
+     - M4
+     - ``m_axis_tuser``
+     - 1
+     - out
+     - y = 104.652
+   * - East
+     - M4
+     - ``m_axis_tvalid``
+     - 1
+     - out
+     - y = 104.748
    * - North
      - M5
-     - From west to east: ``rng_in_data[0]`` to ``rng_in_data[55]``, ``rng_in_valid``,
-       ``rng_node_id[0]`` to ``rng_node_id[3]``, ``rng_out_data[0]`` to ``rng_out_data[55]``,
-       ``rng_out_valid``
-     - x = 38.412 to 49.644 um
+     - ``rng_in_data[55:0]``
+     - 56
+     - in
+     - x = 38.412 to 43.692, bit 0 first
    * - North
      - M5
-     - From west to east: ``clk``, ``rst_n``, ``rng_clk``, ``rng_rst_n``
-     - x = 51.948 to 52.236 um
+     - ``rng_in_valid``
+     - 1
+     - in
+     - x = 43.788
    * - North
      - M5
-     - From west to east: ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
-       ``scan_out[15]``
-     - x = 60.396 to 63.468 um
+     - ``rng_node_id[3:0]``
+     - 4
+     - in
+     - x = 43.884 to 44.172, bit 0 first
+   * - North
+     - M5
+     - ``rng_out_data[55:0]``
+     - 56
+     - out
+     - x = 44.268 to 49.548, bit 0 first
+   * - North
+     - M5
+     - ``rng_out_valid``
+     - 1
+     - out
+     - x = 49.644
+   * - North
+     - M5
+     - ``clk``
+     - 1
+     - in
+     - x = 51.948
+   * - North
+     - M5
+     - ``rst_n``
+     - 1
+     - in
+     - x = 52.044
+   * - North
+     - M5
+     - ``rng_clk``
+     - 1
+     - in
+     - x = 52.140
+   * - North
+     - M5
+     - ``rng_rst_n``
+     - 1
+     - in
+     - x = 52.236
+   * - North
+     - M5
+     - ``scan_en``
+     - 1
+     - in
+     - x = 60.396
+   * - North
+     - M5
+     - ``scan_in[15:0]``
+     - 16
+     - in
+     - x = 60.492 to 61.932, bit 0 first
+   * - North
+     - M5
+     - ``scan_out[15:0]``
+     - 16
+     - out
+     - x = 62.028 to 63.468, bit 0 first
+
+.. Pin table end
 
 The west group is held to y = 178.32 to 201.32 um and the east group to 90.24 to 114.24 um, and
 the north groups to 4% to 50%, 52% to 58% and 60% to 96% of the die width. The placer packs each
 group at the minimum spacing within its range, so the positions can move within these ranges
-when the pins are placed again. Take the final positions from the abstract.
+when the pins are placed again. Take the final positions from the abstract of the hand-off set.
 
-Power
------
+Pixel stream and latency
+------------------------
 
-The block's VDD and VSS pins are its M7 straps. They run north to south over the whole core
-height (y = 2.16 to 382.32 um), are 0.544 um wide, and stand 20 um apart for each net, as
-``flow/2_pdn.tcl`` places them.
+The pixel latency is 29 ``clk`` cycles. A pair whose input transfer completes at edge n
+completes its output transfer at edge n + 29 while ``m_axis_tready`` is high and the frame gate
+does not hold it. Both neighbours must delay their frame sideband by exactly 29 cycles. The
+testbench checks the value in every run, and the sign-off bench measured it as 29 in run 12.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
+With source and sink ready, one pair moves every cycle, inside lines and across line ends. When
+``m_axis_tready`` falls, the block takes at most one more pair and then holds
+``s_axis_tready`` low. The frame gate holds a start of frame until the previous frame's grid
+has been written. With the tens of lines of vertical blanking of normal video it never holds,
+and with none it holds for at most 160 cycles, or 190 after a commit. A start of frame also
+waits while the pause bit is set, so color correction sees ``s_axis_tready`` low for as long as
+a paused table load lasts.
 
-   * - Net
-     - Strap centres (x, um)
-   * - VSS
-     - 7.16, 27.16, 47.16, 67.16, 87.16
-   * - VDD
-     - 8.44, 28.44, 48.44, 68.44, 88.44
+Register ring programming
+-------------------------
 
-The chip's bumps must feed the M7 straps of each net at points no more than 40 um apart, in x
-and in y. The sign-off configuration takes as IR sources three straps of each net (VDD at 8.44,
-48.44 and 88.44 um, VSS at 27.16, 47.16 and 87.16 um), each fed at ten points 38.016 um apart
-from y = 21.168 um, as ``make power_sources`` prints them into ``signoff/korat_shr.toml``. If
-your bump map feeds the straps differently, the IR drop must be analysed again with your points.
+Every access is a request flit for this node's ``rng_node_id``. The first request of an access
+is always answered with retry. You repeat the identical request until it is answered with ok or
+error, and the identical repeat that collects the answer ends the access. Accesses are
+idempotent, so a repeat after a lost answer is harmless.
 
-The static IR drop must stay within 3% per rail inside the block. That is the block's share of
-the chip's budget, because the drop in your grid up to the feed points adds to it. The analysis
-assumes 3 mW for each fakeram7_2048x39 and 2 mW for each other macro, 20 mW in all for the nine
-macros. On the routed layout the worst static drop is 2.61% (18.3 mV) on VDD and 2.29%
-(16.1 mV) on VSS, both at the curve-table macros of lane 0, at 66.9 mW in all (run 12). The
-fakeram views are typical only, so these figures are estimates.
+Both gain curves live in tables that keep their contents through a core reset and are
+undefined after power-up, so you must load them before the first frame. Table accesses are
+carried out only while the table window is open, which is when the pipe is empty and no frame is
+in progress or a start of frame is held. To load the tables between frames:
 
-The power grid shares M6 and M7 with signals. Its straps take 14.3% of the M6 tracks and 6.7%
-of the M7 tracks on the final layout, against a limit of 20% on each (``scripts/check_targets.tcl``
-in run 12). The abstract blocks every layer that the
-block uses, so chip signals cannot be routed over the block on M1 to M7.
+1. Write CONTROL = 0x1 to set the pause bit. The frame in progress completes, and the gate then
+   holds the next start of frame.
+2. Read STATUS until bit 3 (table window open) reads 1.
+3. Write every entry of SHADOW_CURVE (0x1000 + i) and HIGHLIGHT_CURVE (0x1100 + i), with the
+   value in bits 15:0 and the slope in bits 31:16. Each write fills both lanes' copies.
+4. To change settings with the curves, write the staging registers now.
+5. Write CONTROL = 0x0 to clear the pause bit, or CONTROL = 0x2 to clear it and commit the
+   staging settings in the same access. The held frame then starts with the new curves and
+   settings.
 
-Hand-off views
---------------
-
-Every view is written under ``build/korat_shr/`` of the checkout (``DESIGN_DIR``), and the
-derived seven-layer platform under ``build/platform/asap7_m7/``. The abstract and both timing
-models of the signed-off layout are also committed in ``views/``, and the sign-off command
-checks that a rebuild gives the same files. ``make final`` routes the
-design, and ``make eco`` then buffers the ports, splits long clock leaves and repairs hold on the
-routed database. ``make views`` reads the database and netlist that ``make eco`` writes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - View
-     - File
-     - Made by
-   * - Metal stack
-     - ``flow/make_platform.py``, which derives ``build/platform/asap7_m7/`` from the installed
-       kit by removing V7 to Pad
-     - ``make platform``
-   * - Layout
-     - ``build/korat_shr/7_eco.gds``, checked for shapes above M7
-     - ``make eco``
-   * - Abstract
-     - ``build/korat_shr/views/korat_shr.lef``
-     - ``make views``
-   * - Timing models
-     - ``build/korat_shr/views/korat_shr_slow.lib`` (SS) and ``korat_shr_fast.lib`` (FF)
-     - ``make views``
-   * - Parasitics
-     - ``build/korat_shr/views/korat_shr_slow.spef`` and ``korat_shr_fast.spef``
-     - ``make views``
-   * - Netlist
-     - ``build/korat_shr/views/korat_shr.v``, the final netlist without fill cells
-     - ``make views``
-   * - Constraints
-     - ``build/korat_shr/views/korat_shr_func.sdc`` and ``korat_shr_shift.sdc``
-     - ``make views``
-
-The kit has one set of RC rules for every corner, so both parasitic files come from one
-extraction and are the same. The timing models are written with propagated clocks and without
-the port driving cells of the constraints, because the model would otherwise add the driver's
-delay to every arc. The SRAM views of the kit are typical only, so every timing figure through a
-macro is an estimate, and the constraints widen the SRAM derates to 10% for that reason.
+A table write outside the window is answered with retry until the window opens, so a load
+without the pause bit can be split across frames. Always set the pause bit for a load while
+pixels stream. Setting changes alone need no pause: write the staging registers and then
+CONTROL.commit, and the change applies from the next start of frame.
 
 Scan
 ----
@@ -257,36 +489,154 @@ west to east, and chain 15 holds the ``rng_clk`` flops. Each chain runs south th
 half of its column and back north through the east half, so both its ends lie near the north
 edge. The SRAMs are not on the chains.
 
-.. list-table::
+.. list-table:: Scan chains of the final netlist of run 12 (``scripts/scan_chains.py``)
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 26 14 18 18 24
 
    * - Chains
      - Clock
-     - Flops (run 04)
+     - Ports
+     - Flops each
+     - Data at ``scan_out``
    * - 0, 2, 4, 6, 8, 10, 12
      - ``clk``
-     - 624 each
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 624
+     - Unchanged
    * - 1, 3, 5, 7, 9, 11, 13, 14
      - ``clk``
-     - 625 each
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 625
+     - Inverted
    * - 15
      - ``rng_clk``
+     - ``scan_in[15]``, ``scan_out[15]``
      - 149
-   * - All
-     -
-     - 9,517
+     - Inverted
 
-In ``shift`` mode you hold ``scan_en`` at 1 and run both clocks at 100 MHz. ``scan_en`` is also
-the test enable of every clock gate, so every flop shifts. Chain 15 shifts on ``rng_clk`` and
-the others on ``clk``. The ASAP7 scan flops have only an inverted output, and each flop passes
-its scan input on inverted, so a chain inverts once for every flop on it, and once more for
-every inverter that repair may have placed on it. With buffers only, the chains of 624 flops
-pass their data unchanged, and those of 625 and 149 flops invert it. ``scripts/scan_chains.py``
-traces every chain in a netlist and writes its length and inversion. ``make signoff`` runs it
-on the final netlist before the scan shift simulation and writes the table to
-``build/scan_shift/chains.txt``. Use that table for your test patterns, because the lengths
-above are from placement.
+The chains hold 9,517 flops in all. In ``shift`` mode you hold ``scan_en`` at 1 and run both
+clocks at 100 MHz. ``scan_en`` is also the test enable of every clock gate, so every flop
+shifts. The ASAP7 scan flops have only an inverted output, and each flop passes its scan input
+on inverted, so a chain inverts once for every flop on it and once more for every inverter that
+repair may have placed on it. ``python3 scripts/scan_chains.py build/korat_shr/7_eco.v FILE``
+traces every chain of a netlist and writes its number, length and inversion (1 for inverted) to
+FILE, and ``make signoff`` writes that table to ``build/scan_shift/chains.txt`` before the scan
+shift simulation. Use that table for your test patterns when the block is built again.
+
+Power and IR drop
+-----------------
+
+The block's VDD and VSS pins are its M7 straps, which run north to south over the whole core
+height (y = 2.16 to 382.32 um). The chip's bumps must feed the M7 straps of each net at points no
+more than 40 um apart, in x and in y. The sign-off configuration takes as IR sources three straps
+of each net (VDD at 8.44, 48.44 and 88.44 um, VSS at 27.16, 47.16 and 87.16 um), each fed at ten
+points 38.016 um apart from y = 21.168 um, as ``make power_sources`` prints them into
+``signoff/korat_shr.toml``. If your bump map feeds the straps differently, the IR drop must be
+analysed again with your points.
+
+The power is the sign-off command's, on the final netlist with extracted parasitics at TT,
+with the activity of the testbench's sustained workload run at 1.0 GHz. Run 12 gave 66.9 mW.
+Of that, 45.4 mW is macro power, which the sign-off power adds up from two sources for each of
+the nine macros:
+
+.. list-table:: Macro power in the sign-off power run (run 12)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Source
+     - Per fakeram7_2048x39
+     - Per other macro
+     - Nine macros
+   * - The fakeram Liberty view (1.345 pJ per clock edge at 1.0 GHz, and 0.129 mW of leakage)
+     - 2.82 mW
+     - 2.82 mW
+     - 25.4 mW
+   * - The specification's power per macro, which the locked limits add to each instance
+     - 3 mW
+     - 2 mW
+     - 20 mW
+   * - Analysed
+     - 5.82 mW
+     - 4.82 mW
+     - 45.4 mW
+
+The specification's figure is meant as each macro's whole power, and the SRAM view adds its own
+on top, so the analysis charges every macro 2.4 to 2.9 times the specification's figure. The
+standard cells draw the other 21.5 mW. At the specification's macro power the block would draw
+about 41.5 mW.
+
+The static IR drop must stay within 3% per rail inside the block. That is the block's share of
+the chip's budget, because the drop in your grid up to the feed points adds to it. On the routed
+layout of run 12, at 66.9 mW, the worst static drop is 2.61% (18.3 mV) on VDD, at the highlight
+table of lane 0, and 2.29% (16.1 mV) on VSS, at the shadow table of lane 0. Both worst points lie
+at curve-table macros, which the analysis charges with 4.82 mW against the specification's
+2 mW, so the figures are conservative for the specification's power. A run at the
+specification's macro power alone has not been made. The fakeram views are typical only, so
+every power and IR-drop figure here is an estimate.
+
+Power-grid tracks
+-----------------
+
+The power grid shares M6 and M7 with signals. ``scripts/strap_tracks.tcl`` measures the straps
+on the final layout (``make strap_tracks``, and ``make handoff`` writes its report to
+``strap_tracks.txt``). A track counts as taken where a strap lies closer to it than half a wire
+width plus the layer's spacing, the same measurement by which ``scripts/check_targets.tcl``
+checks the share in ``make signoff``. Run 12 gave:
+
+.. list-table:: Supply straps on the final layout of run 12
+   :header-rows: 1
+   :widths: 10 10 14 14 22 30
+
+   * - Layer
+     - Net
+     - Width
+     - Pitch
+     - First centre
+     - Tracks taken
+   * - M6
+     - VDD
+     - 0.288 um
+     - 5.4 um
+     - y = 3.057 um
+     - 426 of 5,940
+   * - M6
+     - VSS
+     - 0.288 um
+     - 5.4 um
+     - y = 2.673 um
+     - 426 of 5,940
+   * - M7
+     - VDD
+     - 0.544 um
+     - 20 um
+     - x = 8.440 um
+     - 50 of 1,485
+   * - M7
+     - VSS
+     - 0.544 um
+     - 20 um
+     - x = 7.160 um
+     - 50 of 1,485
+
+The straps take 852 of the 5,940 M6 tracks over the core (14.3%) and 100 of the 1,485 M7 tracks
+(6.7%), so the grid stays within the specification's share of 20% on each layer. The M6 straps
+run east to west over the whole core width and the M7 straps north to south over the whole core
+height. Check your bump map against the M7 strap centres:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Net
+     - M7 strap centres (x, um)
+   * - VSS
+     - 7.16, 27.16, 47.16, 67.16, 87.16
+   * - VDD
+     - 8.44, 28.44, 48.44, 68.44, 88.44
+
+Each net's straps stand 20 um apart, so every bump column of a 40 um map finds a strap of each
+net within 10 um. The abstract blocks every layer that the block uses, so chip signals cannot be
+routed over the block on M1 to M7.
 
 What is still open
 ------------------
@@ -307,16 +657,21 @@ stay open.
        few inputs at 11 to 13 (``python3 model/shr_log2.py``). It matters only if the block is
        built again at another width.
    * - Macro views
-     - The fakeram macros have typical views only. Timing through them is derated, and their
-       power is the specification's figure per macro, so the IR drop and power are estimates.
+     - The fakeram macros have typical views only and no layout. Timing through them is
+       derated, their power is the sum of their Liberty power and the specification's figure,
+       and the GDS holds them as empty cells, so power, IR drop and timing through them are
+       estimates.
    * - Height commit
      - After a commit that raises HEIGHT by exactly one, a line without TUSER that runs straight
        into the next start of frame makes the following frame pass uncorrected. Avoid a height
        change of one between frames until the RTL is corrected, or send the frame start without a
        stray line ahead of it. The testbench run ``+test=outside_commit`` fails on this.
    * - Mutants
-     - Two mutants of the RTL survive the benches, in the register file's table-read flag and the
-       row accumulator's finalize grant, and no legal stimulus reaches either.
+     - Two mutants of the RTL survive the benches. No legal stimulus reaches either while the
+       rules above hold.
+   * - Constraints
+     - The SDC files source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, and there is
+       no timing model for ``shift``.
    * - Instance count
      - The block places 79,331 cells, above the estimate of about 50,000, at the narrowest
        log-luma width.
