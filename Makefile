@@ -137,6 +137,16 @@ strap_tracks: $(DESIGN_DIR)/7_eco.odb
 	mkdir -p $(DESIGN_DIR)/logs
 	STRAP_DB=$(DESIGN_DIR)/7_eco.odb $(OPENROAD) -log $(DESIGN_DIR)/logs/strap_tracks.log scripts/strap_tracks.tcl
 
+# Pin table of the committed abstract, written into the integration notes
+.PHONY: pin_table unit_cells
+pin_table:
+	python3 scripts/pin_table.py views/korat_shr.lef --update doc/integration.rst
+
+# Synthesized cells by unit, written into the specification
+unit_cells: $(DESIGN_DIR)/1_synth.odb
+	mkdir -p $(DESIGN_DIR)/logs
+	UNIT_DB=$(DESIGN_DIR)/1_synth.odb UNIT_DOC=doc/spec.rst $(OPENROAD) -log $(DESIGN_DIR)/logs/unit_cells.log scripts/unit_cells.tcl
+
 # Hand-off set in one folder, with its manifest
 handoff: $(VIEW_FILES) $(DESIGN_DIR)/7_eco.gds
 	DESIGN_DIR=$(DESIGN_DIR) NUM_CORES=$(NUM_CORES) scripts/handoff.sh

@@ -638,6 +638,70 @@ raise a new request. After its reset the node raises a request only when the syn
 acknowledge and busy are both low, so it never takes the late acknowledge of an access cut by
 its reset for a new one.
 
+Integration rules
+-----------------
+
+Two rules hold the register ring and the grid builder to timings that the testbench does not
+vary. Every testbench run and the timing sign-off use one clock ratio, and the line writes of
+the row accumulator are spaced by the pixel stream itself. Two mutants of the RTL survive the
+benches because of these rules, and the Korat-SHR chip integration document repeats both rules
+for the chip.
+
+Clock ratio
+~~~~~~~~~~~
+
+``clk`` runs at ten times the frequency of ``rng_clk`` (1.0 GHz and 100 MHz). Other ratios are
+not simulated. From the handshake, the ``rng_clk`` period must lie between 5 and 16 ``clk``
+periods:
+
+* The minimum ``rst_n`` length of 64 ``clk`` cycles must cover the four ``rng_clk`` periods in
+  which the ring node can still synchronize an acknowledge that the reset cuts and capture its
+  read data (section Resets). That holds while the ``rng_clk`` period is at most 16 ``clk``
+  periods.
+* The node changes ``req`` only at ``rng_clk`` edges. It holds a request until it has seen the
+  acknowledge through its own synchronizer, and even a ring reset that cuts the access holds it
+  for one ``rng_clk`` period. The core's two-flop synchronizer therefore shows a request for at
+  least one cycle fewer than the ratio, nine cycles at the ratio of ten. The register file's
+  table-read flag acts within the three cycles after the request is seen, so a request of four
+  cycles or more is enough, which needs a ratio of at least 5.
+
+Line-write spacing
+~~~~~~~~~~~~~~~~~~
+
+The row accumulator's single port serves, in this order, the line writes, the line reads and
+the finalizer, which is granted the port only when neither of the others uses it. A line write
+closes a cell span, a fixed number of cycles after the span's last pair has been taken, and the
+next one needs the 64 pairs of the next span. Pairs that do not feed the grid (outside a frame,
+clamped or on a long frame) are not counted, and the input accepts at most one pair per cycle, so
+line writes are at least 64 cycles apart for every stream, with any line length, blanking,
+stall or error.
+
+The finalizer starts on a cell in the cycle after its span closes and reads and writes the
+row accumulator 41 and 44 cycles later at LOG_BITS 10 (47 and 50 at LOG_BITS 12 and 13). A line
+read can delay them by one cycle, and both still come before the next line write can. This rule binds the design rather than the
+chip. It must be checked again if the cell span, the input rate or the finalizer's phases
+change.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why it survives
+   * - ``rtl/shr_regs.sv``, ``tbl_we == 2'b00`` stuck at 1 in ``table_read``
+     - A table write also raises the table-read flag, which sets the acknowledge again two
+       cycles after it first rose. The acknowledge is still high then unless the synchronized
+       request lasted three cycles or less, and at the ratio of ten it lasts at least nine
+       (rule Clock ratio).
+   * - ``rtl/shr_grid.sv``, ``line_write`` stuck at 0 in ``fin_grant``
+     - The finalizer is granted the port during a line write, which keeps the address and data.
+       That differs only if a finalizer access meets a line write, and the finalizer's accesses
+       end 44 cycles after its start while the next line write comes at least 64 cycles after
+       it (rule Line-write spacing).
+
 Floorplan
 ---------
 
@@ -647,6 +711,90 @@ synthesized area at 52% starting utilization, and the outline below comes from t
 netlist at L = 10 of run record *Run 04: trial netlist placed within the period*. It is fixed
 at the RTL freeze (commit ``f18d857``): the floorplan script holds it as fixed sizes and no
 longer follows the area of the netlist.
+
+Size
+~~~~
+
+The synthesized netlist of run 12 (commit ``4078ba4``, RTL of ``f18d857``, LOG_BITS 10) holds
+69,881 cells with 9,091 um2 of area and the nine macros. Registers keep their hierarchical names
+through flattening, and ``scripts/unit_cells.tcl`` counts every other cell with the unit of the
+nearest register or macro that it feeds. A cell that feeds two units counts once, with the unit
+that is reached first, so the totals are exact and the split between units is approximate (the
+two lanes, built from the same RTL, differ by 1,725 cells). The last column adds the area that
+scan replacement gives every flop when it swaps the DFFHQN for the SDFH of the same size.
+
+.. Unit table begin
+
+.. list-table:: Synthesized cells by unit, from ``build/korat_shr/1_synth.odb`` by ``scripts/unit_cells.tcl``
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - With scan flops (um2)
+   * - Input
+     - 751
+     - 247
+     - 123
+     - 141
+   * - Grid builder (and 5 macros)
+     - 4875
+     - 727
+     - 645
+     - 698
+   * - Fetch
+     - 11352
+     - 1766
+     - 1521
+     - 1650
+   * - Lane 0 (and 2 macros)
+     - 23140
+     - 2042
+     - 2866
+     - 3015
+   * - Lane 1 (and 2 macros)
+     - 21415
+     - 2030
+     - 2703
+     - 2851
+   * - Gain limiter
+     - 1140
+     - 44
+     - 129
+     - 132
+   * - Pixel delay lines
+     - 4142
+     - 1991
+     - 695
+     - 841
+   * - Output
+     - 516
+     - 155
+     - 72
+     - 83
+   * - Ring and registers
+     - 2550
+     - 515
+     - 337
+     - 374
+   * - All
+     - 69881
+     - 9517
+     - 9091
+     - 9785
+
+.. Unit table end
+
+After an RTL change, rebuild the netlist with ``make synth`` and renew the table with
+``make unit_cells``, which rewrites it in this document, and then change the run named above.
+
+The first estimate was 50,000 placed instances with about 8,000 scan flops. Synthesis gives
+69,881 cells and 9,517 flops at the narrowest log-luma width, the two lanes alone hold 44,555
+cells, and placement adds port, repair, clock-tree and hold buffers. The placed design of run 12
+holds 79,331 cells without fill, taps and macros, 59% above the estimate. That is the planned
+size, and it stays within the locked ceiling of 100,000 cells.
 
 Outline
 ~~~~~~~
@@ -792,10 +940,14 @@ Straps may take at most 20% of the tracks on M6 and on M7. They take 14.3% of th
 straps stand 20 um apart, so the chip's bumps, which feed M7 at points no more than 40 um
 apart, always find a strap of each net.
 These feed points are the sources for the static IR drop, which must stay within 3% per rail.
-The macros draw 3 mW per fakeram7_2048x39 and 2 mW per other macro, 20 mW in all. The drop is
-expected to be highest at a table pair midway between feed points (about 2.1% by estimate).
-On the routed layout it is 2.61% on VDD, at a curve-table macro of lane 0 (run record *Run 12:
-make signoff from an empty build folder at the hold margin*).
+The specification assumes 3 mW per fakeram7_2048x39 and 2 mW per other macro, 20 mW in all. The
+sign-off power run adds these figures to the power of the SRAM views themselves, so it charges
+the nine macros 45.4 mW and the IR drop it gives is conservative (the Korat-SHR chip integration
+document, section Power and IR drop). The drop was expected to be highest at a table pair
+midway between feed points (about 2.1% by estimate, with 20 mW of macro power). On the routed
+layout it is 2.61% (18.3 mV) on VDD and 2.29% (16.1 mV) on VSS, at the curve-table macros of
+lane 0, at 66.9 mW in all, an estimate (run record *Run 12: make signoff from an empty build
+folder at the hold margin*).
 
 Clocking
 ~~~~~~~~
