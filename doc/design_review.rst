@@ -124,5 +124,19 @@ Margins without a fault
 
 The stall register's path to ``s_axis_tready`` at the west edge is about 870 ps of the 1,000 ps
 period by estimate, and the static IR drop at a table pair midway between feed points about 2.1%
-against 3%. The stall path meets the period at placement in Run 04. The IR drop is not measured
-yet.
+against 3%. The stall path meets the period at placement in Run 04.
+
+The IR drop was measured by the sign-off command on the routed layout of run 12 (commit
+``4078ba4``). The worst static drop is 2.61% (18.3 mV) on VDD, at the highlight table of lane 0,
+and 2.29% (16.1 mV) on VSS, at the shadow table of lane 0, at 66.9 mW. As the plan expected, the
+worst points lie at a curve-table pair, and both rails stay within 3%. The figures are estimates,
+because they rest on the fakeram views, which are typical only.
+
+The estimate of 2.1% assumed the specification's macro power, 3 mW per fakeram7_2048x39 and
+2 mW per other macro, 20 mW in all. The sign-off power run charges the macros 45.4 mW, because
+it adds the specification's figure of each macro to the power that the macro's Liberty view
+gives, 2.82 mW for every macro (1.345 pJ per clock edge at 1.0 GHz and 0.129 mW of leakage).
+Each curve table therefore draws 4.82 mW in the analysis against the specification's 2 mW, and
+the block 66.9 mW against about 41.5 mW with the specification's macro power. The measured drop
+is therefore conservative for the power that the specification assumes. A run at that power
+alone has not been made.
