@@ -59,7 +59,7 @@ manifest=$HANDOFF_DIR/MANIFEST
 {
     echo "Korat-SHR hand-off set"
     echo "commit: $commit"
-    echo "database: $(realpath --relative-to=. "$DESIGN_DIR/7_eco.odb"), sha256 $(sha256sum "$DESIGN_DIR/7_eco.odb" | cut -d ' ' -f 1)"
+    echo "database: $(realpath -s --relative-to=. "$DESIGN_DIR/7_eco.odb"), sha256 $(sha256sum "$DESIGN_DIR/7_eco.odb" | cut -d ' ' -f 1)"
     echo
     printf "%-22s %12s  %s\n" file bytes sha256
     for path in "$HANDOFF_DIR"/*; do
