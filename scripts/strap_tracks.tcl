@@ -32,7 +32,7 @@ if {[catch {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
-    say "database [string map [list $project_dir/ {}] [file normalize $database]]"
+    say "database [string map [list $project_dir/ {}] $database]"
     say "core x [um [$core xMin]] to [um [$core xMax]] um, y [um [$core yMin]] to [um [$core yMax]] um"
 
     # Measure each layer that the grid shares with signals
