@@ -100,10 +100,15 @@ must either source that file or replace each ``at_mean_arrival`` call with the m
 delays given below. The timing models are written for ``func`` only. For ``shift`` at the chip
 level, time the netlist with its parasitics and ``korat_shr_shift.sdc``.
 
-Run 12 gave this set (``make handoff NUM_CORES=3`` on the build of run 12, in a checkout of the
-commit named in the manifest):
+Run 12 gave this set (``make handoff NUM_CORES=3`` on the build of run 12, in a checkout of
+commit ``60f46228d0d7``, whose RTL and flow stages equal those of ``4078ba4``, so that nothing was
+rebuilt):
 
 .. code-block:: text
+
+   Korat-SHR hand-off set
+   commit: 60f46228d0d7
+   database: build/korat_shr/7_eco.odb, sha256 9169f40c06af602696eee9b9adb623f46ff4c3336d190c656a61e2e69f5b245a
 
    file                          bytes  sha256
    korat_shr.gds             120000906  d5de84cd7494101deab38136eaf9d8b5bac33b9520515816cf11ceddf52ff422
@@ -116,6 +121,9 @@ commit named in the manifest):
    korat_shr_slow.lib           254859  271e8135e94c46380b91719fb6e13774c11ca9056f3cb671a288233b945b031e
    korat_shr_slow.spef       111567868  e390ad31a5311d5f9af0abe3dca46202ed66a95a8f7d674e754593115b224315
    make_platform.py               6779  ca3bf5745a5c93d2a0a4508966b048c3aed4ac2aa2991a24d26e3ebabecc4bd8
+   pins.csv                      11779  e4bf00083c4d19642b92edb9ab30fcf24e8de962fbbacb990a103f4b480a79fd
+   pins.rst                       2540  20bcdd1b14c1e6729d91350aeaa39f164ff7ec351fc36f9fcb19f7422170ac79
+   strap_tracks.txt                973  eacb451d8801fc7cf65030b4bf467d084f7e89185bd2a5fa4469de0c6967532f
 
 Clocks and resets
 -----------------
