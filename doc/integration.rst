@@ -35,8 +35,9 @@ database beside it.
      - Rests on
    * - Metal stack
      - ``make_platform.py``
-     - The committed script ``flow/make_platform.py`` itself. Run it with an output folder to
-       derive the seven-layer platform from your installed kit.
+     - The committed script ``flow/make_platform.py`` itself. Run
+       ``python3 make_platform.py FOLDER`` with ``FLOW_HOME`` set to derive the seven-layer
+       platform from your installed kit.
      - Every corner
      - The ASAP7 platform of OpenROAD-flow-scripts, from which it removes V7, M8, V8, M9, V9
        and Pad and the vias that use them
@@ -450,15 +451,16 @@ Pixel stream and latency
 The pixel latency is 29 ``clk`` cycles. A pair whose input transfer completes at edge n
 completes its output transfer at edge n + 29 while ``m_axis_tready`` is high and the frame gate
 does not hold it. Both neighbours must delay their frame sideband by exactly 29 cycles. The
-testbench checks the value in every run, and the sign-off bench measured it as 29 in run 12.
+testbench checks the value in every run, and the sign-off bench measured 29 cycles for every
+pair in run 12.
 
 With source and sink ready, one pair moves every cycle, inside lines and across line ends. When
 ``m_axis_tready`` falls, the block takes at most one more pair and then holds
 ``s_axis_tready`` low. The frame gate holds a start of frame until the previous frame's grid
-has been written. With the tens of lines of vertical blanking of normal video it never holds,
-and with none it holds for at most 160 cycles, or 190 after a commit. A start of frame also
-waits while the pause bit is set, so color correction sees ``s_axis_tready`` low for as long as
-a paused table load lasts.
+has been written. With the tens of lines of vertical blanking of normal video it never holds.
+With none, the testbench allows it 160 cycles, or 190 after a commit, and the sign-off bench
+measured a hold of 71 cycles in run 12. A start of frame also waits while the pause bit is set,
+so color correction sees ``s_axis_tready`` low for as long as a paused table load lasts.
 
 Register ring programming
 -------------------------
