@@ -676,11 +676,11 @@ clamped or on a long frame) are not counted, and the input accepts at most one p
 line writes are at least 64 cycles apart for every stream, with any line length, blanking,
 stall or error.
 
-The finalizer starts on a cell in the cycle after its span closes and reads and writes the
-row accumulator 41 and 44 cycles later at LOG_BITS 10 (47 and 50 at LOG_BITS 12 and 13). A line
-read can delay them by one cycle, and both still come before the next line write can. This rule binds the design rather than the
-chip. It must be checked again if the cell span, the input rate or the finalizer's phases
-change.
+On the last line of a band the finalizer starts on a cell in the cycle in which the cell's span
+closes, and reads and writes the row accumulator 41 and 44 cycles later at LOG_BITS 10 (47 and
+50 at LOG_BITS 12 and 13). A line read can delay them by one cycle, and both still come before
+the next line write can. This rule binds the design rather than the chip. It must be checked
+again if the cell span, the input rate or the finalizer's phases change.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -697,8 +697,9 @@ Surviving mutants
        request lasted three cycles or less, and at the ratio of ten it lasts at least nine
        (rule Clock ratio).
    * - ``rtl/shr_grid.sv``, ``line_write`` stuck at 0 in ``fin_grant``
-     - The finalizer is granted the port during a line write, which keeps the address and data.
-       That differs only if a finalizer access meets a line write, and the finalizer's accesses
+     - The finalizer is granted the port during a line write, which keeps the port's address
+       and data, so the finalizer's access is lost. That differs only if a finalizer access
+       meets a line write, and the finalizer's accesses
        end 44 cycles after its start while the next line write comes at least 64 cycles after
        it (rule Line-write spacing).
 
@@ -716,12 +717,13 @@ Size
 ~~~~
 
 The synthesized netlist of run 12 (commit ``4078ba4``, RTL of ``f18d857``, LOG_BITS 10) holds
-69,881 cells with 9,091 um2 of area and the nine macros. Registers keep their hierarchical names
-through flattening, and ``scripts/unit_cells.tcl`` counts every other cell with the unit of the
-nearest register or macro that it feeds. A cell that feeds two units counts once, with the unit
-that is reached first, so the totals are exact and the split between units is approximate (the
-two lanes, built from the same RTL, differ by 1,725 cells). The last column adds the area that
-scan replacement gives every flop when it swaps the DFFHQN for the SDFH of the same size.
+69,881 cells with 9,091 um2 of area, and the nine macros. Its 9,517 registers, 174 clock gates
+and nine macros keep their hierarchical names through flattening, and ``scripts/unit_cells.tcl``
+counts every other cell with the unit of the nearest named cell that it feeds. A cell that feeds
+two units counts once, with the unit that is reached first, so the totals are exact and the
+split between units is approximate (the two lanes, built from the same RTL, differ by 1,725
+cells). The last column adds the area that scan replacement gives every flop when it swaps the
+DFFHQN for the SDFH of the same size.
 
 .. Unit table begin
 
