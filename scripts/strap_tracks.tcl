@@ -59,9 +59,14 @@ if {[catch {
             }
             set centres {}
             set widths {}
+            set starts {}
+            set ends {}
             foreach strap $straps {
-                lappend centres [lindex $strap 0]
-                lappend widths [um [lindex $strap 1]]
+                lassign $strap centre width start end
+                lappend centres $centre
+                lappend widths [um $width]
+                lappend starts [um $start]
+                lappend ends [um $end]
             }
             set pitches {}
             for {set i 1} {$i < [llength $centres]} {incr i} {
@@ -75,6 +80,8 @@ if {[catch {
             say [format "  %s: %d straps, width %s um, pitch %s um, first centre %s = %s um (offset %s um from the core edge), %d tracks taken" \
                 $net_name [llength $straps] [join [lsort -unique -real $widths] /] [join $pitches /] $axis \
                 [um [lindex $centres 0]] [um [expr {[lindex $centres 0] - $core_low}]] $taken]
+            set along [expr {$axis eq "y" ? "x" : "y"}]
+            say "  $net_name straps run over $along = [lindex [lsort -real $starts] 0] to [lindex [lsort -real $ends] end] um, and every one covers [lindex [lsort -real $starts] end] to [lindex [lsort -real $ends] 0] um"
             if {$layer_name eq "M7"} {
                 set positions {}
                 foreach centre $centres {
