@@ -102,13 +102,13 @@ delays given below. The timing models are written for ``func`` only. For ``shift
 level, time the netlist with its parasitics and ``korat_shr_shift.sdc``.
 
 Run 12 gave this set (``make handoff NUM_CORES=3`` on the build of run 12, in a checkout of
-commit ``60f46228d0d7``, whose RTL and flow stages equal those of ``4078ba4``, so that nothing was
+commit ``6162406147c1``, whose RTL and flow stages equal those of ``4078ba4``, so that nothing was
 rebuilt):
 
 .. code-block:: text
 
    Korat-SHR hand-off set
-   commit: 60f46228d0d7
+   commit: 6162406147c1
    database: build/korat_shr/7_eco.odb, sha256 9169f40c06af602696eee9b9adb623f46ff4c3336d190c656a61e2e69f5b245a
 
    file                          bytes  sha256
@@ -124,7 +124,7 @@ rebuilt):
    make_platform.py               6779  ca3bf5745a5c93d2a0a4508966b048c3aed4ac2aa2991a24d26e3ebabecc4bd8
    pins.csv                      11779  e4bf00083c4d19642b92edb9ab30fcf24e8de962fbbacb990a103f4b480a79fd
    pins.rst                       2540  20bcdd1b14c1e6729d91350aeaa39f164ff7ec351fc36f9fcb19f7422170ac79
-   strap_tracks.txt                973  eacb451d8801fc7cf65030b4bf467d084f7e89185bd2a5fa4469de0c6967532f
+   strap_tracks.txt               1321  97054d8a5419f5f1c9ea2daa88f64ff74ad684472ddf86a7a8f6f93fdd2f32f8
 
 Clocks and resets
 -----------------
@@ -537,7 +537,7 @@ Power and IR drop
 -----------------
 
 The block's VDD and VSS pins are its M7 straps, which run north to south over the whole core
-height (y = 2.16 to 382.32 um). The chip's bumps must feed the M7 straps of each net at points no
+height. The chip's bumps must feed the M7 straps of each net at points no
 more than 40 um apart, in x and in y. The sign-off configuration takes as IR sources three straps
 of each net (VDD at 8.44, 48.44 and 88.44 um, VSS at 27.16, 47.16 and 87.16 um), each fed at ten
 points 38.016 um apart from y = 21.168 um, as ``make power_sources`` prints them into
@@ -571,7 +571,7 @@ the nine macros:
      - 45.4 mW
 
 The specification's figure is meant as each macro's whole power, and the SRAM view adds its own
-on top, so the analysis charges every macro 2.4 to 2.9 times the specification's figure. The
+on top, so the analysis charges every macro 1.9 to 2.4 times the specification's figure. The
 standard cells draw the other 21.5 mW. At the specification's macro power the block would draw
 about 41.5 mW.
 
@@ -630,8 +630,9 @@ checks the share in ``make signoff``. Run 12 gave:
 
 The straps take 852 of the 5,940 M6 tracks over the core (14.3%) and 100 of the 1,485 M7 tracks
 (6.7%), so the grid stays within the specification's share of 20% on each layer. The M6 straps
-run east to west over the whole core width and the M7 straps north to south over the whole core
-height. Check your bump map against the M7 strap centres:
+run east to west between x = 2.40 and 95.38 um, and every one of them covers at least the span
+between its net's outer M7 straps. The M7 straps run north to south over the whole core height
+(y = 2.15 to 382.33 um). Check your bump map against the M7 strap centres:
 
 .. list-table::
    :header-rows: 1
