@@ -136,7 +136,7 @@ The estimate of 2.1% assumed the specification's macro power, 3 mW per fakeram7_
 2 mW per other macro, 20 mW in all. The sign-off power run charges the macros 45.4 mW, because
 it adds the specification's figure of each macro to the power that the macro's Liberty view
 gives, 2.82 mW for every macro (1.345 pJ per clock edge at 1.0 GHz and 0.129 mW of leakage).
-Each curve table therefore draws 4.82 mW in the analysis against the specification's 2 mW, and
-the block 66.9 mW against about 41.5 mW with the specification's macro power. The measured drop
-is therefore conservative for the power that the specification assumes. A run at that power
-alone has not been made.
+Each curve table draws 4.82 mW in the analysis against the specification's 2 mW, and the block
+66.9 mW against about 41.5 mW with the specification's macro power, so the measured drop is
+conservative for the power that the specification assumes. A run at that power alone has not
+been made.
