@@ -127,9 +127,9 @@ $(VIEWS_DIR)/korat_shr.v: $(STAMP_DIR)/views
 	mkdir -p $(VIEWS_DIR)
 	cp $(DESIGN_DIR)/7_eco.v $@
 
-$(VIEWS_DIR)/korat_shr_%.sdc: $(STAMP_DIR)/views
-	mkdir -p $(VIEWS_DIR)
-	cp flow/korat_shr_$*.sdc $@
+# Constraints with the port budgets resolved against the layout's clock arrivals
+$(VIEWS_DIR)/korat_shr_%.sdc: $(VIEWS_DIR)/korat_shr_slow.spef
+	$(VIEW_ENV) VIEW=sdc MODE=$* $(OPENROAD) -log $(DESIGN_DIR)/logs/view_sdc_$*.log flow/views.tcl
 
 # Power-grid track share on M6 and M7 of the final layout
 .PHONY: strap_tracks handoff

@@ -49,10 +49,11 @@ database beside it.
      - ``7_eco.odb``
    * - Constraints
      - ``korat_shr_func.sdc``, ``korat_shr_shift.sdc``
-     - Copies of ``flow/korat_shr_func.sdc`` and ``flow/korat_shr_shift.sdc``
+     - ``write_sdc`` in ``flow/views.tcl``, after ``flow/korat_shr_func.sdc`` or
+       ``flow/korat_shr_shift.sdc`` is read on the final layout with its SS parasitics, so that
+       every port budget counts from a named register clock pin (``-reference_pin``)
      - ``func``, ``shift``
-     - The port budgets of the specification. They source ``/opt/signoff/sdc.tcl`` of the
-       sign-off command (see below).
+     - The port budgets of the specification and the clock arrivals of ``7_eco.odb``
    * - Abstract
      - ``korat_shr.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/views.tcl``
@@ -95,11 +96,14 @@ and the sign-off command checks that a rebuild gives the same files. The power a
 figures below rest on the fakeram views and the specification's power per macro, so they are
 estimates too.
 
-The constraints count the port budgets from the mean clock arrival at the block's registers,
-which they take from ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``. A chip-level timing run
-must either source that file or replace each ``at_mean_arrival`` call with the mean insertion
-delays given below. The timing models are written for ``func`` only. For ``shift`` at the chip
-level, time the netlist with its parasitics and ``korat_shr_shift.sdc``.
+The project's own constraints count the port budgets from the mean clock arrival at the
+block's registers, which the sign-off installation's ``at_mean_arrival`` finds on the layout. The
+hand-off SDC files hold the result: each input and output delay names the register clock pin
+whose arrival is nearest the mean, so they need no script of the sign-off installation. Read
+them with the block's netlist and parasitics (SS: ``korat_shr_func.sdc`` on ``7_eco.odb`` gave
+the same worst setup slack as sign-off, +22.46 ps, in run 12's build). The timing models are
+written for ``func`` only. For ``shift`` at the chip level, time the netlist with its
+parasitics and ``korat_shr_shift.sdc``.
 
 Run 12 gave this set (``make handoff NUM_CORES=3`` on the build of run 12, in a checkout of
 commit ``6162406147c1``, whose RTL and flow stages equal those of ``4078ba4``, so that nothing was
@@ -681,8 +685,7 @@ stay open.
      - Two mutants of the RTL survive the benches. No legal stimulus reaches either while the
        rules above hold.
    * - Constraints
-     - The SDC files source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, and there is
-       no timing model for ``shift``.
+     - There is no timing model for ``shift``. Time scan shift at the chip on the netlist.
    * - Instance count
      - The block places 79,331 cells, above the estimate of about 50,000, at the narrowest
        log-luma width.

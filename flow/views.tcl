@@ -83,6 +83,23 @@ switch -- $view {
         mark_generated $views_dir/korat_shr_$corner.lib "/*" " */"
         puts "views: wrote $views_dir/korat_shr_$corner.lib"
     }
+    sdc {
+        # Resolve the port budgets against this layout's clock arrivals, so that the hand-off SDC
+        # names its reference pins directly and needs no script of the sign-off installation
+        set mode $::env(MODE)
+        read_corner SS
+        read_db $database
+        read_spef $views_dir/korat_shr_slow.spef
+        set ::clock_tree_built 1
+        read_sdc $project_dir/flow/korat_shr_$mode.sdc
+        set_propagated_clock [all_clocks]
+        write_sdc -no_timestamp $views_dir/korat_shr_$mode.sdc
+        if {![file exists $views_dir/korat_shr_$mode.sdc]} {
+            error "views: no constraints written for $mode"
+        }
+        mark_generated $views_dir/korat_shr_$mode.sdc "#" " (mode $mode, port budgets resolved at SS)"
+        puts "views: wrote $views_dir/korat_shr_$mode.sdc"
+    }
     default {
         error "views: unknown view $view"
     }
