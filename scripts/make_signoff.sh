@@ -122,6 +122,7 @@ run_check gds_layers "$PYTHON" scripts/check_gds_layers.py "$DESIGN_DIR/7_eco.gd
 run_check targets openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_targets.tcl
 run_check scan_shift scripts/scan_shift.sh "$DESIGN_DIR/7_eco.v"
 run_check floorplan make check_floorplan
+run_check handoff make handoff
 
 # List every miss, marking those that stand in signoff/pending
 echo
