@@ -214,7 +214,10 @@ cycles, or 190 after a commit.
 A pair that arrives when no frame is in progress and has no TUSER is outside a frame. It gets a
 target gain of 0 in both lanes, so it passes unchanged, except that on a line that started
 inside a frame the gain falls toward 0 by at most the step per pixel. Pairs after a core reset
-and before the first TUSER are outside a frame.
+and before the first TUSER are outside a frame. Such a pair never feeds the grid and never ends
+or completes a frame, even where it stands on the last programmed position (the line that
+follows a frame after a commit that raised HEIGHT by one). Its short-line, long-line and
+long-frame events are counted as usual.
 
 Registers
 ---------
@@ -486,6 +489,11 @@ Where requests meet
        outside a frame that is accepted in the cycle after a commit is placed with the previous
        width and height. Only its line events can differ, because its target gain is 0 either
        way.
+   * - Line outside a frame against a start of frame
+     - The start of frame is gated as usual. The pairs of the line never reach the grid builder
+       and never step the fetch unit's cell windows, so the frame, its grid, the validity of the
+       bank that it reads and FRAME_COUNT are the same as without the line. Only the line's own
+       events are counted.
    * - Counter clear and event in the same cycle
      - The counter is left at 1, so the event is not lost.
    * - Builder and fetch unit on a grid bank

@@ -345,17 +345,50 @@ A frame is in progress from its TUSER pair until its last programmed pair has en
 A frame whose last programmed pair never arrives (for example after a short last line) stays in
 progress until the next TUSER, which then counts as an early start of frame.
 
-A pair that arrives when no frame is in progress and has no TUSER is outside a frame. Such a
-pair keeps the position rules above, so it can raise any of the line events, never feeds the
-grid, and gets t = 0 in both lanes. Every pair of a line that starts outside a frame therefore
-passes unchanged. The clamped pairs after a last programmed pair without TLAST continue that
-line, so their gain moves toward 0 by at most the step per pixel. Pairs between a core reset
-and the first TUSER are outside a frame and count as one long frame.
-
 A frame is good when its last programmed pair has TLAST, arrives while the frame is in
-progress, and no event was raised in the frame before it. FRAME_COUNT counts good frames. A pair
-outside a frame never completes a good frame, even when it reaches the last programmed position
-(for example on lines without TUSER after a commit that raised the height).
+progress, and no event was raised in the frame before it. FRAME_COUNT counts good frames.
+
+Pairs outside a frame
+~~~~~~~~~~~~~~~~~~~~~
+
+A pair that arrives when no frame is in progress and has no TUSER is outside a frame. These are
+the pairs between a core reset and the first TUSER, and the pairs after the last programmed pair
+of a frame up to the next TUSER. Such a pair keeps the position rules above and is passed on
+with t = 0 in both lanes, so every pair of a line that starts outside a frame passes unchanged.
+The clamped pairs after a last programmed pair without TLAST continue that line, so their gain
+moves toward 0 by at most the step per pixel.
+
+A pair outside a frame takes no part in any frame, even where its position lies inside the
+programmed geometry. After a commit that raised the height, the line that follows the last line
+of the old height is placed on the next row, and with a height raised by exactly one that is the
+new last row, whose last pair stands on the last programmed position. The table gives what such
+a pair means to each unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Pair outside a frame
+   * - Input events
+     - Short line, long line and long frame are raised and counted as for a pair of a frame.
+       Pairs between a core reset and the first TUSER count as one long frame. The events never
+       make the next frame bad, because its TUSER pair clears the error state.
+   * - Grid builder
+     - The pair never feeds a cell sum and never carries a frame end, so it never closes,
+       completes or invalidates a frame and never adds to FRAME_COUNT, even at the last
+       programmed position. A line outside a frame that runs straight into a start of frame
+       leaves the grid and the bank validity of that frame as they would be without the line.
+   * - Fetch unit
+     - The pair never steps the cell windows. The cells of the next frame's first line, which
+       the fetch unit loads after each bank swap and commit, stay loaded, and the first pairs of
+       that frame read them.
+   * - Frame gate
+     - The gate never holds the pair, and the pair neither opens nor closes the gate. While it
+       is in the pipe, the pipe is not empty, so the table window stays shut and a pending
+       commit waits.
+   * - Gain
+     - t = 0 in both lanes, whatever the read bank holds.
 
 Bank validity
 -------------
@@ -831,8 +864,8 @@ with the status in ``last_status``. ``reset`` applies a core reset. Between push
 behaves as if the pipe had drained, so STATUS reads show an empty pipe and no held start of
 frame. A testbench places a commit before the push of the first TUSER pair that it applies to.
 
-``python3 model/korat_shr.py --self-check`` runs a 256 x 128 two-frame case and the error,
-commit and reset rules, and ``--log-bits`` selects L. The model's own default is L = 12, so
+``python3 model/korat_shr.py --self-check`` runs a 256 x 128 two-frame case and the rules for
+errors, lines outside a frame, commits and resets, and ``--log-bits`` selects L. The model's own default is L = 12, so
 pass ``--log-bits 10`` (or ``log_bits=10``) for the block as built. ``--run FILE`` reads a
 command file with one command per line (``w ADDR DATA``, ``r ADDR``, ``p TDATA TUSER TLAST``,
 ``reset``, numbers in hexadecimal) and prints every expected output pair as

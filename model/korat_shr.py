@@ -319,7 +319,8 @@ class KoratShr:
         short_line = tlast and self.column < last_pair
         long_line = self.column == last_pair and not tlast
         long_frame = self.row_over and not self.long_frame_seen
-        frame_last = self.column == last_pair and self.line == last_line and not self.row_over
+        at_last = self.column == last_pair and self.line == last_line and not self.row_over
+        frame_last = in_frame and at_last
         frame_good = frame_last and tlast and not self.frame_error
         if short_line:
             self.short_lines = min(self.short_lines + 1, COUNTER_MAX)
@@ -357,7 +358,9 @@ class KoratShr:
         self.outputs.append((join_pair(result), tuser, tlast))
 
         # Close the frame at its last programmed pair
-        if in_frame and frame_last:
+        # A pair outside a frame can stand on that position after a commit that raised the
+        # height, and it closes nothing.
+        if frame_last:
             self._end_frame(good=frame_good)
 
     def pop(self):
@@ -501,6 +504,27 @@ def self_check(log_bits):
     expect(model.read(FRAME_ERRORS) == (1 << 16) | 1, "pair after the last line counted as a long frame")
     expect(model.read(STATUS) & 0x11 == 0x00, "frame closed at its last pair, read bank invalid")
     expect(outputs[-2:] == tail[-2:], "pairs on a line outside the frame pass unchanged")
+
+    # Check lines outside a frame ahead of a start of frame
+    print("lines outside a frame")
+    run(frame)
+    line = frame[pairs_per_line:2 * pairs_per_line]
+    count = model.read(FRAME_COUNT)
+    outputs = run(line + frames[1])
+    changed = sum(out[0] != inp[0] for out, inp in zip(outputs[pairs_per_line:], frames[1]))
+    expect(outputs[:pairs_per_line] == line, "line outside a frame passes unchanged")
+    expect(changed > len(frame) // 2, "next frame is corrected from the grid before the line")
+    expect(model.read(FRAME_COUNT) == count + 1, "only the frame is counted")
+    model.write(0x0011, height + 1)
+    model.write(CONTROL, 2)
+    taller = [make_frame(width, height + 1, seed) for seed in (3, 4)]
+    outputs = run(line + taller[0] + taller[1])
+    changed = sum(out[0] != inp[0] for out, inp in zip(outputs[-len(taller[1]):], taller[1]))
+    expect(outputs[:pairs_per_line] == line, "line on the new last row passes unchanged")
+    expect(model.read(FRAME_COUNT) == count + 3, "line on the new last row closes no frame")
+    expect(changed > len(taller[1]) // 2, "second frame of the new height is corrected")
+    model.write(0x0011, height)
+    model.write(CONTROL, 2)
 
     # Check commit and reset rules
     print("commit and reset")
