@@ -204,6 +204,13 @@ module shr_input #(
     assign frame_last = s1_last_col & s1_last_row;
     assign frame_good = frame_last & s1_tlast & !frame_error & frame_in_progress;
 
+    // Keep a pair outside a frame away from the grid
+    // After a commit that raised the height, such a pair can stand on the last row, and the
+    // builder would take its frame end for the frame that starts right behind it.
+    logic in_frame;
+
+    assign in_frame = frame_in_progress | s1_tuser;
+
     // Frame state and events at entry to stage 2
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -292,8 +299,8 @@ module shr_input #(
         end
         s2_pair       <= s1_pair;
         s2_y          <= s1_y;
-        s2_grid_en    <= !s1_col_over & !s1_row_over;
-        s2_frame_last <= frame_last;
+        s2_grid_en    <= in_frame & !s1_col_over & !s1_row_over;
+        s2_frame_last <= in_frame & frame_last;
         s2_frame_ok   <= frame_good;
     end
 
