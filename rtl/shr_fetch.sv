@@ -140,6 +140,13 @@ module shr_fetch #(
             frame_grid_valid <= 1'b0;
     end
 
+    // Step the cell windows only on pairs of a frame
+    // A line outside a frame would retag the prefetched first line of the next frame, which
+    // the frame gate then takes as ready.
+    logic frame_enter;
+
+    assign frame_enter = pipe_enter & (s1_sof | frame_in_progress);
+
     // Level-1 and level-2 cell windows
     logic [CW-1:0]  level1_cell [4];
     logic [2*L-1:0] level2_cell [4];
@@ -161,7 +168,7 @@ module shr_fetch #(
         .s1_x       (s1_x),
         .s1_y       (s1_y),
         .s1_first   (s1_first),
-        .pipe_enter (pipe_enter),
+        .pipe_enter (frame_enter),
         .s2_same    (s2_same1),
         .s2_cell    (level1_cell),
         .rd_en      (l1_rd_en),
@@ -185,7 +192,7 @@ module shr_fetch #(
         .s1_x       (s1_x),
         .s1_y       (s1_y),
         .s1_first   (s1_first),
-        .pipe_enter (pipe_enter),
+        .pipe_enter (frame_enter),
         .s2_same    (s2_same2),
         .s2_cell    (level2_cell),
         .rd_en      (l2_rd_en),
