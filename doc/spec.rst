@@ -125,14 +125,39 @@ below it:
 
 1. The exponent e is the integer part, so ``l`` starts as e x 2^F.
 2. The top F bits of m are added as the linear fraction, m >> (11 - F).
-3. A correction from a 16-entry table indexed by the top four bits of m is added, shifted
-   down to F bits (``CORRECTION[m >> 7] >> (12 - F)``). The table is ``CORRECTION`` in
-   ``model/shr_log2.py``, in units of 2^-12.
+3. The correction log2(1 + x) - x is interpolated linearly across the sixteenth of the mantissa
+   that the top four bits select, k = m >> 7. Its ends are C[k] and C[k + 1] of the 17-entry
+   table ``CORRECTION`` in ``model/shr_log2.py``, in units of 2^-12 and 0 at both ends of the
+   range. The next F - 4 bits of m give the position p within the sixteenth, and
+   c = C[k] + (((C[k + 1] - C[k]) x p) >> (F - 4)).
+4. The correction is rounded to F bits, (c + 2^(11 - F)) >> (12 - F), and added.
 
-At L = 10 the worst error against log2 is -0.040 (at Y = 2175) and the largest result is 767
-(11.98). At L = 12 and above the largest result exceeds 12.0 by a few LSB (3073 at L = 12).
-At L = 10 the result never falls as Y rises. At L = 11 to 13 the truncated correction makes it
-fall by one LSB at a few values of Y, the first at Y = 224.
+The result never falls as Y rises, at every L from 10 to 13. From one step of the linear
+fraction to the next, inside a sixteenth and across its end, the correction falls by at most
+ceil(68 / 2^(F - 4)) units of 2^-12 (17 at L = 10, 3 at L = 13), while the fraction rises by
+2^(12 - F) units (64 and 8), and the sum is rounded only once. The errors lie between -1.8 and
++0.6 LSB of the result, and the largest result stays below 12.0. ``python3 model/shr_log2.py``
+checks the order and the range over all 4096 inputs at each L and reports the worst error:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - L
+     - Largest result
+     - Worst error against log2
+   * - 10
+     - 767 (11.98)
+     - -0.028 at Y = 2111
+   * - 11
+     - 1535 (11.99)
+     - -0.014 at Y = 2255
+   * - 12
+     - 3071 (11.996)
+     - -0.0070 at Y = 2103
+   * - 13
+     - 6143 (11.998)
+     - -0.0035 at Y = 2115
 
 Grid
 ----
@@ -436,7 +461,8 @@ here changes with it.
      - Register TDATA, TUSER and TLAST, position, frame gate
    * - 2
      - Input
-     - Leading-zero count and normalization of Y, correction lookup, frame events
+     - Leading-zero count and normalization of Y, interpolated and rounded correction, frame
+       events
    * - 3
      - Input
      - Correction added, giving ``l``

@@ -3,25 +3,41 @@
 import math
 import sys
 
-# Mantissa correction in units of 2^-12, entry k is
-# round((log2(1 + (k + 0.5) / 16) - (k + 0.5) / 16) * 4096)
-CORRECTION = (54, 146, 218, 273, 313, 338, 351, 352,
-              342, 322, 294, 256, 212, 159, 100, 35)
+# Correction log2(1 + x) - x at each sixteenth of the mantissa in units of 2^-12, entry k is
+# round((log2(1 + k / 16) - k / 16) * 4096), so entries 0 and 16 are 0
+CORRECTION = (0, 102, 184, 248, 295, 327, 346, 353, 348,
+              333, 309, 276, 235, 186, 131, 68, 0)
 
 
 def log2_luma(y, L):
-    """Return log2 of a 12-bit luma sample as unsigned 4.(L - 4) fixed point."""
+    """Return log2 of a 12-bit luma sample as unsigned 4.(L - 4) fixed point.
+
+    The top four mantissa bits select a sixteenth, the next L - 8 bits interpolate the
+    correction linearly between its two ends, and the correction is rounded to the L - 4
+    fraction bits before it is added to the truncated mantissa. The result never falls as
+    y rises at any L from 10 to 13.
+    """
     if y == 0:
         return 0
     fraction_bits = L - 4
+    step_bits = fraction_bits - 4
+    shift = 12 - fraction_bits
 
     # Split into exponent and 11-bit mantissa
     exponent = y.bit_length() - 1
     mantissa = (y << (11 - exponent)) & 0x7FF
+    fraction = mantissa >> (11 - fraction_bits)
 
-    # Add the table correction of the top four mantissa bits
-    correction = CORRECTION[mantissa >> 7] >> (12 - fraction_bits)
-    return (exponent << fraction_bits) + (mantissa >> (11 - fraction_bits)) + correction
+    # Interpolate the correction within the sixteenth, flooring the product
+    segment = mantissa >> 7
+    position = fraction & ((1 << step_bits) - 1)
+    start = CORRECTION[segment]
+    step = CORRECTION[segment + 1] - start
+    correction = start + ((step * position) >> step_bits)
+
+    # Round the correction to the fraction bits and add it
+    correction = (correction + (1 << (shift - 1))) >> shift
+    return (exponent << fraction_bits) + fraction + correction
 
 
 def check(L):

@@ -51,11 +51,31 @@ module shr_input #(
     localparam int L = LOG_BITS;
     localparam int F = LOG_BITS - 4;
 
-    // Mantissa correction of each sixteenth in units of 2^-12, nine bits each, entry 0 lowest
-    localparam logic [143:0] CORRECTION = {
-        9'd35,  9'd100, 9'd159, 9'd212, 9'd256, 9'd294, 9'd322, 9'd342,
-        9'd352, 9'd351, 9'd338, 9'd313, 9'd273, 9'd218, 9'd146, 9'd54
+    // Mantissa correction at each sixteenth in units of 2^-12, nine bits each, entry 0 lowest
+    localparam logic [152:0] CORRECTION = {
+        9'd0,
+        9'd68,  9'd131, 9'd186, 9'd235, 9'd276, 9'd309, 9'd333, 9'd348,
+        9'd353, 9'd346, 9'd327, 9'd295, 9'd248, 9'd184, 9'd102, 9'd0
     };
+
+    // Fold the rounding of the correction into the start of each sixteenth
+    localparam int SHIFT = 12 - F;
+
+    function automatic logic [143:0] segment_starts();
+        segment_starts = '0;
+        for (int k = 0; k < 16; k++)
+            segment_starts[9*k +: 9] = 9'(CORRECTION[9*k +: 9] + (1 << (SHIFT - 1)));
+    endfunction
+
+    // Rise of the correction across each sixteenth, signed
+    function automatic logic [127:0] segment_steps();
+        segment_steps = '0;
+        for (int k = 0; k < 16; k++)
+            segment_steps[8*k +: 8] = 8'(CORRECTION[9*(k+1) +: 9] - CORRECTION[9*k +: 9]);
+    endfunction
+
+    localparam logic [143:0] STARTS = segment_starts();
+    localparam logic [127:0] STEPS  = segment_steps();
 
     // Stage 1 registers
     logic        v1;
@@ -239,7 +259,7 @@ module shr_input #(
         end
     end
 
-    // Normalize the luma of each lane and look up its correction
+    // Normalize the luma of each lane and interpolate its correction
     logic [11:0]  luma [2];
     logic [3:0]   exponent [2];
     logic [F-1:0] mantissa [2];
@@ -249,12 +269,17 @@ module shr_input #(
     assign luma[1] = s1_tdata[47:36];
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_normalize
-        logic [3:0]  zeros;
-        logic [11:0] shift8;
-        logic [11:0] shift4;
-        logic [11:0] shift2;
-        logic [11:0] shift1;
-        logic [8:0]  table_value;
+        logic [3:0]          zeros;
+        logic [11:0]         shift8;
+        logic [11:0]         shift4;
+        logic [11:0]         shift2;
+        logic [11:0]         shift1;
+        logic [3:0]          segment;
+        logic [F-5:0]        position;
+        logic [8:0]          start;
+        logic signed [7:0]   step;
+        logic signed [F+4:0] product;
+        logic [8:0]          interpolated;
 
         assign zeros[3] = luma[lane][11:4] == 8'd0;
         assign shift8   = zeros[3] ? {luma[lane][3:0], 8'd0} : luma[lane];
@@ -265,11 +290,18 @@ module shr_input #(
         assign zeros[0] = !shift2[11];
         assign shift1   = zeros[0] ? {shift2[10:0], 1'b0} : shift2;
 
+        // Interpolate within the sixteenth, with the product floored
+        assign segment      = shift1[10:7];
+        assign position     = shift1[6:11-F];
+        assign start        = STARTS[9*segment +: 9];
+        assign step         = STEPS[8*segment +: 8];
+        assign product      = step * $signed({1'b0, position});
+        assign interpolated = start + 9'(product >>> (F - 4));
+
         // Force exponent and correction to zero for a zero sample, so its log is zero
-        assign table_value      = CORRECTION[9 * shift1[10:7] +: 9];
         assign exponent[lane]   = shift1[11] ? 4'd11 - zeros : 4'd0;
         assign mantissa[lane]   = shift1[10:11-F];
-        assign correction[lane] = shift1[11] ? table_value[8:12-F] : '0;
+        assign correction[lane] = shift1[11] ? interpolated[8:SHIFT] : '0;
     end
 
     // Stage 2 registers
