@@ -4,11 +4,12 @@ Korat-SHR design review
 The plan was reviewed against the Korat-SHR requirements before any design work, by working
 concrete cases through it. Every finding below was shown with a failing case, and the plan was
 fixed as stated. A later review of the register ring and the table window found two more cases,
-listed after the first table.
+listed after the first table. A testbench run after the RTL freeze found one more, listed last.
 
 Bench runs are named as ``+test=NAME`` of the top-level testbench, and every one named here
-passes under ``signoff run signoff/korat_shr.toml --only design,bench``. Placed timing results
-are in the run records.
+passes under ``signoff run signoff/korat_shr.toml --only design,bench``, except
+``+test=outside_commit``, which is not in that run's list and passes when it is run alone.
+Placed timing results are in the run records.
 
 .. list-table:: Plan review
    :header-rows: 1
@@ -118,6 +119,33 @@ are in the run records.
        start of frame is held.
      - ``+test=table_pause``: a pause set in a frame with 100-cycle gaps between lines keeps
        the window shut until the frame's last pair.
+
+.. list-table:: Testbench finding after the RTL freeze
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - After a commit that raises HEIGHT by exactly one, a line without TUSER that runs straight
+       into the next start of frame is placed on the new last row. Its last pair carries the
+       frame end and reaches the builder after the next frame has opened, so the builder closes
+       that frame at its first idle cycle and the frame after it passes uncorrected. A line
+       outside a frame ahead of a frame that reads a valid bank also retags the fetch unit's
+       first-line cells to the wrong band, and that frame's first pair is corrected with them.
+     - High
+     - A pair outside a frame never feeds the grid, never carries a frame end to it and never
+       steps the fetch unit's cell windows (specification, section Pairs outside a frame). The
+       input stage clears the grid enable and frame end of such a pair, and the fetch unit
+       steps its windows only on pairs of a frame.
+     - ``+test=outside_commit``: a 256 x 128 frame, a commit of height 129, a line outside a
+       frame, then two 256 x 129 frames, the second checked against the model (first wrong
+       pair 33024 before the fix). It is not among the twelve bench runs of ``design.json``.
+       The fetch part failed at pair 32896 in a run from a copy of the testbench, which is not
+       a bench run yet.
 
 Margins without a fault
 -----------------------
