@@ -22,6 +22,22 @@ foreach row [$block getRows] {
 set density [expr {min(0.90, max(0.60, $cell_area / $row_area + 0.10))}]
 puts [format "place: cells %.1f um2 in rows of %.1f um2, density %.2f" $cell_area $row_area $density]
 
+# Buffer every data port, so that the placer puts each buffer beside its pin.
+# The scan outputs are held back, since their tie cells give way to the chains at stitching.
+set scan_outputs {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        [$bterm getNet] setDoNotTouch 1
+        lappend scan_outputs [$bterm getNet]
+    }
+}
+buffer_ports -inputs -outputs
+foreach net $scan_outputs {
+    $net setDoNotTouch 0
+}
+set unbuffered [unbuffered_ports]
+puts "place: [llength $unbuffered] data ports left without a buffer until stitching [lrange $unbuffered 0 3]"
+
 global_placement -timing_driven -routability_driven -density $density
 
 # Repair slew, capacitance and setup on placement parasitics

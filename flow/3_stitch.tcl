@@ -102,8 +102,25 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     puts "stitch: chain $chain has [llength [lindex $chains $chain]] flops"
 }
 
-# Buffer the new scan branches, since a chain end's functional net now also runs to its scan_out pin
+# Buffer the scan ports where the chains now reach them.
+# Every other port already has its buffer, and buffer_ports would add a second one at each output.
 load_constraints
+set held_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![regexp {^scan_(in|out)\[} [$bterm getName]] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+buffer_ports -inputs -outputs
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set unbuffered [unbuffered_ports]
+puts "stitch: [llength $unbuffered] data ports left without a buffer [lrange $unbuffered 0 9]"
+
+# Buffer the new scan branches, since a chain end's functional net now also runs to its scan_out pin
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -61,3 +61,30 @@ proc zones {} {
     return [dict create lane1 [list $y0 $lane_boundary] lane0 [list $lane_boundary $grid_bottom] \
                 grid [list $grid_bottom $ring_bottom] ring [list $ring_bottom $y1]]
 }
+
+# Return the signal ports whose net meets anything other than a single buffer.
+# Clock sources and ports that drive nothing yet (scan_in before stitching) are left out.
+proc unbuffered_ports {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} {
+            continue
+        }
+        if {[llength $iterms] > 1 || [llength [$net getBTerms]] > 1
+                || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            lappend found [$bterm getName]
+        }
+    }
+    return $found
+}
