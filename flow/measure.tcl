@@ -63,3 +63,33 @@ proc synthesized_utilization {} {
     set dbu [$block getDbUnitsPerMicron]
     return [expr {$area / ([$core dx] / double($dbu) * [$core dy] / double($dbu))}]
 }
+
+# Return the slew at every register clock pin of each clock at one corner, in ps, as a dict
+# from clock name to a list of {pin slew}, slowest first. The worse of rise and fall counts.
+proc clock_pin_slews {corner} {
+    set scene [sta::find_scene $corner]
+    if {$scene eq "NULL"} {
+        error "no corner $corner is defined"
+    }
+    set slews [dict create]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set pins {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set worst 0.0
+            foreach edge {rise fall} {
+                set text [sta::Vertex_slew_scenes_string [lindex [$pin vertices] 0] $edge $scene max 0 2]
+                if {![string is double -strict $text]} {
+                    error "unparsed slew '$text' at [get_full_name $pin] at corner $corner"
+                }
+                set worst [expr {max($worst, $text)}]
+            }
+            lappend pins [list [get_full_name $pin] $worst]
+        }
+        if {![llength $pins]} {
+            error "clock $name reaches no register clock pin"
+        }
+        dict set slews $name [lsort -real -decreasing -index 1 $pins]
+    }
+    return $slews
+}

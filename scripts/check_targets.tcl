@@ -29,11 +29,15 @@ if {![file exists $database]} {
 
 # Stop with a failure on any error, so that a check that cannot run never passes
 if {[catch {
-    # Read both corners' views and the database
-    puts "check_targets: reading the slow and fast views"
+    # Read the slow, fast and typical views and the database
+    puts "check_targets: reading the slow, fast and typical views"
     source $platform_dir/liberty_suppressions.tcl
-    define_corners slow fast
-    foreach {corner tag} {slow SS fast FF} {
+    define_corners slow fast typical
+    foreach {corner tag} {slow SS fast FF typical TT} {
+        set libs [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_*_${tag}_nldm_*.lib*]
+        if {![llength $libs]} {
+            give_up "no $tag Liberty in $platform_dir/lib/NLDM, so the $corner corner is missing"
+        }
         foreach vt {LVT RVT SLVT} {
             foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*]] {
                 if {![string match *FAKE* $lib]} {
@@ -132,8 +136,9 @@ if {[catch {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         write_spef $spef
-        read_spef -corner slow $spef
-        read_spef -corner fast $spef
+        foreach corner {slow fast typical} {
+            read_spef -corner $corner $spef
+        }
         set parasitics extracted
     } else {
         puts "check_targets: the database is not routed, so clock wires are estimated from placement"
@@ -201,6 +206,23 @@ if {[catch {
             puts [format "check_targets: %s at %s: insertion %.1f to %.1f ps, sinks spread %.1f ps, worst path skew %.1f ps (%s)" \
                 $clock $corner [dict get $entry insertion_min] [dict get $entry insertion_max] \
                 [dict get $entry spread] [dict get $entry skew] $parasitics]
+        }
+    }
+
+    # Report the clock-pin slew of each clock at TT and SS.
+    # Sign-off holds the TT figure to the specification's limit, so this report sets no limit of
+    # its own and fails only where it cannot read the figure.
+    lappend lines "" "clock   corner clock_pin_slew_ps pin"
+    foreach corner {typical slow} {
+        dict for {clock pins} [clock_pin_slews $corner] {
+            set slowest {}
+            foreach entry [lrange $pins 0 2] {
+                lappend slowest [format "%s %.1f ps" {*}$entry]
+            }
+            lassign [lindex $pins 0] pin slew
+            lappend lines [format "%-7s %-7s %17.1f %s" $clock $corner $slew $pin]
+            puts [format "check_targets: %s at %s: clock-pin slew up to %.1f ps over %d pins (%s), slowest %s" \
+                $clock $corner $slew [llength $pins] $parasitics [join $slowest ", "]]
         }
     }
     set clock_file $report_dir/clock_figures.txt

@@ -61,6 +61,22 @@ expect_fail strap_share "FAIL m6_strap_share" env CHECK_DB="$OUT/strap_share.odb
     openroad -no_init -no_splash -exit -threads 3 scripts/check_targets.tcl
 expect_line strap_share "FAIL m7_strap_share"
 
+# Leave the typical views out of a copy of the platform, so that the clock-pin slew at TT cannot be read
+PLATFORM=build/platform/asap7_m7
+rm -rf "$OUT/no_typical"
+mkdir -p "$OUT/no_typical/lib/NLDM"
+for entry in "$PLATFORM"/*; do
+    [ "$(basename "$entry")" = lib ] || ln -s "$PWD/$entry" "$OUT/no_typical/"
+done
+for lib in "$PLATFORM"/lib/NLDM/*; do
+    case "$lib" in
+        *_TT_*) ;;
+        *) ln -s "$PWD/$lib" "$OUT/no_typical/lib/NLDM/" ;;
+    esac
+done
+expect_fail no_typical "the typical corner is missing" env CHECK_DB="$DATABASE" PLATFORM_DIR="$OUT/no_typical" \
+    REPORT_DIR="$OUT/reports" openroad -no_init -no_splash -exit -threads 3 scripts/check_targets.tcl
+
 # Move one macro of the stitched database off its track
 mkdir -p "$OUT/floorplan"
 FAULT_IN=$(dirname "$DATABASE")/3_stitch.odb FAULT_OUT=$OUT/floorplan/3_stitch.odb \
