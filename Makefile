@@ -150,7 +150,7 @@ $(eval $(call chain_stage,3_stitch,4_cts))
 $(eval $(call chain_stage,4_cts,5_route))
 $(eval $(call chain_stage,5_route,6_final))
 $(eval $(call chain_stage,6_final,7_eco))
-$(foreach stage,$(BACKEND_STAGES),$(STAMP_DIR)/$(stage)): flow/corners.tcl
+$(foreach stage,$(BACKEND_STAGES),$(STAMP_DIR)/$(stage)): flow/corners.tcl flow/measure.tcl
 $(STAMP_DIR)/4_cts: flow/clock_tree.tcl
 
 $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb): $(DESIGN_DIR)/%.odb: $(STAMP_DIR)/%

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] measure.tcl]
 load_corners 3_stitch
 load_constraints
 set block [ord::get_db_block]
@@ -20,13 +21,22 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins set aside"
 
-# Build one tree per clock with BUFx12 buffers, with clock wires estimated on M5
+# Build one tree per clock with BUFx12 buffers, with clock wires estimated on M5.
+# Sinks are clustered by count and diameter, not by buffer load. Clustered by load, the input
+# stage's gated trees (u_input.gclk1 to gclk3, 48 to 102 registers spread over up to 43 x 92 um)
+# got no leaf buffers, so single tree buffers drove 11 to 17 registers over up to 41 x 39 um and
+# the routed layout read 76 ps of clock-pin slew at TT there. Leaves of at most 12 registers
+# within 20 um keep each leaf net under about 40 um of half perimeter, where routed leaves
+# read 48 ps at most.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 20 \
+    -sink_clustering_buffer BUFx12_ASAP7_75t_L \
     -balance_levels \
     -repair_clock_nets
 
@@ -103,6 +113,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_insertion tree
+report_clock_pin_slew tree
 
 # Trim the surplus delay buffers of the latency balancer.
 # It delays many clock-gate branches and the ungated registers past the earliest gated branches,
@@ -138,6 +149,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners repaired
 report_insertion repaired
+report_clock_pin_slew repaired
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded

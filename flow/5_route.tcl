@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] measure.tcl]
 load_corners 4_cts
 set ::clock_tree_built 1
 load_constraints
@@ -25,6 +26,8 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $des
 }
 estimate_parasitics -global_routing
 report_corners global_route
+report_insertion global_route
+report_clock_pin_slew global_route
 
 # Repair with global-route parasitics and route the changed nets again
 repair_design -slew_margin 10 -cap_margin 10
@@ -42,6 +45,7 @@ global_route -end_incremental -congestion_report_file $design_dir/reports/conges
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corners repaired_global_route
+report_clock_pin_slew repaired_global_route
 
 # Check antennas on the global routes.
 # The seven-layer technology LEF carries no antenna rules and the library no diode cell,

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] measure.tcl]
 load_corners 5_route
 set ::clock_tree_built 1
 load_constraints
@@ -24,6 +25,7 @@ foreach corner {slow fast} {
 # Report timing, clock tree and electrical checks on the extracted layout
 report_corners final
 report_insertion final
+report_clock_pin_slew final
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded

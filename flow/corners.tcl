@@ -54,3 +54,17 @@ proc report_insertion {label} {
         }
     }
 }
+
+# Print the slowest clock-pin slews of each clock at each corner
+proc report_clock_pin_slew {label} {
+    foreach corner {slow fast} {
+        dict for {clock pins} [clock_pin_slews $corner] {
+            set slowest {}
+            foreach entry [lrange $pins 0 2] {
+                lappend slowest [format "%s %.1f" {*}$entry]
+            }
+            puts [format "%s: %s %s %d clock pins, slew up to %.1f ps (%s)" $label $clock $corner \
+                [llength $pins] [lindex $pins 0 1] [join $slowest ", "]]
+        }
+    }
+}
