@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] measure.tcl]
 load_corners 6_final
 set ::clock_tree_built 1
 load_constraints
@@ -52,40 +53,11 @@ set hold_margin 12.0
 set setup_margin 5.0
 global_route -start_incremental
 
-# Put a buffer between every data port and the logic, as sign-off's electrical check wants
-buffer_ports -inputs -outputs
-puts "eco: ports buffered"
+# Report the data ports without a buffer. Placement and scan stitching buffer every one, so the
+# ECO adds none, and sign-off's electrical check judges the result.
+set unbuffered [unbuffered_ports]
+puts "eco: [llength $unbuffered] data ports without a buffer, no port buffer added [lrange $unbuffered 0 9]"
 
-# Split each clock leaf whose far sinks see a slow clock-pin slew over the limit's share.
-# Sign-off holds clock-pin slew to 60 ps at TT, and the first routed layout read up to 76 ps
-# there on long gated leaves. The property is already in ps.
-set slew_limit 57.0
-set clock_buffer BUFx12f_ASAP7_75t_L
-set dbu [$block getDbUnitsPerMicron]
-set slow_sinks [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $slew_limit} {
-        dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-    }
-}
-set split 0
-dict for {net pins} $slow_sinks {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin_name $pins {
-        lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $pins]
-    insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
-        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
-        -buffer_name eco_clock_ -net_name eco_clock_net_
-    puts "eco: $net split for $count sinks over $slew_limit ps"
-    incr split
-}
-puts "eco: $split clock leaves split"
 repair_timing -hold -hold_margin $hold_margin -verbose
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose
@@ -145,6 +117,25 @@ foreach inst [$block getInsts] {
 }
 set removed_cells [expr {[dict size $routed_masters] + $new_cells - [llength [$block getInsts]]}]
 puts "eco: $new_cells cells added, $resized_cells resized, $removed_cells removed"
+
+# Count the new cells by the kind that their names give
+set kinds [dict create port 0 clock 0 hold 0 setup 0]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_masters $name]} {
+        continue
+    }
+    if {[regexp {^(input|output)[0-9]+$} $name]} {
+        dict incr kinds port
+    } elseif {[regexp {^(clk|clkbuf|eco_clock_)} $name]} {
+        dict incr kinds clock
+    } elseif {[regexp {^(hold|eco_hold_)} $name]} {
+        dict incr kinds hold
+    } else {
+        dict incr kinds setup
+    }
+}
+puts "eco: new cells by kind, [join [lmap {kind count} $kinds {string cat "$kind $count"}] {, }]"
 
 # Destroy the wires of every net whose pins changed or moved, and route those nets again
 set rerouted 0
@@ -239,6 +230,7 @@ foreach corner {slow fast} {
 # Report timing and checks on the extracted layout
 report_corners after
 report_insertion after
+report_clock_pin_slew after
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded
