@@ -69,6 +69,22 @@ FAULT_IN=$DATABASE FAULT_OUT=$OUT/strap_missing.odb openroad -no_init -no_splash
 expect_fail strap_missing "VSS has no strap on M7" env STRAP_DB="$OUT/strap_missing.odb" STRAP_REPORT="$OUT/reports/strap_missing.txt" \
     openroad -no_init -no_splash -exit -threads 3 scripts/strap_tracks.tcl
 
+# Leave the typical views out of a copy of the platform, so that the clock-pin slew at TT cannot be read
+PLATFORM=build/platform/asap7_m7
+rm -rf "$OUT/no_typical"
+mkdir -p "$OUT/no_typical/lib/NLDM"
+for entry in "$PLATFORM"/*; do
+    [ "$(basename "$entry")" = lib ] || ln -s "$PWD/$entry" "$OUT/no_typical/"
+done
+for lib in "$PLATFORM"/lib/NLDM/*; do
+    case "$lib" in
+        *_TT_*) ;;
+        *) ln -s "$PWD/$lib" "$OUT/no_typical/lib/NLDM/" ;;
+    esac
+done
+expect_fail no_typical "the typical corner is missing" env CHECK_DB="$DATABASE" PLATFORM_DIR="$OUT/no_typical" \
+    REPORT_DIR="$OUT/reports" openroad -no_init -no_splash -exit -threads 3 scripts/check_targets.tcl
+
 # Move one macro of the stitched database off its track
 mkdir -p "$OUT/floorplan"
 FAULT_IN=$(dirname "$DATABASE")/3_stitch.odb FAULT_OUT=$OUT/floorplan/3_stitch.odb \
