@@ -22,23 +22,30 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins set aside"
 
 # Build one tree per clock with BUFx12 buffers, with clock wires estimated on M5.
-# Sinks are clustered by count and diameter, not by buffer load. Clustered by load, the input
-# stage's gated trees (u_input.gclk1 to gclk3, 48 to 102 registers spread over up to 43 x 92 um)
-# got no leaf buffers, so single tree buffers drove 11 to 17 registers over up to 41 x 39 um and
-# the routed layout read 76 ps of clock-pin slew at TT there. Leaves of at most 12 registers
-# within 20 um keep each leaf net under about 40 um of half perimeter, where routed leaves
-# read 48 ps at most.
+# The tree builder clusters sinks only in trees of over 200 registers, and splits smaller ones
+# by its H-tree alone until a leaf falls under the fanout limit. At the limit of 24, the input
+# stage's gated trees (u_input.gclk1 to gclk3, 48 to 102 registers over up to 43 x 92 um) stopped
+# at 11 to 17 registers a leaf, spread over up to 41 x 39 um, and the routed layout read 76 ps of
+# clock-pin slew at TT there. A limit of 6 while the tree is built takes those trees one or two
+# levels further, to 3 to 5 registers a leaf, and caps the clusters of the large trees at 6
+# registers within 20 um. Note that under a fanout limit the builder splits the sinks evenly, so
+# a far register can still join a distant leaf. The clock gates are clustered six to a leaf of
+# the gate tree, which keeps that tree one level short of its depth at four and takes back the
+# 30 ps that the deeper register trees add.
+set_max_fanout 6 [current_design]
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
-    -sink_clustering_size 12 \
+    -sink_clustering_size 6 \
     -sink_clustering_max_diameter 20 \
     -sink_clustering_buffer BUFx12_ASAP7_75t_L \
+    -macro_clustering_size 6 \
     -balance_levels \
     -repair_clock_nets
+set_max_fanout 24 [current_design]
 
 # Collect the leaf buffers that clock registers straight from the tree, outside any clock gate
 set leaves {}
