@@ -104,7 +104,7 @@ expect_fail x_reset "X_RESET FAIL" env X_RESET_DIR="$OUT/x_reset" sh tests/x_res
 rm -rf "$OUT/log2_rtl"
 mkdir -p "$OUT/log2_rtl"
 cp rtl/*.sv "$OUT/log2_rtl/"
-sed -i "s/9'd146, 9'd54$/9'd146, 9'd511/" "$OUT/log2_rtl/shr_input.sv"
+sed -i "s/9'd102, 9'd0$/9'd102, 9'd470/" "$OUT/log2_rtl/shr_input.sv"
 if cmp -s rtl/shr_input.sv "$OUT/log2_rtl/shr_input.sv"; then
     echo "faults: log2_widths not run, because the correction entry was not found in rtl/shr_input.sv"
     missed=$((missed + 1))
