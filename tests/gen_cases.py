@@ -265,6 +265,9 @@ def case_commit():
 
     # Height commit of one line ahead of a line outside a frame
     outside_commit(case)
+
+    # Line outside a frame ahead of a frame that reads a valid bank
+    outside_fetch(case)
     return case
 
 
@@ -350,6 +353,23 @@ def case_outside_commit():
     return case
 
 
+def outside_fetch(case):
+    case.configure(settings_a(2, 256))
+    case.load_tables(0)
+    case.frame(Frame(128, 256, 0, 215))
+    case.frame(Frame(128, 2, 0, 216), 1)
+    case.frame(Frame(128, 256, 0, 217))
+    case.frame(Frame(128, 256, 0, 218))
+    for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
+        case.read(address)
+
+
+def case_outside_fetch():
+    case = Case("outside_fetch")
+    outside_fetch(case)
+    return case
+
+
 def case_reset_core():
     case = Case("reset_core")
     case.configure(settings_a(2, 128))
@@ -384,6 +404,7 @@ BUILDERS = {
     "tall": case_tall,
     "errors": case_errors,
     "outside_commit": case_outside_commit,
+    "outside_fetch": case_outside_fetch,
     "reset_core": case_reset_core,
     "reset_ring": case_reset_ring,
 }
