@@ -331,6 +331,17 @@ def case_errors():
     case.frame(Frame(128, 129, 0, 80))
     for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
         case.read(address)
+
+    # Frame with a short last line and two lines after it, reading a valid bank
+    case.configure(settings_a(2, 192))
+    case.frame(Frame(128, 192, 0, 171))
+    early = Frame(128, 194, 0, 172)
+    early.short_line = 191
+    early.short_pairs = 100
+    case.frame(early)
+    case.frame(Frame(128, 192, 0, 173))
+    for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
+        case.read(address)
     return case
 
 
