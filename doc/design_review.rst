@@ -7,9 +7,10 @@ fixed as stated. A later review of the register ring and the table window found 
 listed after the first table. A testbench run after the RTL freeze found one more, listed last.
 
 Bench runs are named as ``+test=NAME`` of the top-level testbench, and every one named here
-passes under ``signoff run signoff/korat_shr.toml --only design,bench``, except
-``+test=outside_commit``, which is not in that run's list and passes when it is run alone.
-Placed timing results are in the run records.
+passes under ``signoff run signoff/korat_shr.toml --only design,bench``. The runs
+``+test=outside_commit`` and ``+test=outside_fetch`` are not in that list, because the
+``commit`` run holds both of their stimuli, and they pass when they are run alone. Placed timing
+results are in the run records.
 
 .. list-table:: Plan review
    :header-rows: 1
@@ -141,11 +142,12 @@ Placed timing results are in the run records.
        steps the fetch unit's cell windows (specification, section Pairs outside a frame). The
        input stage clears the grid enable and frame end of such a pair, and the fetch unit
        steps its windows only on pairs of a frame.
-     - ``+test=outside_commit``: a 256 x 128 frame, a commit of height 129, a line outside a
-       frame, then two 256 x 129 frames, the second checked against the model (first wrong
-       pair 33024 before the fix). It is not among the twelve bench runs of ``design.json``.
-       The fetch part failed at pair 32896 in a run from a copy of the testbench, which is not
-       a bench run yet.
+     - ``+test=commit``, a bench run of ``design.json``, holds both cases at its end. The grid
+       case is a 256 x 128 frame, a commit of height 129, a line outside a frame, then two
+       256 x 129 frames (first wrong pair 98560 before the grid fix). The fetch case is a
+       256 x 256 frame, a line outside a frame on row 255, then two 256 x 256 frames, the first
+       reading a valid bank (first wrong pair 147968 before the fetch fix). Alone they are
+       ``+test=outside_commit`` (pair 33024) and ``+test=outside_fetch`` (pair 32896).
 
 Margins without a fault
 -----------------------
