@@ -265,6 +265,9 @@ def case_commit():
 
     # Height commit of one line ahead of a line outside a frame
     outside_commit(case)
+
+    # Line outside a frame ahead of a frame that reads a valid bank
+    outside_fetch(case)
     return case
 
 
@@ -328,6 +331,17 @@ def case_errors():
     case.frame(Frame(128, 129, 0, 80))
     for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
         case.read(address)
+
+    # Frame with a short last line and two lines after it, reading a valid bank
+    case.configure(settings_a(2, 192))
+    case.frame(Frame(128, 192, 0, 171))
+    early = Frame(128, 194, 0, 172)
+    early.short_line = 191
+    early.short_pairs = 100
+    case.frame(early)
+    case.frame(Frame(128, 192, 0, 173))
+    for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
+        case.read(address)
     return case
 
 
@@ -347,6 +361,23 @@ def outside_commit(case):
 def case_outside_commit():
     case = Case("outside_commit")
     outside_commit(case)
+    return case
+
+
+def outside_fetch(case):
+    case.configure(settings_a(2, 256))
+    case.load_tables(0)
+    case.frame(Frame(128, 256, 0, 215))
+    case.frame(Frame(128, 2, 0, 216), 1)
+    case.frame(Frame(128, 256, 0, 217))
+    case.frame(Frame(128, 256, 0, 218))
+    for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
+        case.read(address)
+
+
+def case_outside_fetch():
+    case = Case("outside_fetch")
+    outside_fetch(case)
     return case
 
 
@@ -384,6 +415,7 @@ BUILDERS = {
     "tall": case_tall,
     "errors": case_errors,
     "outside_commit": case_outside_commit,
+    "outside_fetch": case_outside_fetch,
     "reset_core": case_reset_core,
     "reset_ring": case_reset_ring,
 }
