@@ -92,12 +92,16 @@ module shr_fetch #(
     logic [5:0] level1_rows;
     logic [5:0] level2_columns;
     logic [5:0] level2_rows;
+    logic [5:0] level1_last_band;
+    logic [5:0] level2_last_band;
 
     always_ff @(posedge clk) begin
         level1_columns <= cfg_width_cells;
         level1_rows <= height_cells;
         level2_columns <= width2;
         level2_rows <= height2;
+        level1_last_band <= 6'((14'(cfg_height) + 14'd63) >> 7);
+        level2_last_band <= 6'((14'(cfg_height) + 14'd255) >> 9);
     end
 
     // Regions of the pair in stage 1
@@ -165,6 +169,7 @@ module shr_fetch #(
         .restart    (restart),
         .columns    (level1_columns),
         .rows       (level1_rows),
+        .last_band  (level1_last_band),
         .s1_x       (s1_x),
         .s1_y       (s1_y),
         .s1_first   (s1_first),
@@ -189,6 +194,7 @@ module shr_fetch #(
         .restart    (restart),
         .columns    (level2_columns),
         .rows       (level2_rows),
+        .last_band  (level2_last_band),
         .s1_x       (s1_x),
         .s1_y       (s1_y),
         .s1_first   (s1_first),

@@ -12,6 +12,7 @@ module shr_fetch_window #(
     input  logic            restart,
     input  logic [5:0]      columns,
     input  logic [5:0]      rows,
+    input  logic [5:0]      last_band,
     input  logic [12:0]     s1_x,
     input  logic [12:0]     s1_y,
     input  logic            s1_first,
@@ -61,7 +62,12 @@ module shr_fetch_window #(
     assign band_raw = 7'(y_offset >> SIZE);
     assign band_next_raw = 7'(y_next_offset >> SIZE);
     assign band_now = (band_raw > {1'b0, rows}) ? rows : band_raw[5:0];
-    assign band_next = (band_next_raw > {1'b0, rows}) ? rows : band_next_raw[5:0];
+
+    // Hold the prefetch of the last row on its own band
+    // A frame whose last pair never arrives clamps every further line to the last row, and
+    // that line start must find its own cells ready because the pipe does not wait for them.
+    assign band_next = (band_next_raw > {1'b0, last_band}) ? last_band : band_next_raw[5:0];
+
     assign first_column = (region == 7'd0) ? 6'd0 : 6'(region - 7'd1);
     assign next_column = (first_column != base);
 
