@@ -121,7 +121,7 @@ results are in the run records.
      - ``+test=table_pause``: a pause set in a frame with 100-cycle gaps between lines keeps
        the window shut until the frame's last pair.
 
-.. list-table:: Testbench finding after the RTL freeze
+.. list-table:: Testbench findings after the RTL freeze
    :header-rows: 1
    :widths: 5 33 8 30 24
 
@@ -148,6 +148,22 @@ results are in the run records.
        256 x 256 frame, a line outside a frame on row 255, then two 256 x 256 frames, the first
        reading a valid bank (first wrong pair 147968 before the fetch fix). Alone they are
        ``+test=outside_commit`` (pair 33024) and ``+test=outside_fetch`` (pair 32896).
+   * - T2
+     - At height 192 a frame whose line 191 is short stays in progress, and its next two lines
+       are clamped to row 191. The line start of row 191 moves the fetch unit's next-line
+       prefetch to level-1 band 2, the band below the last row, because the next band was
+       limited to the grid rows and not to the band of the last row. The clamped line starts
+       then find band 1 missing, and the pipe, which does not wait for a reload, corrects them
+       with the band-2 cells. A wrong cell needs a height of 64 modulo 128 from 192 on at
+       level 1, or of 256 modulo 512 from 768 on at level 2. The frozen RTL has the same fault.
+     - High
+     - Each cell window limits the next band to the band of the last row, which the fetch unit
+       derives from HEIGHT. A line start on the last row keeps its own band loaded, so every
+       clamped line finds its cells ready.
+     - ``+test=errors``, a bench run of ``design.json``, holds the case at its end: a good
+       256 x 192 frame, a frame whose line 191 is short with two more lines, then another
+       256 x 192 frame (output line 1325 and pairs 172372 and 172374 wrong before the fix).
+       No bench run reaches the level-2 case.
 
 Margins without a fault
 -----------------------
