@@ -132,6 +132,16 @@ trim_delay_buffers clk 5.0
 pad_gated_branches clk 8.0 17.0
 detailed_placement
 
+# Split the leaves whose far registers still read a slow clock-pin slew.
+# Under the fanout limit the builder divides a gated tree's sinks evenly rather than by place,
+# so a leaf of the fixed RTL's input stage ran from one register to another 100 um away
+# (clknet_4_12_0_u_input.gclk2, 98.9 ps at SS by estimate). A buffer at the centre of each
+# group of slow pins within 20 um brings them under 45 ps at SS by estimate, which leaves room
+# for the routed wires against the specification's 60 ps at TT.
+split_slow_leaves 45.0 20.0 BUFx12f_ASAP7_75t_L
+detailed_placement
+report_clock_pin_slew split
+
 # Read the constraints again, so that port budgets count from the mean clock arrival
 load_constraints
 set_propagated_clock [all_clocks]

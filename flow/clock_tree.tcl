@@ -200,3 +200,63 @@ proc pad_gated_branches {clock tolerance step} {
     global_connect
     puts [format "cts: target %.1f ps, added %d buffers in front of clock gates" $target $added]
 }
+
+# Give each group of register clock pins that reads a slew over the limit at the slow corner a
+# buffer of its own at the group's centre. Pins join a group within reach um of its first pin.
+proc split_slow_leaves {limit reach buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    set groups [dict create]
+    dict for {clock pins} [clock_pin_slews slow] {
+        foreach entry $pins {
+            lassign $entry pin_name slew
+            if {$slew <= $limit} {
+                break
+            }
+            set pin [get_pins $pin_name]
+            set net [get_full_name [get_nets -of_objects $pin]]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set placed 0
+            if {[dict exists $groups $net]} {
+                set net_groups [dict get $groups $net]
+                for {set i 0} {$i < [llength $net_groups]} {incr i} {
+                    lassign [lindex $net_groups $i 0] first_x first_y
+                    if {abs($x - $first_x) + abs($y - $first_y) <= $reach * $dbu} {
+                        lset net_groups $i end+1 [list $x $y $pin_name]
+                        set placed 1
+                        break
+                    }
+                }
+            } else {
+                set net_groups {}
+            }
+            if {!$placed} {
+                lappend net_groups [list [list $x $y $pin_name]]
+            }
+            dict set groups $net $net_groups
+        }
+    }
+    set added 0
+    dict for {net net_groups} $groups {
+        foreach group $net_groups {
+            set sum_x 0.0
+            set sum_y 0.0
+            set names {}
+            foreach member $group {
+                lassign $member x y pin_name
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend names $pin_name
+            }
+            set count [llength $names]
+            insert_buffer -buffer_cell $buffer_cell -load_pins $names \
+                -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+                -buffer_name clksplit_ -net_name clksplit_net_
+            puts "cts: $net split for $count pins over $limit ps"
+            incr added
+        }
+    }
+    puts "cts: $added leaf buffers added for slow clock pins"
+    return $added
+}
