@@ -234,7 +234,7 @@ testbench cannot catch rest on them. The specification, section Integration rule
      - The surviving mutant of the row accumulator's finalize grant, which needs a line write
        within a finalize window of four cycles
 
-.. list-table:: Mutants that survive the testbench (sign-off mutants check, run 12)
+.. list-table:: Mutants that survive the testbench (sign-off mutants check)
    :header-rows: 1
    :widths: 30 70
 
@@ -250,6 +250,10 @@ testbench cannot catch rest on them. The specification, section Integration rule
      - The finalizer is then granted the row accumulator during a line write. Its accesses
        fall 41 and 44 cycles after it starts on a cell, while the next line write closes the
        next span of 64 pairs, at least 64 cycles after that start.
+   * - ``rtl/shr_input.sv``: ``!row_over_step`` stuck at 1 in ``last_row_step``
+     - The last-row flag is then raised one row early, but only on a line outside a frame after
+       a commit that raised the height. The flag feeds only the frame end, which a pair outside
+       a frame never carries. It rests on no rule of the chip.
 
 Port budgets
 ------------
@@ -667,23 +671,15 @@ stay open.
 
    * - Item
      - State
-   * - ``log2_order``
-     - The log2 of luma is monotonic at the built LOG_BITS of 10, but decreases by one LSB at a
-       few inputs at 11 to 13 (``python3 model/shr_log2.py``). It matters only if the block is
-       built again at another width.
    * - Macro views
      - The fakeram macros have typical views only and no layout. Timing through them is
        derated, their power is the sum of their Liberty power and the specification's figure,
        and the GDS holds them as empty cells, so power, IR drop and timing through them are
        estimates.
-   * - Height commit
-     - After a commit that raises HEIGHT by exactly one, a line without TUSER that runs straight
-       into the next start of frame makes the following frame pass uncorrected. Avoid a height
-       change of one between frames until the RTL is corrected, or send the frame start without a
-       stray line ahead of it. The testbench run ``+test=outside_commit`` fails on this.
    * - Mutants
-     - Two mutants of the RTL survive the benches. No legal stimulus reaches either while the
-       rules above hold.
+     - Three mutants of the RTL survive the benches. No legal stimulus reaches the first two
+       while the rules above hold, and the third changes a flag only outside a frame, where it
+       is masked (the specification, section Surviving mutants).
    * - Constraints
      - There is no timing model for ``shift``. Time scan shift at the chip on the netlist.
    * - Instance count

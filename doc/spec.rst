@@ -761,6 +761,16 @@ Surviving mutants
        meets a line write, and the finalizer's accesses
        end 44 cycles after its start while the next line write comes at least 64 cycles after
        it (rule Line-write spacing).
+   * - ``rtl/shr_input.sv``, ``!row_over_step`` stuck at 1 in ``last_row_step``
+     - The last-row flag is raised one row early, at a line start where the row-over flag is
+       set and the row is HEIGHT - 2. Inside a frame the row-over flag means the row is
+       HEIGHT - 1, because a commit never lands while a frame is in progress and TUSER clears
+       the flag, so the condition arises only on lines outside a frame (after a commit that
+       raised the height). The flag feeds only the frame end, which is masked outside a frame
+       (section Pairs outside a frame). A probe of the mutant over every bench run and five
+       further sequences (an early frame end with a pending commit, commits of one and two
+       rows, a long frame with a short line, a core reset inside a line) saw it change the
+       flag only with no frame in progress.
 
 Floorplan
 ---------
