@@ -150,50 +150,25 @@ dict for {name pins} [net_signatures] {
 }
 puts "eco: $rerouted nets to route again"
 
-# Route the neighbours' nets again too, since a new cell can cover a neighbour's pin access
-# (DRT-1231 stopped the first run of this stage on u_input.s2_correction[0][1]/SI)
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-set by_row [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    dict lappend by_row [lindex [$inst getLocation] 1] $inst
-}
-set reach [expr {$dbu}]
-set neighbour_nets [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $routed_masters [$inst getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach y [list [$box yMin] [expr {[$box yMin] - $row_height}] [expr {[$box yMin] + $row_height}]] {
-        if {![dict exists $by_row $y]} {
-            continue
-        }
-        foreach other [dict get $by_row $y] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
-                continue
-            }
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                    dict set neighbour_nets [$net getName] $net
-                }
-            }
-        }
-    }
-}
-dict for {name net} $neighbour_nets {
-    if {[dict exists $routed_nets $name] && [dict get $routed_nets $name] ne "" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "eco: $rerouted nets to route again, neighbours included"
 global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_eco.rpt
+
+# Route every signal net again from its guides.
+# Rerouting only the changed nets and their neighbours stopped twice on DRT-1231 (a pin without
+# access point, u_fetch.s4_start[3][0]/SE) in run 14, because the router's later passes rip up
+# untouched nets near the new cells. With every wire destroyed and the guides kept, the block is
+# routed once more with pin access found for every cell.
+set all_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr all_nets
+}
+puts "eco: $rerouted changed nets, and the wires of all $all_nets signal nets destroyed"
 
 # Route in detail
 set_thread_count $::env(NUM_CORES)
