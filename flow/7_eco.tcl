@@ -151,7 +151,8 @@ dict for {name pins} [net_signatures] {
 puts "eco: $rerouted nets to route again"
 
 # Route the neighbours' nets again too, since a new cell can cover a neighbour's pin access
-# (DRT-1231 stopped the first run of this stage on u_input.s2_correction[0][1]/SI)
+# (DRT-1231 stopped the first run of this stage on u_input.s2_correction[0][1]/SI). Cells up to
+# 5 um away count, because a reach of 1 um left u_fetch.s4_start[3][0]/SE without access in run 14.
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 set by_row [dict create]
@@ -161,7 +162,7 @@ foreach inst [$block getInsts] {
     }
     dict lappend by_row [lindex [$inst getLocation] 1] $inst
 }
-set reach [expr {$dbu}]
+set reach [expr {5 * $dbu}]
 set neighbour_nets [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $routed_masters [$inst getName]]} {
