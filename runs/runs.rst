@@ -126,3 +126,12 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 20,089
+   * - 14
+     - ``f1b618f``
+     - port buffers at placement, clock tree under a fanout limit of 6, routed and extracted; ECO stopped by DRT-1231
+     - +28.6
+     - 0
+     - -4.0 (FF, before the ECO)
+     - 0
+     - 0 (6_final)
+     - not written
