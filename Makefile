@@ -203,10 +203,10 @@ $(DESIGN_DIR)/7_eco.gds: $(STAMP_DIR)/7_gds
 		-r flow/stream_gds.py 2>&1 | tee $(DESIGN_DIR)/logs/7_gds.log
 	python3 scripts/check_gds_layers.py $@ $(PLATFORM_DIR)
 
-# Layout picture of the routed design
+# Layout picture of the signed-off design
 image: $(BUILD_DIR)/korat_shr_layout.png
 
-$(BUILD_DIR)/korat_shr_layout.png: $(DESIGN_DIR)/6_final.gds flow/layout_image.py
+$(BUILD_DIR)/korat_shr_layout.png: $(DESIGN_DIR)/7_eco.gds flow/layout_image.py
 	klayout -zz -rd platform_dir=$(PLATFORM_DIR) -rd in_gds=$< -rd out_png=$@ -r flow/layout_image.py
 
 # Global-route congestion picture of the clock-tree database.
