@@ -785,12 +785,12 @@ longer follows the area of the netlist.
 Size
 ~~~~
 
-The synthesized netlist of run 12 (commit ``4078ba4``, RTL of ``f18d857``, LOG_BITS 10) holds
-69,881 cells with 9,091 um2 of area, and the nine macros. Its 9,517 registers, 174 clock gates
+The synthesized netlist of run 15 (the RTL after the fixes that followed the freeze, LOG_BITS 10)
+holds 69,524 cells with 9,059 um2 of area, and the nine macros. Its 9,528 registers, the clock gates
 and nine macros keep their hierarchical names through flattening, and ``scripts/unit_cells.tcl``
 counts every other cell with the unit of the nearest named cell that it feeds. A cell that feeds
 two units counts once, with the unit that is reached first, so the totals are exact and the
-split between units is approximate (the two lanes, built from the same RTL, differ by 1,725
+split between units is approximate (the two lanes, built from the same RTL, differ by 1,653
 cells). The last column adds the area that scan replacement gives every flop when it swaps the
 DFFHQN for the SDFH of the same size.
 
@@ -806,55 +806,55 @@ DFFHQN for the SDFH of the same size.
      - Area (um2)
      - With scan flops (um2)
    * - Input
-     - 751
+     - 798
      - 247
-     - 123
-     - 141
+     - 127
+     - 145
    * - Grid builder (and 5 macros)
-     - 4875
+     - 4759
      - 727
-     - 645
-     - 698
+     - 634
+     - 687
    * - Fetch
-     - 11352
-     - 1766
-     - 1521
-     - 1650
+     - 11299
+     - 1777
+     - 1518
+     - 1648
    * - Lane 0 (and 2 macros)
-     - 23140
-     - 2042
-     - 2866
-     - 3015
+     - 22979
+     - 2043
+     - 2856
+     - 3005
    * - Lane 1 (and 2 macros)
-     - 21415
+     - 21326
      - 2030
-     - 2703
-     - 2851
+     - 2693
+     - 2841
    * - Gain limiter
-     - 1140
+     - 1153
      - 44
      - 129
-     - 132
+     - 133
    * - Pixel delay lines
-     - 4142
-     - 1991
+     - 4140
+     - 1990
      - 695
-     - 841
+     - 840
    * - Output
-     - 516
+     - 519
      - 155
      - 72
      - 83
    * - Ring and registers
-     - 2550
+     - 2551
      - 515
-     - 337
-     - 374
+     - 335
+     - 373
    * - All
-     - 69881
-     - 9517
-     - 9091
-     - 9785
+     - 69524
+     - 9528
+     - 9059
+     - 9754
 
 .. Unit table end
 
@@ -862,9 +862,9 @@ After an RTL change, rebuild the netlist with ``make synth`` and renew the table
 ``make unit_cells``, which rewrites it in this document, and then change the run named above.
 
 The first estimate was 50,000 placed instances with about 8,000 scan flops. Synthesis gives
-69,881 cells and 9,517 flops at the narrowest log-luma width, the two lanes alone hold 44,555
-cells, and placement adds port, repair, clock-tree and hold buffers. The placed design of run 12
-holds 79,331 cells without fill, taps and macros, 59% above the estimate. That is the planned
+69,524 cells and 9,528 flops at the narrowest log-luma width, the two lanes alone hold 44,305
+cells, and placement adds port, repair, clock-tree and hold buffers. The placed design of run 15
+holds @@PLACED@@ cells without fill, taps and macros, @@ABOVE@@% above the estimate. That is the planned
 size, and it stays within the locked ceiling of 100,000 cells.
 
 Outline

@@ -199,3 +199,24 @@ at TT, the insertion and port-register figures of sign-off, and the electrical c
 port buffers were therefore not measured. ``rng_clk`` arrives about 10 ps later than in run 12,
 because its 149 registers now take one more level of the tree. A far register can still join a
 distant leaf under the even split, so the slowest pins remain in the input stage.
+
+ECO rerun with every net routed again
+-------------------------------------
+
+The router's later passes rip up untouched nets near the new cells, and the pin above had no
+access point computed for them. Commit ``e35f62d`` changes ``flow/7_eco.tcl`` so that, after the
+incremental global route, it destroys the wires of every signal net and routes the whole block
+again from its guides, with pin access found for every cell. The changed script was run once on
+the 6_final database of this run (6 threads, beside another run, outside ``make``):
+
+.. code-block:: text
+
+   eco: new cells by kind, port 0, clock 0, hold 99, setup 0
+   eco: 196 changed nets, and the wires of all 81746 signal nets destroyed
+   eco: 0 violations after detailed route
+   after: slow setup WNS 28.3 ps, TNS 0.0 ps, hold WNS 22.7 ps, TNS 0.0 ps
+   after: fast setup WNS 313.2 ps, TNS 0.0 ps, hold WNS 10.6 ps, TNS 0.0 ps
+   after: clk slow 9377 clock pins, slew up to 48.1 ps (u_input.s1_tdata[39]$_DFF_P_/CLK 48.1, ...)
+
+It took 35 min and 14.7 GB. That layout was not signed off, because the RTL had changed by then.
+Run 15 uses the same ECO on the fixed RTL.
