@@ -9,11 +9,15 @@ built with LOG_BITS = 10, so its ID register reads 0x4B53000A. What each port an
 is given in the Korat-SHR interface document. This document gives what the chip must provide at
 the boundary and what you receive.
 
-The block is signed off. A rebuild from a clean checkout by ``make signoff`` gives SIGNOFF PASS,
-and every own check passes (run record *Run 12: make signoff from an empty build folder at the
-hold margin*, commit ``4078ba4``). Every figure below names the run that gave it. When the block
-is built again, you rerun the commands named with each figure and replace it together with its
-run.
+The block is not signed off on its current flow. Run 15 (commit ``6f76340``), a ``make
+signoff`` from an empty build folder with the RTL after the fixes that followed the freeze,
+port buffers placed before global placement and a clock tree under a fanout limit of 6, ended
+with SIGNOFF FAIL. Its static IR drop is over 3% on both rails, three port registers of ``clk``
+lie over 50 ps from the mean clock arrival, and the Liberty views and recorded figures committed
+in the repository are still those of run 12. Every own check of run 15 passed. The last layout
+that signed off is that of run 12 (commit ``4078ba4``). Every figure below names the run that
+gave it. When the block is built again, you rerun the commands named with each figure and
+replace it together with its run.
 
 Hand-off set
 ------------
@@ -100,35 +104,38 @@ The project's own constraints count the port budgets from the mean clock arrival
 block's registers, which the sign-off installation's ``at_mean_arrival`` finds on the layout. The
 hand-off SDC files hold the result: each input and output delay names the register clock pin
 whose arrival is nearest the mean, so they need no script of the sign-off installation. Read
-them with the block's netlist and parasitics (SS: ``korat_shr_func.sdc`` on ``7_eco.odb`` gave
-the same worst setup slack as sign-off, +22.46 ps, in run 12's build). The timing models are
+them with the block's netlist and parasitics (SS: ``korat_shr_func.sdc`` on ``7_eco.odb`` with
+``korat_shr_slow.spef`` gave a worst setup slack of +20.49 ps in run 15's build, the same as
+sign-off). The timing models are
 written for ``func`` only. For ``shift`` at the chip level, time the netlist with its
 parasitics and ``korat_shr_shift.sdc``.
 
-Run 12 gave this set (``make handoff NUM_CORES=3`` on the build of run 12, in a checkout of
-commit ``6162406147c1``, whose RTL and flow stages equal those of ``4078ba4``, so that nothing was
-rebuilt):
+Run 15 gave this set (``make handoff`` at the end of its ``make signoff``, commit ``6f76340``):
 
 .. code-block:: text
 
    Korat-SHR hand-off set
-   commit: 6162406147c1
-   database: build/korat_shr/7_eco.odb, sha256 9169f40c06af602696eee9b9adb623f46ff4c3336d190c656a61e2e69f5b245a
+   commit: 6f76340509f6
+   database: build/korat_shr/7_eco.odb, sha256 568ac7154f3a491b03f64f17f1282902a958125e13a2f8db90d7f39af029aa5a
 
    file                          bytes  sha256
-   korat_shr.gds             120000906  d5de84cd7494101deab38136eaf9d8b5bac33b9520515816cf11ceddf52ff422
+   korat_shr.gds             121269620  6602e1559c675c130932f476e4486a87074f9ab3fa292273ed866e6be6196e33
    korat_shr.lef                 50778  873b34a3f5201b04a8a34ce64297da1b055dc9efe6dc1f7dc488165d95664946
-   korat_shr.v                 9804639  960cf0dc3aa67cc0112ed29e64007bdabe30ee44035846c8084dce6e26aac8d6
-   korat_shr_fast.lib           254144  dc1646ed4349b63b025bd658ac34600777a68705397141c3d9c230a2d4624d59
-   korat_shr_fast.spef       111567868  9f4e873e116051f73224cfbb4a7de820dc4983f04ed996d53fbfc7c7bc8f45f3
-   korat_shr_func.sdc             4108  9cac7b654baf5bfc07f75f0df5955af165155d0de901550c26d47ccf241a7c8f
-   korat_shr_shift.sdc            4129  8b5309a38c25db04286bef503f3263b8da7517b21c61771d9cbfb9c8f0c81fea
-   korat_shr_slow.lib           254859  271e8135e94c46380b91719fb6e13774c11ca9056f3cb671a288233b945b031e
-   korat_shr_slow.spef       111567868  e390ad31a5311d5f9af0abe3dca46202ed66a95a8f7d674e754593115b224315
+   korat_shr.v                10370370  d8a9d13f64d15905bd74a04deab6de893d195d02250b6e4491940d1633f7a497
+   korat_shr_fast.lib           254156  2a62636bdf19248c9569004d50e1f8715714b635fe8ec62dd2b9eb3460e9ce86
+   korat_shr_fast.spef       114483344  13e89073f6bf93698ede779c5d91d68edb839d9eca4abd366ba4cd49cf279f8f
+   korat_shr_func.sdc           141076  9dbf12dff3bc91476f7459721987a1ecac8a2135d98a5bfb44894dc147cb2ad9
+   korat_shr_shift.sdc          144555  ecac52158925f0beceaff4e79f0a2bcde5d28c8b14e0983ab9fc19b025bf78f9
+   korat_shr_slow.lib           254730  77558683af6cb77435ca860ddeb80e41f52d585d516169fe042d93296369f214
+   korat_shr_slow.spef       114483344  2fa927968e98f6662b62f2090a0b52cb659538e1c270ca584612663b563bd00f
    make_platform.py               6779  ca3bf5745a5c93d2a0a4508966b048c3aed4ac2aa2991a24d26e3ebabecc4bd8
    pins.csv                      11779  e4bf00083c4d19642b92edb9ab30fcf24e8de962fbbacb990a103f4b480a79fd
-   pins.rst                       2540  20bcdd1b14c1e6729d91350aeaa39f164ff7ec351fc36f9fcb19f7422170ac79
+   pins.rst                       2548  fd09c32324aa060de259bf57bf3d7932607ccb058dcb6d1e393a172bc8f52e8c
    strap_tracks.txt               1321  97054d8a5419f5f1c9ea2daa88f64ff74ad684472ddf86a7a8f6f93fdd2f32f8
+
+The abstract equals that of run 12. The SDC files are now written by ``write_sdc`` and hold
+every resolved port delay, so they are far larger than the source constraints. Because run 15
+did not sign off, this set is not a release.
 
 Clocks and resets
 -----------------
@@ -175,8 +182,8 @@ The port budgets count from the mean arrival of the clock at the block's registe
 tree must therefore deliver ``clk`` to the registers of the block and of its two neighbours at
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
 delays, from the port to the clock pins of its registers on the routed layout, are given below
-(run 12, from the sign-off command's port-register check and ``scripts/check_targets.tcl``). The
-timing models carry them in their arcs.
+(run 15, the means and port-register figures from the sign-off command's clocks check and the
+ranges from ``scripts/check_targets.tcl``). The timing models carry them in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -189,24 +196,29 @@ timing models carry them in their arcs.
      - Port registers from the mean
    * - ``clk``
      - SS
-     - 375 ps
-     - 328 to 439 ps
-     - at most 30 ps
+     - 390 ps
+     - 339 to 531 ps
+     - at most 81 ps, 3 of 217 over 50 ps
    * - ``clk``
      - FF
-     - 225 ps
-     - 195 to 277 ps
-     - at most 31 ps
+     - 237 ps
+     - 203 to 347 ps
+     - at most 71 ps, 2 of 217 over 50 ps
    * - ``rng_clk``
      - SS
-     - 107 ps
-     - 95 to 120 ps
-     - at most 2.6 ps
+     - 114 ps
+     - 103 to 125 ps
+     - at most 1.3 ps
    * - ``rng_clk``
      - FF
-     - 57 ps
-     - 50 to 65 ps
-     - at most 2.4 ps
+     - 62 ps
+     - 56 to 68 ps
+     - at most 1.6 ps
+
+The ``clk`` port registers over the specification's 50 ps fail the sign-off clocks check in
+``func`` at SS, TT and FF. The farthest is ``u_grid.u_finalize.a_count[1]``, the last flop of scan
+chain 7, at 471 ps against the mean of 390 ps at SS. The clock-pin slew of run 15 is at most
+31.3 ps at TT and 36.3 ps at SS (``scripts/check_targets.tcl``), within the limit of 60 ps.
 
 Rules the chip must keep
 ------------------------
@@ -288,9 +300,9 @@ The pixel budgets cover both sides of the abutted interface, that is the neighbo
 path and the wire to the pin. Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and
 every port to be loaded with 5 fF. If your drivers are weaker or your loads heavier, the block
 must be timed again with your figures. ``rng_node_id`` must be tied to a constant, and
-``scan_en`` must be held at 0 in functional operation. On the layout of run 12 the worst setup
-slack at SS is +22.5 ps in ``func`` and +105.2 ps in ``shift``, and the worst hold slack is
-+8.4 ps at FF.
+``scan_en`` must be held at 0 in functional operation. On the layout of run 15 the worst setup
+slack at SS is +20.5 ps in ``func`` and +118.2 ps in ``shift``, and the worst hold slack is
++8.5 ps at FF in both modes.
 
 Pins
 ----
@@ -462,14 +474,14 @@ The pixel latency is 29 ``clk`` cycles. A pair whose input transfer completes at
 completes its output transfer at edge n + 29 while ``m_axis_tready`` is high and the frame gate
 does not hold it. Both neighbours must delay their frame sideband by exactly 29 cycles. The
 testbench checks the value in every run, and the sign-off bench measured 29 cycles for every
-pair in run 12.
+pair in run 15.
 
 With source and sink ready, one pair moves every cycle, inside lines and across line ends. When
 ``m_axis_tready`` falls, the block takes at most one more pair and then holds
 ``s_axis_tready`` low. The frame gate holds a start of frame until the previous frame's grid
 has been written. With the tens of lines of vertical blanking of normal video it never holds.
 With none, the testbench allows it 160 cycles, or 190 after a commit, and the sign-off bench
-measured a hold of 71 cycles in run 12. A start of frame also waits while the pause bit is set,
+measured a hold of 71 cycles in run 15. A start of frame also waits while the pause bit is set,
 so color correction sees ``s_axis_tready`` low for as long as a paused table load lasts.
 
 Register ring programming
@@ -555,11 +567,11 @@ points 38.016 um apart from y = 21.168 um, as ``make power_sources`` prints them
 analysed again with your points.
 
 The power is the sign-off command's, on the final netlist with extracted parasitics at TT,
-with the activity of the testbench's sustained workload run at 1.0 GHz. Run 12 gave 66.9 mW.
+with the activity of the testbench's sustained workload run at 1.0 GHz. Run 15 gave 74.6 mW.
 Of that, 45.4 mW is macro power, which the sign-off power adds up from two sources for each of
 the nine macros:
 
-.. list-table:: Macro power in the sign-off power run (run 12)
+.. list-table:: Macro power in the sign-off power run (run 15)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -582,17 +594,21 @@ the nine macros:
 
 The specification's figure is meant as each macro's whole power, and the SRAM view adds its own
 on top, so the analysis charges every macro 1.9 to 2.4 times the specification's figure. The
-standard cells draw the other 21.5 mW. At the specification's macro power the block would draw
-about 41.5 mW.
+standard cells draw the other 29.3 mW, against 21.5 mW in run 12, mostly because the clock
+network draws 16.8 mW against 9.3 mW with the deeper tree of the fanout limit. At the
+specification's macro power the block would draw about 49.3 mW.
 
 The static IR drop must stay within 3% per rail inside the block. That is the block's share of
 the chip's budget, because the drop in your grid up to the feed points adds to it. On the routed
-layout of run 12, at 66.9 mW, the worst static drop is 2.61% (18.3 mV) on VDD, at the highlight
-table of lane 0, and 2.29% (16.1 mV) on VSS, at the shadow table of lane 0. Both worst points lie
-at curve-table macros, which the analysis charges with 4.82 mW against the specification's
-2 mW, so the figures are conservative for the specification's power. A run at the
-specification's macro power alone has not been made. The fakeram views are typical only, so
-every power and IR-drop figure here is an estimate.
+layout of run 15, at 74.6 mW, the worst static drop is 3.03% (21.2 mV) on VDD, at the clock
+buffer ``delaybuf_57_clk`` (28.67, 144.99 um), and 3.09% (21.6 mV) on VSS, at the clock buffer
+``clkbuf_4_2_0_clk_regs`` (28.67, 155.52 um). Both lie in lane 0 near its curve tables, and
+both rails fail the sign-off IR check. Run 12 gave 2.61% and 2.29% at 66.9 mW. The macro power
+is the same in both runs (45.4 mW), so the rise comes from the standard cells, mostly the clock
+tree. The analysis charges the curve tables 4.82 mW each against the specification's 2 mW, so
+the figures are conservative for the specification's power, but a run at the specification's
+macro power alone has not been made. The fakeram views are typical only, so every power and
+IR-drop figure here is an estimate.
 
 Power-grid tracks
 -----------------
@@ -601,9 +617,9 @@ The power grid shares M6 and M7 with signals. ``scripts/strap_tracks.tcl`` measu
 on the final layout (``make strap_tracks``, and ``make handoff`` writes its report to
 ``strap_tracks.txt``). A track counts as taken where a strap lies closer to it than half a wire
 width plus the layer's spacing, the same measurement by which ``scripts/check_targets.tcl``
-checks the share in ``make signoff``. Run 12 gave:
+checks the share in ``make signoff``. Run 15 gave the same straps as run 12:
 
-.. list-table:: Supply straps on the final layout of run 12
+.. list-table:: Supply straps on the final layout of run 15
    :header-rows: 1
    :widths: 10 10 14 14 22 30
 
@@ -662,10 +678,9 @@ routed over the block on M1 to M7.
 What is still open
 ------------------
 
-The sign-off command passes every check on the layout that ``make signoff`` rebuilds, in
-``func`` and ``shift`` and at SS, TT and FF, and the own checks of SLVT share, strap share,
-starting utilization, GDS layers, scan shift and four-state reset pass (run 12). These items
-stay open.
+On the layout of run 15 the sign-off command passes every check in ``func`` and ``shift`` and at
+SS, TT and FF except four, and the own checks of SLVT share, strap share, starting utilization,
+GDS layers, scan shift and four-state reset pass. These items stay open.
 
 .. list-table::
    :header-rows: 1
@@ -673,17 +688,31 @@ stay open.
 
    * - Item
      - State
+   * - IR drop
+     - Run 15 gives 3.03% on VDD and 3.09% on VSS, over the 3% of the specification, at clock
+       buffers in lane 0. The deeper clock tree raised the standard-cell power from 21.5 to
+       29.3 mW.
+   * - Port-register skew
+     - Three ``clk`` port registers of run 15 lie up to 81 ps from the mean arrival at SS,
+       against 50 ps. The farthest is ``u_grid.u_finalize.a_count[1]``, which drives
+       ``scan_out[7]``.
+   * - Committed views and figures
+     - The Liberty views in ``views/`` and the figures in ``runs/signoff.csv`` are those of
+       run 12, so the sign-off rebuilt and record checks fail on run 15 (power 74.6 mW against
+       66.9 mW, cell area 11,370 um2 against 10,800 um2, and the figure ``core_aspect`` not
+       yet recorded). The abstract equals the committed one.
    * - Macro views
      - The fakeram macros have typical views only and no layout. Timing through them is
        derated, their power is the sum of their Liberty power and the specification's figure,
        and the GDS holds them as empty cells, so power, IR drop and timing through them are
        estimates.
    * - Mutants
-     - Three mutants of the RTL survive the benches. No legal stimulus reaches the first two
-       while the rules above hold, and the third changes a flag only outside a frame, where it
-       is masked (the specification, section Surviving mutants).
+     - Three mutants of the RTL survive the benches (28 of 30 and 19 of 20 caught in run 15).
+       No legal stimulus reaches the first two while the rules above hold, and the third
+       changes a flag only outside a frame, where it is masked (the specification, section
+       Surviving mutants).
    * - Constraints
      - There is no timing model for ``shift``. Time scan shift at the chip on the netlist.
    * - Instance count
-     - The block places 79,331 cells, above the estimate of about 50,000, at the narrowest
-       log-luma width.
+     - The block places 83,177 cells in run 15, above the estimate of about 50,000, at the
+       narrowest log-luma width.
