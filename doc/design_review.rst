@@ -172,17 +172,21 @@ The stall register's path to ``s_axis_tready`` at the west edge is about 870 ps 
 period by estimate, and the static IR drop at a table pair midway between feed points about 2.1%
 against 3%. The stall path meets the period at placement in Run 04.
 
-The IR drop was measured by the sign-off command on the routed layout of run 12 (commit
-``4078ba4``). The worst static drop is 2.61% (18.3 mV) on VDD, at the highlight table of lane 0,
-and 2.29% (16.1 mV) on VSS, at the shadow table of lane 0, at 66.9 mW. As the plan expected, the
-worst points lie at a curve-table pair, and both rails stay within 3%. The figures are estimates,
-because they rest on the fakeram views, which are typical only.
+The IR drop was measured by the sign-off command on the routed layout of run 15 (commit
+``6f76340``). The worst static drop is 3.03% (21.2 mV) on VDD, at the clock buffer
+``delaybuf_57_clk``, and 3.09% (21.6 mV) on VSS, at the clock buffer ``clkbuf_4_2_0_clk_regs``,
+both in lane 0 near its curve tables, at 74.6 mW. Both rails are over 3%, so this margin is now
+a fault that stays open. Run 12 (commit ``4078ba4``) gave 2.61% and 2.29% at 66.9 mW, at the
+curve-table macros of lane 0, as the plan expected. The rise comes from the standard cells,
+which draw 29.3 mW in run 15 against 21.5 mW in run 12, mostly in the clock tree that the fanout
+limit of 6 made deeper (16.8 mW against 9.3 mW). The figures are estimates, because they rest on
+the fakeram views, which are typical only.
 
 The estimate of 2.1% assumed the specification's macro power, 3 mW per fakeram7_2048x39 and
-2 mW per other macro, 20 mW in all. The sign-off power run charges the macros 45.4 mW, because
-it adds the specification's figure of each macro to the power that the macro's Liberty view
-gives, 2.82 mW for every macro (1.345 pJ per clock edge at 1.0 GHz and 0.129 mW of leakage).
-Each curve table draws 4.82 mW in the analysis against the specification's 2 mW, and the block
-66.9 mW against about 41.5 mW with the specification's macro power, so the measured drop is
-conservative for the power that the specification assumes. A run at that power alone has not
-been made.
+2 mW per other macro, 20 mW in all. The sign-off power run charges the macros 45.4 mW in both
+runs, because it adds the specification's figure of each macro to the power that the macro's
+Liberty view gives, 2.82 mW for every macro (1.345 pJ per clock edge at 1.0 GHz and 0.129 mW of
+leakage). Each curve table draws 4.82 mW in the analysis against the specification's 2 mW, and
+the block 74.6 mW against about 49.3 mW with the specification's macro power, so the measured
+drop is conservative for the power that the specification assumes. A run at that power alone
+has not been made, so it is not known whether run 15 meets 3% at the specification's power.

@@ -864,7 +864,7 @@ After an RTL change, rebuild the netlist with ``make synth`` and renew the table
 The first estimate was 50,000 placed instances with about 8,000 scan flops. Synthesis gives
 69,524 cells and 9,528 flops at the narrowest log-luma width, the two lanes alone hold 44,305
 cells, and placement adds port, repair, clock-tree and hold buffers. The placed design of run 15
-holds @@PLACED@@ cells without fill, taps and macros, @@ABOVE@@% above the estimate. That is the planned
+holds 83,177 logic cells without fill, decap, taps and macros, 66% above the estimate. That is the planned
 size, and it stays within the locked ceiling of 100,000 cells.
 
 Outline
@@ -1007,7 +1007,7 @@ Power grid
      - Straps 0.544 um wide, a pair every 20 um, which are the block's supply pins
 
 Straps may take at most 20% of the tracks on M6 and on M7. They take 14.3% of the M6 tracks and
-6.7% of the M7 tracks, at placement (run 04) and on the final layout (run 12). Each net's M7
+6.7% of the M7 tracks, at placement (run 04) and on the final layouts of runs 12 and 15. Each net's M7
 straps stand 20 um apart, so the chip's bumps, which feed M7 at points no more than 40 um
 apart, always find a strap of each net.
 These feed points are the sources for the static IR drop, which must stay within 3% per rail.
@@ -1016,9 +1016,10 @@ sign-off power run adds these figures to the power of the SRAM views themselves,
 the nine macros 45.4 mW and the IR drop it gives is conservative (the Korat-SHR chip integration
 document, section Power and IR drop). The drop was expected to be highest at a table pair
 midway between feed points (about 2.1% by estimate, with 20 mW of macro power). On the routed
-layout it is 2.61% (18.3 mV) on VDD and 2.29% (16.1 mV) on VSS, at the curve-table macros of
-lane 0, at 66.9 mW in all, an estimate (run record *Run 12: make signoff from an empty build
-folder at the hold margin*).
+layout of run 15 (commit ``6f76340``) it is 3.03% (21.2 mV) on VDD and 3.09% (21.6 mV) on VSS,
+at clock buffers in lane 0 near its curve tables, at 74.6 mW in all, an estimate. Both rails
+are over the limit. Run 12, with the shallower clock tree, gave 2.61% and 2.29% at 66.9 mW, at
+the curve-table macros of lane 0.
 
 Clocking
 ~~~~~~~~
