@@ -680,7 +680,9 @@ What is still open
 
 On the layout of run 15 the sign-off command passes every check in ``func`` and ``shift`` and at
 SS, TT and FF except four, and the own checks of SLVT share, strap share, starting utilization,
-GDS layers, scan shift and four-state reset pass. These items stay open.
+GDS layers, scan shift and four-state reset pass. SLVT takes 8.7% of the 83,177 logic cells
+(7,219), the straps 14.3% of the M6 and 6.7% of the M7 tracks, and the cells, taps and macros
+fill 57.7% of the core, after 50.8% at the start. These items stay open.
 
 .. list-table::
    :header-rows: 1
