@@ -165,8 +165,8 @@ results are in the run records.
        256 x 192 frame (output line 1325 and pairs 172372 and 172374 wrong before the fix).
        No bench run reaches the level-2 case.
 
-Margins without a fault
------------------------
+Margins
+-------
 
 The stall register's path to ``s_axis_tready`` at the west edge is about 870 ps of the 1,000 ps
 period by estimate, and the static IR drop at a table pair midway between feed points about 2.1%
