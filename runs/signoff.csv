@@ -2,16 +2,17 @@ name,figure,value
 korat_shr,bench_gate_hold_cycles,71
 korat_shr,bench_latency_cycles,29
 korat_shr,bench_pixels_per_cycle,2
-korat_shr,cell_area_um2,10799.5
+korat_shr,cell_area_um2,11370.4
 korat_shr,core_area_um2,36130.4
+korat_shr,core_aspect,4
 korat_shr,die_area_um2,38201.9
 korat_shr,excepted_endpoints,1088
 korat_shr,exceptions,18
-korat_shr,hold_slack_ns,0.008427
+korat_shr,hold_slack_ns,0.0085
 korat_shr,max_delays_ns,1
 korat_shr,period_ns,1
-korat_shr,power_mw,66.8606
-korat_shr,setup_slack_ns,0.022462
-korat_shr,synth_cells,69881
-korat_shr,timed_endpoints,39516
-korat_shr,wire_length_um,347545
+korat_shr,power_mw,74.6385
+korat_shr,setup_slack_ns,0.020492
+korat_shr,synth_cells,69524
+korat_shr,timed_endpoints,39560
+korat_shr,wire_length_um,352741
