@@ -144,3 +144,21 @@ Area is the cell and macro area of the database.
      - 0
      - 0 (6_final)
      - not written
+   * - 15
+     - ``6f76340``
+     - ``make signoff`` from an empty build folder on the fixed RTL and the new flow, SIGNOFF FAIL (IR drop, port-register skew, and the committed views and record of run 12)
+     - +20.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 20,660
+   * - 16
+     - ``782cbf3``
+     - ``signoff run --record`` on the layout of run 15 with its views committed, SIGNOFF OPEN (IR drop and port-register skew pending)
+     - +20.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 20,660
