@@ -162,3 +162,12 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 20,660
+   * - 17
+     - ``9264d9f``
+     - tree-stage trials on the placement of run 15: lighter leaf buffers, fanout limit 10 (not routed)
+     - +2.3 (fanout 10, tree stage)
+     - 0
+     - +14.6 (FF, tree stage)
+     - not routed
+     - not routed
+     - not built

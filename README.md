@@ -95,7 +95,8 @@ The test command, which continuous integration runs, is:
 It runs the sign-off command on the lock, the design description, the testbench, coverage and
 mutants, the four-state reset simulation, the log2 simulation at every LOG_BITS, synthesis and
 the flow through global placement and scan stitching, the early sign-off run on the placed
-database, and the floorplan and scan check.
+database, and the floorplan and scan check. A dry run of `.ci/run` in a fresh clone of commit
+`9264d9f` with an empty home folder and 6 threads passed in 20 min.
 
 To build every view for chip integration, run `make handoff`. It builds whatever is out of date
 and gathers the set in `build/korat_shr/handoff/` with a manifest. The integration notes
@@ -113,7 +114,7 @@ describe each file.
 | `make strap_tracks` | M6 and M7 strap widths, pitches, offsets, track share and M7 strap positions |
 | `make unit_cells`, `make pin_table` | the synthesized cells by unit in the specification and the pin table in the integration notes |
 | `make image`, `make congestion` | layout picture of the ECO layout, global-route congestion picture |
-| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail |
+| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (15 caught, 0 missed on the build of run 15) |
 | `make signoff` | every result that is out of date, the full sign-off, the own checks and the hand-off set |
 
 A stage is redone when the content of its scripts, settings or RTL changes, or of those of an
@@ -163,5 +164,9 @@ Every figure here comes from runs with 8 threads.
 - The placed count, 83,177, lies above the estimate of 50,000 at every legal LOG_BITS.
 - There is no timing model for `shift`, and the fakeram macros are empty cells in the GDS.
 - Antenna rules are not checked, because the kit has none.
-- `make faults` shows every own check failing on a broken input (see its run in the records);
-  the clock insertion report of `scripts/check_targets.tcl` sets no limit and has no fault case.
+- Tree-stage trials on run 15's placement (run 17) point to a fanout limit of 10, which takes
+  29% off the clock power at the tree stage, but it was not routed, and the late leaves need
+  their own repair.
+- The clock insertion report of `scripts/check_targets.tcl` sets no limit and has no fault case.
+  `make faults` on the build of run 15 (commit `9e6169a`) caught every other own check on its
+  broken input: 15 caught, 0 missed.
