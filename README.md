@@ -9,7 +9,7 @@ reduction on its east edge. It is programmed over the chip's register ring. The 
 flat level, `korat_shr`, on ASAP7 with the metal stack cut to M7, closed at 1.0 GHz at the slow
 corner, with nine SRAM macros.
 
-![Signed-off layout](runs/korat_shr_routed.png)
+![Routed layout of run 15](runs/korat_shr_routed.png)
 
 **The block is not signed off on its current RTL and flow.** `make signoff` in a fresh clone
 with an empty build folder (run 15, stage inputs of commit `6f76340`, 1 h 54 min, peak 14.8 GB)
