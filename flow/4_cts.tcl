@@ -26,13 +26,15 @@ puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins set aside"
 # by its H-tree alone until a leaf falls under the fanout limit. At the limit of 24, the input
 # stage's gated trees (u_input.gclk1 to gclk3, 48 to 102 registers over up to 43 x 92 um) stopped
 # at 11 to 17 registers a leaf, spread over up to 41 x 39 um, and the routed layout read 76 ps of
-# clock-pin slew at TT there. A limit of 6 while the tree is built takes those trees one or two
-# levels further, to 3 to 5 registers a leaf, and caps the clusters of the large trees at 6
-# registers within 20 um. Note that under a fanout limit the builder splits the sinks evenly, so
-# a far register can still join a distant leaf. The clock gates are clustered six to a leaf of
-# the gate tree, which keeps that tree one level short of its depth at four and takes back the
-# 30 ps that the deeper register trees add.
-set_max_fanout 6 [current_design]
+# clock-pin slew at TT there. A limit of 10 while the tree is built takes those trees a level
+# further, and the clusters of the large trees stay at 6 registers within 20 um. A limit of 6 took
+# them another level, to 3 to 5 registers a leaf, but held 3,283 clock buffers, and the clock
+# network drew 16.8 mW in the routed layout against 9.3 mW before: at the tree stage, the limit of
+# 10 takes the clock power from 10.1 to 7.2 mW by estimate (run 18). Note that under a fanout limit
+# the builder splits the sinks evenly, so a far register can still join a distant leaf: the slow
+# leaves are split and the late port registers advanced below. The clock gates are clustered six
+# to a leaf of the gate tree.
+set_max_fanout 10 [current_design]
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
@@ -46,6 +48,18 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 set_max_fanout 24 [current_design]
+
+# Bring the trees' levels to their loads
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_insertion built
+report_port_skew built
+relocate_tree_buffers 10.0
+detailed_placement
+estimate_parasitics -placement
+report_insertion relocated
+report_port_skew relocated
 
 # Collect the leaf buffers that clock registers straight from the tree, outside any clock gate
 set leaves {}
@@ -120,6 +134,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_insertion tree
+report_port_skew tree
 report_clock_pin_slew tree
 
 # Trim the surplus delay buffers of the latency balancer.
@@ -142,6 +157,11 @@ split_slow_leaves 45.0 20.0 BUFx12f_ASAP7_75t_L
 detailed_placement
 report_clock_pin_slew split
 
+# Bring the late port registers back toward the mean, from which port budgets count
+advance_late_port_registers clk 25.0 BUFx12f_ASAP7_75t_L
+detailed_placement
+report_port_skew advanced
+
 # Read the constraints again, so that port budgets count from the mean clock arrival
 load_constraints
 set_propagated_clock [all_clocks]
@@ -149,6 +169,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corners trimmed
 report_insertion trimmed
+report_port_skew trimmed
 report_clock_skew
 
 # Repair slew, capacitance and fanout
@@ -166,6 +187,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners repaired
 report_insertion repaired
+report_port_skew repaired
 report_clock_pin_slew repaired
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}

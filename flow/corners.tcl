@@ -68,3 +68,87 @@ proc report_clock_pin_slew {label} {
         }
     }
 }
+
+# Return the names of the registers and clock gates on port paths: those that an input port
+# reaches, and those that reach an output port, through combinational cells only.
+# scan_en is left out, since the functional mode holds it by case analysis.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set seen [dict create]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND} && [$bterm getName] ne "scan_en"} {
+            lappend nets [list $net [$bterm getIoType]]
+        }
+    }
+    while {[llength $nets]} {
+        lassign [lindex $nets end] net direction
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getName],$direction]} {
+            continue
+        }
+        dict set seen [$net getName],$direction 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            set input [$iterm isInputSignal]
+            if {($direction eq "INPUT") != $input} {
+                continue
+            }
+            if {[regexp {^(SDF|DFF|ICG|DLL|DHL)} [$master getName]]} {
+                dict set found [$inst getName] 1
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] in {CLOCK POWER GROUND}} {
+                    continue
+                }
+                if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction ne "INPUT" && [$other isInputSignal])} {
+                    lappend nets [list $next $direction]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Print, for each clock and corner, how far the port registers' arrivals stand from the mean of all
+# its registers, the figure that the specification holds within 50 ps
+proc report_port_skew {label} {
+    set ports [dict create]
+    foreach name [port_registers] {
+        dict set ports $name 1
+    }
+    foreach clock {clk rng_clk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {corner mean} $means {
+            set worst 0.0
+            set worst_name ""
+            set count 0
+            set over 0
+            dict for {pin corners} $pins {
+                set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+                if {![dict exists $ports $inst]} {
+                    continue
+                }
+                incr count
+                set offset [expr {([dict get $corners $corner] - $mean) * 1e12}]
+                if {abs($offset) > 40.0} {
+                    incr over
+                }
+                if {abs($offset) > abs($worst)} {
+                    set worst $offset
+                    set worst_name $inst
+                }
+            }
+            puts [format "%s: %s %s %d port registers, mean %.1f ps, worst %+.1f ps at %s, %d over 40 ps" \
+                $label $clock $corner $count [expr {$mean * 1e12}] $worst $worst_name $over]
+        }
+    }
+}
