@@ -171,3 +171,12 @@ Area is the cell and macro area of the database.
      - not routed
      - not routed
      - not built
+   * - 18
+     - ``02af076``
+     - tree-stage trials on the placement of run 15: levels at their loads, fanout limit 10, late port registers advanced (not routed)
+     - +5.1 (T3, tree stage)
+     - 0
+     - +11.2 (FF, tree stage)
+     - not routed
+     - not routed
+     - not built
