@@ -785,9 +785,10 @@ longer follows the area of the netlist.
 Size
 ~~~~
 
-The synthesized netlist of run 15 (the RTL after the fixes that followed the freeze, LOG_BITS 10)
-holds 69,524 cells with 9,059 um2 of area, and the nine macros. Its 9,528 registers, the clock gates
-and nine macros keep their hierarchical names through flattening, and ``scripts/unit_cells.tcl``
+The synthesized netlist of run 20 (the RTL after the fixes that followed the freeze, LOG_BITS 10)
+holds 69,524 cells with 9,059 um2 of area, and the nine macros. It equals the netlist of run 15
+apart from the source names in its attributes, so the table below, counted on run 15's netlist,
+still holds. Its 9,528 registers, the clock gates and nine macros keep their hierarchical names through flattening, and ``scripts/unit_cells.tcl``
 counts every other cell with the unit of the nearest named cell that it feeds. A cell that feeds
 two units counts once, with the unit that is reached first, so the totals are exact and the
 split between units is approximate (the two lanes, built from the same RTL, differ by 1,653
@@ -863,8 +864,8 @@ After an RTL change, rebuild the netlist with ``make synth`` and renew the table
 
 The first estimate was 50,000 placed instances with about 8,000 scan flops. Synthesis gives
 69,524 cells and 9,528 flops at the narrowest log-luma width, the two lanes alone hold 44,305
-cells, and placement adds port, repair, clock-tree and hold buffers. The placed design of run 15
-holds 83,177 logic cells without fill, decap, taps and macros, 66% above the estimate. That is the planned
+cells, and placement adds port, repair, clock-tree and hold buffers. The placed design of run 20
+holds 79,859 logic cells without fill, decap, taps and macros, 60% above the estimate. That is the planned
 size, and it stays within the locked ceiling of 100,000 cells.
 
 Outline
@@ -1007,7 +1008,7 @@ Power grid
      - Straps 0.544 um wide, a pair every 20 um, which are the block's supply pins
 
 Straps may take at most 20% of the tracks on M6 and on M7. They take 14.3% of the M6 tracks and
-6.7% of the M7 tracks, at placement (run 04) and on the final layouts of runs 12 and 15. Each net's M7
+6.7% of the M7 tracks, at placement (run 04) and on the final layouts of runs 12, 15 and 20. Each net's M7
 straps stand 20 um apart, so the chip's bumps, which feed M7 at points no more than 40 um
 apart, always find a strap of each net.
 These feed points are the sources for the static IR drop, which must stay within 3% per rail.
@@ -1016,10 +1017,10 @@ sign-off power run adds these figures to the power of the SRAM views themselves,
 the nine macros 45.4 mW and the IR drop it gives is conservative (the Korat-SHR chip integration
 document, section Power and IR drop). The drop was expected to be highest at a table pair
 midway between feed points (about 2.1% by estimate, with 20 mW of macro power). On the routed
-layout of run 15 (commit ``6f76340``) it is 3.03% (21.2 mV) on VDD and 3.09% (21.6 mV) on VSS,
-at clock buffers in lane 0 near its curve tables, at 74.6 mW in all, an estimate. Both rails
-are over the limit. Run 12, with the shallower clock tree, gave 2.61% and 2.29% at 66.9 mW, at
-the curve-table macros of lane 0.
+layout of run 20 (commit ``02af076``) it is 2.77% (19.4 mV) on VDD, at a curve table of lane 0,
+and 2.53% (17.7 mV) on VSS, at a clock buffer beside it, at 69.3 mW in all (run 19's sign-off
+on the same layout), an estimate. Run 15, whose clock tree drew 16.8 mW against 11.6 mW, gave
+3.03% and 3.09% at 74.6 mW, over the limit.
 
 Clocking
 ~~~~~~~~
@@ -1031,6 +1032,14 @@ the west edge was estimated at about 870 ps of the 1,000 ps period. The placed d
 record *Run 04: trial netlist placed within the period* meets every path with ideal clocks
 (WNS +14.0 ps at SS), so the skid buffer keeps two entries. Had the stall path missed, it would
 have been registered once more near the input, with a third skid entry and the same latency.
+
+The port budgets count from the mean clock arrival at the registers, so the ``clk`` tree must
+bring every port register to within 50 ps of that mean. The tree is built under a fanout limit
+of 10, its levels are moved to the centre of their loads, and each late group of port
+registers is fed from a higher level of its own tree (run record *Run 18: tree levels at their
+loads, and late port registers advanced*). On the routed layout of run 20 the mean ``clk``
+arrival at SS is 395 ps, and the farthest port register lies 29.7 ps from it (run 19's
+sign-off on the same layout).
 
 Reference model
 ---------------
