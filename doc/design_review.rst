@@ -172,21 +172,22 @@ The stall register's path to ``s_axis_tready`` at the west edge is about 870 ps 
 period by estimate, and the static IR drop at a table pair midway between feed points about 2.1%
 against 3%. The stall path meets the period at placement in Run 04.
 
-The IR drop was measured by the sign-off command on the routed layout of run 15 (commit
-``6f76340``). The worst static drop is 3.03% (21.2 mV) on VDD, at the clock buffer
-``delaybuf_57_clk``, and 3.09% (21.6 mV) on VSS, at the clock buffer ``clkbuf_4_2_0_clk_regs``,
-both in lane 0 near its curve tables, at 74.6 mW. Both rails are over 3%, so this margin is now
-a fault that stays open. Run 12 (commit ``4078ba4``) gave 2.61% and 2.29% at 66.9 mW, at the
-curve-table macros of lane 0, as the plan expected. The rise comes from the standard cells,
-which draw 29.3 mW in run 15 against 21.5 mW in run 12, mostly in the clock tree that the fanout
-limit of 6 made deeper (16.8 mW against 9.3 mW). The figures are estimates, because they rest on
-the fakeram views, which are typical only.
+The IR drop was measured by the sign-off command on the routed layout of run 20 (commit
+``02af076``), in the sign-off of run 19, which built the same layout. The worst static drop is
+2.77% (19.4 mV) on VDD, at the curve table ``u_gain0.u_highlight_table.u_ram``, and 2.53%
+(17.7 mV) on VSS, at the clock buffer ``delaybuf_46_clk``, both in lane 0 near its curve
+tables, at 69.3 mW. Both rails are within 3%, with 0.23% in reserve on VDD. Run 15 (commit
+``6f76340``) gave 3.03% and 3.09% at 74.6 mW, at clock buffers in the same place, because its
+clock tree, built under a fanout limit of 6, drew 16.8 mW. The tree of run 20, built under a
+fanout limit of 10 with its levels moved to their loads, draws 11.6 mW, and the standard cells
+23.9 mW against 29.3 mW in run 15. The figures are estimates, because they rest on the fakeram
+views, which are typical only.
 
 The estimate of 2.1% assumed the specification's macro power, 3 mW per fakeram7_2048x39 and
-2 mW per other macro, 20 mW in all. The sign-off power run charges the macros 45.4 mW in both
-runs, because it adds the specification's figure of each macro to the power that the macro's
-Liberty view gives, 2.82 mW for every macro (1.345 pJ per clock edge at 1.0 GHz and 0.129 mW of
-leakage). Each curve table draws 4.82 mW in the analysis against the specification's 2 mW, and
-the block 74.6 mW against about 49.3 mW with the specification's macro power, so the measured
-drop is conservative for the power that the specification assumes. A run at that power alone
-has not been made, so it is not known whether run 15 meets 3% at the specification's power.
+2 mW per other macro, 20 mW in all. The sign-off power run charges the macros 45.4 mW in runs 15
+and 20 alike, because it adds the specification's figure of each macro to the power that the
+macro's Liberty view gives, 2.82 mW for every macro (1.345 pJ per clock edge at 1.0 GHz and
+0.129 mW of leakage). Each curve table draws 4.82 mW in the analysis against the
+specification's 2 mW, and the block 69.3 mW against about 43.9 mW with the specification's
+macro power, so the measured drop is conservative for the power that the specification
+assumes.
