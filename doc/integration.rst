@@ -105,37 +105,36 @@ block's registers, which the sign-off installation's ``at_mean_arrival`` finds o
 hand-off SDC files hold the result: each input and output delay names the register clock pin
 whose arrival is nearest the mean, so they need no script of the sign-off installation. Read
 them with the block's netlist and parasitics (SS: ``korat_shr_func.sdc`` on ``7_eco.odb`` with
-``korat_shr_slow.spef`` gave a worst setup slack of +20.49 ps in run 15's build, the same as
-sign-off). The timing models are
-written for ``func`` only. For ``shift`` at the chip level, time the netlist with its
+``korat_shr_slow.spef`` gave a worst setup slack of +11.59 ps in run 20's build, the same as
+run 19's sign-off on that layout). The timing models are written for ``func`` only. For ``shift`` at the chip level, time the netlist with its
 parasitics and ``korat_shr_shift.sdc``.
 
-Run 15 gave this set (``make handoff`` at the end of its ``make signoff``, commit ``6f76340``):
+Run 20 gave this set (``make handoff`` at the end of its ``make signoff``, commit ``02af076``):
 
 .. code-block:: text
 
    Korat-SHR hand-off set
-   commit: 6f76340509f6
-   database: build/korat_shr/7_eco.odb, sha256 568ac7154f3a491b03f64f17f1282902a958125e13a2f8db90d7f39af029aa5a
+   commit: 02af076b2fd0
+   database: build/korat_shr/7_eco.odb, sha256 3f06442c88999e5c431533d1f1a1fb3b792f130f57a4cc1dda14882674e27533
 
    file                          bytes  sha256
-   korat_shr.gds             121269620  6602e1559c675c130932f476e4486a87074f9ab3fa292273ed866e6be6196e33
+   korat_shr.gds             119533248  71ff103818ad58672ae0ae92e33ed42d73337555e1ffca0da649fd489983daf0
    korat_shr.lef                 50778  873b34a3f5201b04a8a34ce64297da1b055dc9efe6dc1f7dc488165d95664946
-   korat_shr.v                10370370  d8a9d13f64d15905bd74a04deab6de893d195d02250b6e4491940d1633f7a497
-   korat_shr_fast.lib           254156  2a62636bdf19248c9569004d50e1f8715714b635fe8ec62dd2b9eb3460e9ce86
-   korat_shr_fast.spef       114483344  13e89073f6bf93698ede779c5d91d68edb839d9eca4abd366ba4cd49cf279f8f
-   korat_shr_func.sdc           141076  9dbf12dff3bc91476f7459721987a1ecac8a2135d98a5bfb44894dc147cb2ad9
-   korat_shr_shift.sdc          144555  ecac52158925f0beceaff4e79f0a2bcde5d28c8b14e0983ab9fc19b025bf78f9
-   korat_shr_slow.lib           254730  77558683af6cb77435ca860ddeb80e41f52d585d516169fe042d93296369f214
-   korat_shr_slow.spef       114483344  2fa927968e98f6662b62f2090a0b52cb659538e1c270ca584612663b563bd00f
+   korat_shr.v                 9930096  b39dda44a3e233fa1f7bd86c504b80ae6f4641c07caa4353f143b10714f04d49
+   korat_shr_fast.lib           254154  dcbaf8deef5e3feb7689bde8f8c407b8f99a7fa8a8602a10576205606c9273d2
+   korat_shr_fast.spef       111142272  307a81070ca860a03445402accd5efd2fc3738fbfe08095c623a5f79c8ff75f8
+   korat_shr_func.sdc           142552  b373699d3a8459a38d6f53add90192196f3d5b7e61b4012d3531dfbaca15b5b9
+   korat_shr_shift.sdc          140175  3bfcada26b8786ae4ebdc8e3616250ddf6bd00f26847b138de4c3c34f44f0c04
+   korat_shr_slow.lib           254738  f2c2fb30ce106bc3b736da1e5a35c8f2a58d46255fe615eef41a421ca705a7fe
+   korat_shr_slow.spef       111142272  dea699f0ac8b00ed8b18614f4548e7feb10d941774f5ed0fc228741777b413ee
    make_platform.py               6779  ca3bf5745a5c93d2a0a4508966b048c3aed4ac2aa2991a24d26e3ebabecc4bd8
    pins.csv                      11779  e4bf00083c4d19642b92edb9ab30fcf24e8de962fbbacb990a103f4b480a79fd
-   pins.rst                       2548  fd09c32324aa060de259bf57bf3d7932607ccb058dcb6d1e393a172bc8f52e8c
+   pins.rst                       2542  19392e43781eccdd489c928faf87de661ea700b63ddf3e1b2bec8cb847f5e482
    strap_tracks.txt               1321  97054d8a5419f5f1c9ea2daa88f64ff74ad684472ddf86a7a8f6f93fdd2f32f8
 
-The abstract equals that of run 12. The SDC files are now written by ``write_sdc`` and hold
-every resolved port delay, so they are far larger than the source constraints. Because run 15
-did not sign off, this set is not a release.
+The abstract equals that of run 15 and the one committed in ``views/``. The SDC files are
+written by ``write_sdc`` and hold every resolved port delay, so they are far larger than the
+source constraints.
 
 Clocks and resets
 -----------------
@@ -182,8 +181,8 @@ The port budgets count from the mean arrival of the clock at the block's registe
 tree must therefore deliver ``clk`` to the registers of the block and of its two neighbours at
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
 delays, from the port to the clock pins of its registers on the routed layout, are given below
-(run 15, the means and port-register figures from the sign-off command's clocks check and the
-ranges from ``scripts/check_targets.tcl``). The timing models carry them in their arcs.
+(the means and port-register figures from the clocks check of run 19's sign-off, the ranges
+from ``scripts/check_targets.tcl`` in run 20). The timing models carry them in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -196,29 +195,31 @@ ranges from ``scripts/check_targets.tcl``). The timing models carry them in thei
      - Port registers from the mean
    * - ``clk``
      - SS
-     - 390 ps
-     - 339 to 531 ps
-     - at most 81 ps, 3 of 217 over 50 ps
+     - 395 ps
+     - 347 to 490 ps
+     - at most 29.7 ps, none of 217 over 50 ps
    * - ``clk``
      - FF
      - 237 ps
-     - 203 to 347 ps
-     - at most 71 ps, 2 of 217 over 50 ps
+     - 205 to 299 ps
+     - at most 22.0 ps, none of 217 over 50 ps
    * - ``rng_clk``
      - SS
      - 114 ps
      - 103 to 125 ps
-     - at most 1.3 ps
+     - at most 1.4 ps
    * - ``rng_clk``
      - FF
      - 62 ps
      - 56 to 68 ps
      - at most 1.6 ps
 
-The ``clk`` port registers over the specification's 50 ps fail the sign-off clocks check in
-``func`` at SS, TT and FF. The farthest is ``u_grid.u_finalize.a_count[1]``, the last flop of scan
-chain 7, at 471 ps against the mean of 390 ps at SS. The clock-pin slew of run 15 is at most
-31.3 ps at TT and 36.3 ps at SS (``scripts/check_targets.tcl``), within the limit of 60 ps.
+Every ``clk`` port register lies within the specification's 50 ps of the mean in ``func``
+at SS, TT and FF. The farthest at SS is ``u_upsample0.s4_distance[2][6]``, at 425 ps against
+the mean of 395 ps, and at TT and FF it is ``u_output.in_flight[4]`` (22.0 ps). The late
+register at the end of scan chain 7, which set run 15's figure of 81 ps, is no longer among
+them. The clock-pin slew is at most 34.2 ps at TT and 38.1 ps at SS
+(``scripts/check_targets.tcl``), within the limit of 60 ps.
 
 Rules the chip must keep
 ------------------------
@@ -300,19 +301,51 @@ The pixel budgets cover both sides of the abutted interface, that is the neighbo
 path and the wire to the pin. Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and
 every port to be loaded with 5 fF. If your drivers are weaker or your loads heavier, the block
 must be timed again with your figures. ``rng_node_id`` must be tied to a constant, and
-``scan_en`` must be held at 0 in functional operation. On the layout of run 15 the worst setup
-slack at SS is +20.5 ps in ``func`` and +118.2 ps in ``shift``, and the worst hold slack is
-+8.5 ps at FF in both modes.
+``scan_en`` must be held at 0 in functional operation. No mode or corner has negative slack on
+the layout of run 20:
+
+.. list-table:: Worst slack on the final layout (run 19's sign-off, layout of run 20)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +11.6 ps
+     - +20.0 ps
+   * - ``func``
+     - TT
+     - +237.6 ps
+     - +15.4 ps
+   * - ``func``
+     - FF
+     - +329.9 ps
+     - +8.8 ps
+   * - ``shift``
+     - SS
+     - +136.2 ps
+     - +20.0 ps
+   * - ``shift``
+     - TT
+     - +393.6 ps
+     - +15.4 ps
+   * - ``shift``
+     - FF
+     - +533.8 ps
+     - +8.8 ps
 
 Pins
 ----
 
 Pins are placed by ``flow/2_pins.tcl`` two tracks apart (0.096 um), in groups by interface, with
 the bits of every bus in rising order. The positions below are pin centres in die coordinates,
-with the origin at the south-west corner. The table is generated from the abstract of run 15
-(commit ``6f76340``), ``build/korat_shr/views/korat_shr.lef`` of that run, by
+with the origin at the south-west corner. The table is generated from the abstract of run 20
+(commit ``02af076``), ``build/korat_shr/views/korat_shr.lef`` of that run, by
 ``python3 scripts/pin_table.py build/korat_shr/views/korat_shr.lef --update doc/integration.rst``.
-Every position equals that of run 12. ``make handoff`` writes every pin with its position to
+Every position equals that of run 15. ``make handoff`` writes every pin with its position to
 ``pins.csv``.
 
 .. Pin table begin
@@ -473,15 +506,15 @@ Pixel stream and latency
 The pixel latency is 29 ``clk`` cycles. A pair whose input transfer completes at edge n
 completes its output transfer at edge n + 29 while ``m_axis_tready`` is high and the frame gate
 does not hold it. Both neighbours must delay their frame sideband by exactly 29 cycles. The
-testbench checks the value in every run, and the sign-off bench measured 29 cycles for every
-pair in run 15.
+testbench checks the value in every run, and the sign-off bench of run 19 measured 29 cycles
+for every pair.
 
 With source and sink ready, one pair moves every cycle, inside lines and across line ends. When
 ``m_axis_tready`` falls, the block takes at most one more pair and then holds
 ``s_axis_tready`` low. The frame gate holds a start of frame until the previous frame's grid
 has been written. With the tens of lines of vertical blanking of normal video it never holds.
 With none, the testbench allows it 160 cycles, or 190 after a commit, and the sign-off bench
-measured a hold of 71 cycles in run 15. A start of frame also waits while the pause bit is set,
+measured a hold of 71 cycles in run 19. A start of frame also waits while the pause bit is set,
 so color correction sees ``s_axis_tready`` low for as long as a paused table load lasts.
 
 Register ring programming
@@ -521,7 +554,7 @@ west to east, and chain 15 holds the ``rng_clk`` flops. Each chain runs south th
 half of its column and back north through the east half, so both its ends lie near the north
 edge. The SRAMs are not on the chains.
 
-.. list-table:: Scan chains of the final netlist of run 15 (``scripts/scan_chains.py``)
+.. list-table:: Scan chains of the final netlist of run 20 (``scripts/scan_chains.py``)
    :header-rows: 1
    :widths: 26 14 18 18 24
 
