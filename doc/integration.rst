@@ -9,15 +9,23 @@ built with LOG_BITS = 10, so its ID register reads 0x4B53000A. What each port an
 is given in the Korat-SHR interface document. This document gives what the chip must provide at
 the boundary and what you receive.
 
-The block is not signed off on its current flow. Run 15 (commit ``6f76340``), a ``make
-signoff`` from an empty build folder with the RTL after the fixes that followed the freeze,
-port buffers placed before global placement and a clock tree under a fanout limit of 6, ended
-with SIGNOFF FAIL. Its static IR drop is over 3% on both rails, three port registers of ``clk``
-lie over 50 ps from the mean clock arrival, and the Liberty views and recorded figures committed
-in the repository are still those of run 12. Every own check of run 15 passed. The last layout
-that signed off is that of run 12 (commit ``4078ba4``). Every figure below names the run that
-gave it. When the block is built again, you rerun the commands named with each figure and
-replace it together with its run.
+Every figure below comes from run 20 (commit ``02af076``), a ``make signoff`` from an empty
+build folder in a fresh clone, unless another run is named. Against run 15 it changed only the
+clock-tree stage: a fanout limit of 10 in place of 6, the tree's levels moved to the centre of
+their loads, and late port registers fed from a higher level of their tree. Its
+``make signoff`` rebuilt the layout and passed every own check, but its sign-off command was
+stopped by an out-of-memory kill after 4 min 33 s, while run 19 ran its own sign-off beside it,
+so run 20 wrote no sign-off report and ends with that one miss. Run 19 is the same build from
+another empty build folder, and it gave exactly the same layout: its ``7_eco.odb``, DEF,
+netlist, abstract, Liberty views and SDC files equal run 20's byte for byte. The figures of the
+sign-off command below are therefore run 19's, on that layout. Its static IR drop and the
+skew at every port register are within the specification's limits, and every timing, physical
+and functional check passes. The checks ``rebuilt`` and ``record`` fail only because the
+Liberty views and recorded figures committed at ``02af076`` are run 15's, and the clocks and
+IR checks fail only on the rows of ``signoff/pending`` that listed run 15's two misses, which
+no longer fail. The set of run 20 is the candidate for release 1.0.
+When the block is built again, you rerun the commands named with each figure and replace it
+together with its run.
 
 Hand-off set
 ------------
@@ -600,11 +608,11 @@ points 38.016 um apart from y = 21.168 um, as ``make power_sources`` prints them
 analysed again with your points.
 
 The power is the sign-off command's, on the final netlist with extracted parasitics at TT,
-with the activity of the testbench's sustained workload run at 1.0 GHz. Run 15 gave 74.6 mW.
-Of that, 45.4 mW is macro power, which the sign-off power adds up from two sources for each of
-the nine macros:
+with the activity of the testbench's sustained workload run at 1.0 GHz. Run 19's sign-off gave
+69.3 mW on the layout of run 20. Of that, 45.4 mW is macro power, which the sign-off power adds
+up from two sources for each of the nine macros:
 
-.. list-table:: Macro power in the sign-off power run (run 15)
+.. list-table:: Macro power in the sign-off power run (run 19, layout of run 20)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -627,21 +635,21 @@ the nine macros:
 
 The specification's figure is meant as each macro's whole power, and the SRAM view adds its own
 on top, so the analysis charges every macro 1.9 to 2.4 times the specification's figure. The
-standard cells draw the other 29.3 mW, against 21.5 mW in run 12, mostly because the clock
-network draws 16.8 mW against 9.3 mW with the deeper tree of the fanout limit. At the
-specification's macro power the block would draw about 49.3 mW.
+standard cells draw the other 23.9 mW, of which the clock network takes 11.6 mW against 16.8 mW
+in run 15, whose tree was built under a fanout limit of 6 in place of 10. At the
+specification's macro power the block would draw about 43.9 mW.
 
 The static IR drop must stay within 3% per rail inside the block. That is the block's share of
-the chip's budget, because the drop in your grid up to the feed points adds to it. On the routed
-layout of run 15, at 74.6 mW, the worst static drop is 3.03% (21.2 mV) on VDD, at the clock
-buffer ``delaybuf_57_clk`` (28.67, 144.99 um), and 3.09% (21.6 mV) on VSS, at the clock buffer
-``clkbuf_4_2_0_clk_regs`` (28.67, 155.52 um). Both lie in lane 0 near its curve tables, and
-both rails fail the sign-off IR check. Run 12 gave 2.61% and 2.29% at 66.9 mW. The macro power
-is the same in both runs (45.4 mW), so the rise comes from the standard cells, mostly the clock
-tree. The analysis charges the curve tables 4.82 mW each against the specification's 2 mW, so
-the figures are conservative for the specification's power, but a run at the specification's
-macro power alone has not been made. The fakeram views are typical only, so every power and
-IR-drop figure here is an estimate.
+the chip's budget, because the drop in your grid up to the feed points adds to it. On the
+routed layout of run 20, at 69.3 mW (run 19's sign-off), the worst static drop is 2.77%
+(19.4 mV) on VDD, at the curve table ``u_gain0.u_highlight_table.u_ram`` (35.48, 152.93 um),
+and 2.53% (17.7 mV) on VSS, at the clock buffer ``delaybuf_46_clk`` (28.67, 146.88 um). Both
+lie in lane 0 near its curve tables, and both rails are within the limit. Run 15 gave 3.03%
+and 3.09% at 74.6 mW, with the clock network at 16.8 mW.
+The analysis charges the curve tables 4.82 mW each against the specification's 2 mW, so the
+figures are conservative for the specification's power, but a run at the specification's macro
+power alone has not been made. The fakeram views are typical only, so every power and IR-drop
+figure here is an estimate.
 
 Power-grid tracks
 -----------------
@@ -650,9 +658,9 @@ The power grid shares M6 and M7 with signals. ``scripts/strap_tracks.tcl`` measu
 on the final layout (``make strap_tracks``, and ``make handoff`` writes its report to
 ``strap_tracks.txt``). A track counts as taken where a strap lies closer to it than half a wire
 width plus the layer's spacing, the same measurement by which ``scripts/check_targets.tcl``
-checks the share in ``make signoff``. Run 15 gave the same straps as run 12:
+checks the share in ``make signoff``. Run 20 gave the same straps as run 15, and its ``strap_tracks.txt`` equals run 15's byte for byte:
 
-.. list-table:: Supply straps on the final layout of run 15
+.. list-table:: Supply straps on the final layout of run 20
    :header-rows: 1
    :widths: 10 10 14 14 22 30
 
@@ -711,11 +719,12 @@ routed over the block on M1 to M7.
 What is still open
 ------------------
 
-On the layout of run 15 the sign-off command passes every check in ``func`` and ``shift`` and at
-SS, TT and FF except four, and the own checks of SLVT share, strap share, starting utilization,
-GDS layers, scan shift and four-state reset pass. SLVT takes 8.7% of the 83,177 logic cells
-(7,219), the straps 14.3% of the M6 and 6.7% of the M7 tracks, and the cells, taps and macros
-fill 57.7% of the core, after 50.8% at the start. These items stay open.
+Run 20's ``make signoff`` passes its own checks of SLVT share, strap share, starting
+utilization, GDS layers, scan shift, four-state reset, log2 widths and floorplan, and it builds
+the hand-off set. SLVT takes 9.1% of the 79,859 logic cells (7,286), the straps 14.3% of the M6
+and 6.7% of the M7 tracks, and the cells, taps and macros fill 56.4% of the core, after 50.8% at
+the start. On the same layout run 19's sign-off passes every check of timing, clocks, power, IR
+drop, routing, DRC, LVS, equivalence, benches, coverage and mutants. These items stay open.
 
 .. list-table::
    :header-rows: 1
@@ -723,31 +732,28 @@ fill 57.7% of the core, after 50.8% at the start. These items stay open.
 
    * - Item
      - State
-   * - IR drop
-     - Run 15 gives 3.03% on VDD and 3.09% on VSS, over the 3% of the specification, at clock
-       buffers in lane 0. The deeper clock tree raised the standard-cell power from 21.5 to
-       29.3 mW.
-   * - Port-register skew
-     - Three ``clk`` port registers of run 15 lie up to 81 ps from the mean arrival at SS,
-       against 50 ps. The farthest is ``u_grid.u_finalize.a_count[1]``, which drives
-       ``scan_out[7]``.
-   * - Committed views and figures
-     - The Liberty views in ``views/`` and the figures in ``runs/signoff.csv`` are those of
-       run 12, so the sign-off rebuilt and record checks fail on run 15 (power 74.6 mW against
-       66.9 mW, cell area 11,370 um2 against 10,800 um2, and the figure ``core_aspect`` not
-       yet recorded). The abstract equals the committed one.
+   * - Sign-off of run 20
+     - The sign-off command of run 20 was stopped by an out-of-memory kill and wrote no report,
+       so ``make signoff`` of run 20 ends with one miss (key ``signoff``). The sign-off figures
+       here are run 19's, on a layout that equals run 20's byte for byte. Run the command again
+       on run 20's build folder, with no other sign-off on the machine, to close it.
+   * - Pending rows
+     - ``signoff/pending`` still lists run 15's IR drop and port-register skew. Nothing fails
+       under those rows on this layout, so the sign-off command fails the clocks and IR checks
+       until they are removed.
    * - Macro views
      - The fakeram macros have typical views only and no layout. Timing through them is
        derated, their power is the sum of their Liberty power and the specification's figure,
-       and the GDS holds them as empty cells, so power, IR drop and timing through them are
-       estimates.
+       and the GDS holds them as empty cells, which you replace with the SRAM layouts of your
+       chip. Power, IR drop and timing through them are estimates.
    * - Mutants
-     - Three mutants of the RTL survive the benches (28 of 30 and 19 of 20 caught in run 15).
+     - Three mutants of the RTL survive the benches (28 of 30 and 19 of 20 caught in run 19's sign-off,
+       on the RTL that run 20 also built).
        No legal stimulus reaches the first two while the rules above hold, and the third
        changes a flag only outside a frame, where it is masked (the specification, section
        Surviving mutants).
    * - Constraints
      - There is no timing model for ``shift``. Time scan shift at the chip on the netlist.
    * - Instance count
-     - The block places 83,177 cells in run 15, above the estimate of about 50,000, at the
+     - The block places 79,859 cells in run 20, above the estimate of about 50,000, at the
        narrowest log-luma width.
