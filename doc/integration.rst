@@ -658,7 +658,8 @@ The power grid shares M6 and M7 with signals. ``scripts/strap_tracks.tcl`` measu
 on the final layout (``make strap_tracks``, and ``make handoff`` writes its report to
 ``strap_tracks.txt``). A track counts as taken where a strap lies closer to it than half a wire
 width plus the layer's spacing, the same measurement by which ``scripts/check_targets.tcl``
-checks the share in ``make signoff``. Run 20 gave the same straps as run 15, and its ``strap_tracks.txt`` equals run 15's byte for byte:
+checks the share in ``make signoff``. Run 20 gave the same straps as run 15, and its
+``strap_tracks.txt`` equals run 15's byte for byte:
 
 .. list-table:: Supply straps on the final layout of run 20
    :header-rows: 1
@@ -723,8 +724,9 @@ Run 20's ``make signoff`` passes its own checks of SLVT share, strap share, star
 utilization, GDS layers, scan shift, four-state reset, log2 widths and floorplan, and it builds
 the hand-off set. SLVT takes 9.1% of the 79,859 logic cells (7,286), the straps 14.3% of the M6
 and 6.7% of the M7 tracks, and the cells, taps and macros fill 56.4% of the core, after 50.8% at
-the start. On the same layout run 19's sign-off passes every check of timing, clocks, power, IR
-drop, routing, DRC, LVS, equivalence, benches, coverage and mutants. These items stay open.
+the start. On the same layout every item that run 19's sign-off measured is within its limit,
+in timing, clock skew and slew, power, IR drop, routing, DRC, LVS, equivalence, benches,
+coverage and mutants. These items stay open.
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +737,7 @@ drop, routing, DRC, LVS, equivalence, benches, coverage and mutants. These items
    * - Sign-off of run 20
      - The sign-off command of run 20 was stopped by an out-of-memory kill and wrote no report,
        so ``make signoff`` of run 20 ends with one miss (key ``signoff``). The sign-off figures
-       here are run 19's, on a layout that equals run 20's byte for byte. Run the command again
+       here are run 19's, whose database, netlist and views equal run 20's byte for byte. Run the command again
        on run 20's build folder, with no other sign-off on the machine, to close it.
    * - Pending rows
      - ``signoff/pending`` still lists run 15's IR drop and port-register skew. Nothing fails
