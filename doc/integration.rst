@@ -20,10 +20,10 @@ another empty build folder, and it gave exactly the same layout: its ``7_eco.odb
 netlist, abstract, Liberty views and SDC files equal run 20's byte for byte. The figures of the
 sign-off command below are therefore run 19's, on that layout. Its static IR drop and the
 skew at every port register are within the specification's limits, and every item that it
-measured in timing, layout and function passes. The checks ``rebuilt`` and ``record`` fail only because the
-Liberty views and recorded figures committed at ``02af076`` are run 15's, and the clocks and
-IR checks fail only on the rows of ``signoff/pending`` that listed run 15's two misses, which
-no longer fail. The set of run 20 is the candidate for release 1.0.
+measured in timing, layout and function passes. The checks ``rebuilt`` and ``record`` fail only
+because the Liberty views and recorded figures committed at ``02af076`` are run 15's, and the
+clocks and IR checks fail only on the rows of ``signoff/pending`` that listed run 15's two
+misses, which no longer fail. The set of run 20 is the candidate for release 1.0.
 When the block is built again, you rerun the commands named with each figure and replace it
 together with its run.
 
