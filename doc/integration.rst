@@ -9,15 +9,23 @@ built with LOG_BITS = 10, so its ID register reads 0x4B53000A. What each port an
 is given in the Korat-SHR interface document. This document gives what the chip must provide at
 the boundary and what you receive.
 
-The block is not signed off on its current flow. Run 15 (commit ``6f76340``), a ``make
-signoff`` from an empty build folder with the RTL after the fixes that followed the freeze,
-port buffers placed before global placement and a clock tree under a fanout limit of 6, ended
-with SIGNOFF FAIL. Its static IR drop is over 3% on both rails, three port registers of ``clk``
-lie over 50 ps from the mean clock arrival, and the Liberty views and recorded figures committed
-in the repository are still those of run 12. Every own check of run 15 passed. The last layout
-that signed off is that of run 12 (commit ``4078ba4``). Every figure below names the run that
-gave it. When the block is built again, you rerun the commands named with each figure and
-replace it together with its run.
+Every figure below comes from run 20 (commit ``02af076``), a ``make signoff`` from an empty
+build folder in a fresh clone, unless another run is named. Against run 15 it changed only the
+clock-tree stage: a fanout limit of 10 in place of 6, the tree's levels moved to the centre of
+their loads, and late port registers fed from a higher level of their tree. Its
+``make signoff`` rebuilt the layout and passed every own check, but its sign-off command was
+stopped by an out-of-memory kill after 4 min 33 s, while run 19 ran its own sign-off beside it,
+so run 20 wrote no sign-off report and ends with that one miss. Run 19 is the same build from
+another empty build folder, and it gave exactly the same layout: its ``7_eco.odb``, DEF,
+netlist, abstract, Liberty views and SDC files equal run 20's byte for byte. The figures of the
+sign-off command below are therefore run 19's, on that layout. Its static IR drop and the
+skew at every port register are within the specification's limits, and every item that it
+measured in timing, layout and function passes. The checks ``rebuilt`` and ``record`` fail only
+because the Liberty views and recorded figures committed at ``02af076`` are run 15's, and the
+clocks and IR checks fail only on the rows of ``signoff/pending`` that listed run 15's two
+misses, which no longer fail. The set of run 20 is the candidate for release 1.0.
+When the block is built again, you rerun the commands named with each figure and replace it
+together with its run.
 
 Hand-off set
 ------------
@@ -105,37 +113,36 @@ block's registers, which the sign-off installation's ``at_mean_arrival`` finds o
 hand-off SDC files hold the result: each input and output delay names the register clock pin
 whose arrival is nearest the mean, so they need no script of the sign-off installation. Read
 them with the block's netlist and parasitics (SS: ``korat_shr_func.sdc`` on ``7_eco.odb`` with
-``korat_shr_slow.spef`` gave a worst setup slack of +20.49 ps in run 15's build, the same as
-sign-off). The timing models are
-written for ``func`` only. For ``shift`` at the chip level, time the netlist with its
+``korat_shr_slow.spef`` gave a worst setup slack of +11.59 ps in run 20's build, the same as
+run 19's sign-off on that layout). The timing models are written for ``func`` only. For ``shift`` at the chip level, time the netlist with its
 parasitics and ``korat_shr_shift.sdc``.
 
-Run 15 gave this set (``make handoff`` at the end of its ``make signoff``, commit ``6f76340``):
+Run 20 gave this set (``make handoff`` at the end of its ``make signoff``, commit ``02af076``):
 
 .. code-block:: text
 
    Korat-SHR hand-off set
-   commit: 6f76340509f6
-   database: build/korat_shr/7_eco.odb, sha256 568ac7154f3a491b03f64f17f1282902a958125e13a2f8db90d7f39af029aa5a
+   commit: 02af076b2fd0
+   database: build/korat_shr/7_eco.odb, sha256 3f06442c88999e5c431533d1f1a1fb3b792f130f57a4cc1dda14882674e27533
 
    file                          bytes  sha256
-   korat_shr.gds             121269620  6602e1559c675c130932f476e4486a87074f9ab3fa292273ed866e6be6196e33
+   korat_shr.gds             119533248  71ff103818ad58672ae0ae92e33ed42d73337555e1ffca0da649fd489983daf0
    korat_shr.lef                 50778  873b34a3f5201b04a8a34ce64297da1b055dc9efe6dc1f7dc488165d95664946
-   korat_shr.v                10370370  d8a9d13f64d15905bd74a04deab6de893d195d02250b6e4491940d1633f7a497
-   korat_shr_fast.lib           254156  2a62636bdf19248c9569004d50e1f8715714b635fe8ec62dd2b9eb3460e9ce86
-   korat_shr_fast.spef       114483344  13e89073f6bf93698ede779c5d91d68edb839d9eca4abd366ba4cd49cf279f8f
-   korat_shr_func.sdc           141076  9dbf12dff3bc91476f7459721987a1ecac8a2135d98a5bfb44894dc147cb2ad9
-   korat_shr_shift.sdc          144555  ecac52158925f0beceaff4e79f0a2bcde5d28c8b14e0983ab9fc19b025bf78f9
-   korat_shr_slow.lib           254730  77558683af6cb77435ca860ddeb80e41f52d585d516169fe042d93296369f214
-   korat_shr_slow.spef       114483344  2fa927968e98f6662b62f2090a0b52cb659538e1c270ca584612663b563bd00f
+   korat_shr.v                 9930096  b39dda44a3e233fa1f7bd86c504b80ae6f4641c07caa4353f143b10714f04d49
+   korat_shr_fast.lib           254154  dcbaf8deef5e3feb7689bde8f8c407b8f99a7fa8a8602a10576205606c9273d2
+   korat_shr_fast.spef       111142272  307a81070ca860a03445402accd5efd2fc3738fbfe08095c623a5f79c8ff75f8
+   korat_shr_func.sdc           142552  b373699d3a8459a38d6f53add90192196f3d5b7e61b4012d3531dfbaca15b5b9
+   korat_shr_shift.sdc          140175  3bfcada26b8786ae4ebdc8e3616250ddf6bd00f26847b138de4c3c34f44f0c04
+   korat_shr_slow.lib           254738  f2c2fb30ce106bc3b736da1e5a35c8f2a58d46255fe615eef41a421ca705a7fe
+   korat_shr_slow.spef       111142272  dea699f0ac8b00ed8b18614f4548e7feb10d941774f5ed0fc228741777b413ee
    make_platform.py               6779  ca3bf5745a5c93d2a0a4508966b048c3aed4ac2aa2991a24d26e3ebabecc4bd8
    pins.csv                      11779  e4bf00083c4d19642b92edb9ab30fcf24e8de962fbbacb990a103f4b480a79fd
-   pins.rst                       2548  fd09c32324aa060de259bf57bf3d7932607ccb058dcb6d1e393a172bc8f52e8c
+   pins.rst                       2542  19392e43781eccdd489c928faf87de661ea700b63ddf3e1b2bec8cb847f5e482
    strap_tracks.txt               1321  97054d8a5419f5f1c9ea2daa88f64ff74ad684472ddf86a7a8f6f93fdd2f32f8
 
-The abstract equals that of run 12. The SDC files are now written by ``write_sdc`` and hold
-every resolved port delay, so they are far larger than the source constraints. Because run 15
-did not sign off, this set is not a release.
+The abstract equals that of run 15 and the one committed in ``views/``. The SDC files are
+written by ``write_sdc`` and hold every resolved port delay, so they are far larger than the
+source constraints.
 
 Clocks and resets
 -----------------
@@ -182,8 +189,8 @@ The port budgets count from the mean arrival of the clock at the block's registe
 tree must therefore deliver ``clk`` to the registers of the block and of its two neighbours at
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
 delays, from the port to the clock pins of its registers on the routed layout, are given below
-(run 15, the means and port-register figures from the sign-off command's clocks check and the
-ranges from ``scripts/check_targets.tcl``). The timing models carry them in their arcs.
+(the means and port-register figures from the clocks check of run 19's sign-off, the ranges
+from ``scripts/check_targets.tcl`` in run 20). The timing models carry them in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -196,29 +203,31 @@ ranges from ``scripts/check_targets.tcl``). The timing models carry them in thei
      - Port registers from the mean
    * - ``clk``
      - SS
-     - 390 ps
-     - 339 to 531 ps
-     - at most 81 ps, 3 of 217 over 50 ps
+     - 395 ps
+     - 347 to 490 ps
+     - at most 29.7 ps, none of 217 over 50 ps
    * - ``clk``
      - FF
      - 237 ps
-     - 203 to 347 ps
-     - at most 71 ps, 2 of 217 over 50 ps
+     - 205 to 299 ps
+     - at most 22.0 ps, none of 217 over 50 ps
    * - ``rng_clk``
      - SS
      - 114 ps
      - 103 to 125 ps
-     - at most 1.3 ps
+     - at most 1.4 ps
    * - ``rng_clk``
      - FF
      - 62 ps
      - 56 to 68 ps
      - at most 1.6 ps
 
-The ``clk`` port registers over the specification's 50 ps fail the sign-off clocks check in
-``func`` at SS, TT and FF. The farthest is ``u_grid.u_finalize.a_count[1]``, the last flop of scan
-chain 7, at 471 ps against the mean of 390 ps at SS. The clock-pin slew of run 15 is at most
-31.3 ps at TT and 36.3 ps at SS (``scripts/check_targets.tcl``), within the limit of 60 ps.
+Every ``clk`` port register lies within the specification's 50 ps of the mean in ``func``
+at SS, TT and FF. The farthest at SS is ``u_upsample0.s4_distance[2][6]``, at 425 ps against
+the mean of 395 ps, and at TT and FF it is ``u_output.in_flight[4]`` (22.0 ps). The late
+register at the end of scan chain 7, which set run 15's figure of 81 ps, is no longer among
+them. The clock-pin slew is at most 34.2 ps at TT and 38.1 ps at SS
+(``scripts/check_targets.tcl``), within the limit of 60 ps.
 
 Rules the chip must keep
 ------------------------
@@ -300,19 +309,51 @@ The pixel budgets cover both sides of the abutted interface, that is the neighbo
 path and the wire to the pin. Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and
 every port to be loaded with 5 fF. If your drivers are weaker or your loads heavier, the block
 must be timed again with your figures. ``rng_node_id`` must be tied to a constant, and
-``scan_en`` must be held at 0 in functional operation. On the layout of run 15 the worst setup
-slack at SS is +20.5 ps in ``func`` and +118.2 ps in ``shift``, and the worst hold slack is
-+8.5 ps at FF in both modes.
+``scan_en`` must be held at 0 in functional operation. No mode or corner has negative slack on
+the layout of run 20:
+
+.. list-table:: Worst slack on the final layout (run 19's sign-off, layout of run 20)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +11.6 ps
+     - +20.0 ps
+   * - ``func``
+     - TT
+     - +237.6 ps
+     - +15.4 ps
+   * - ``func``
+     - FF
+     - +329.9 ps
+     - +8.8 ps
+   * - ``shift``
+     - SS
+     - +136.2 ps
+     - +20.0 ps
+   * - ``shift``
+     - TT
+     - +393.6 ps
+     - +15.4 ps
+   * - ``shift``
+     - FF
+     - +533.8 ps
+     - +8.8 ps
 
 Pins
 ----
 
 Pins are placed by ``flow/2_pins.tcl`` two tracks apart (0.096 um), in groups by interface, with
 the bits of every bus in rising order. The positions below are pin centres in die coordinates,
-with the origin at the south-west corner. The table is generated from the abstract of run 15
-(commit ``6f76340``), ``build/korat_shr/views/korat_shr.lef`` of that run, by
+with the origin at the south-west corner. The table is generated from the abstract of run 20
+(commit ``02af076``), ``build/korat_shr/views/korat_shr.lef`` of that run, by
 ``python3 scripts/pin_table.py build/korat_shr/views/korat_shr.lef --update doc/integration.rst``.
-Every position equals that of run 12. ``make handoff`` writes every pin with its position to
+Every position equals that of run 15. ``make handoff`` writes every pin with its position to
 ``pins.csv``.
 
 .. Pin table begin
@@ -473,15 +514,15 @@ Pixel stream and latency
 The pixel latency is 29 ``clk`` cycles. A pair whose input transfer completes at edge n
 completes its output transfer at edge n + 29 while ``m_axis_tready`` is high and the frame gate
 does not hold it. Both neighbours must delay their frame sideband by exactly 29 cycles. The
-testbench checks the value in every run, and the sign-off bench measured 29 cycles for every
-pair in run 15.
+testbench checks the value in every run, and the sign-off bench of run 19 measured 29 cycles
+for every pair.
 
 With source and sink ready, one pair moves every cycle, inside lines and across line ends. When
 ``m_axis_tready`` falls, the block takes at most one more pair and then holds
 ``s_axis_tready`` low. The frame gate holds a start of frame until the previous frame's grid
 has been written. With the tens of lines of vertical blanking of normal video it never holds.
 With none, the testbench allows it 160 cycles, or 190 after a commit, and the sign-off bench
-measured a hold of 71 cycles in run 15. A start of frame also waits while the pause bit is set,
+measured a hold of 71 cycles in run 19. A start of frame also waits while the pause bit is set,
 so color correction sees ``s_axis_tready`` low for as long as a paused table load lasts.
 
 Register ring programming
@@ -521,7 +562,7 @@ west to east, and chain 15 holds the ``rng_clk`` flops. Each chain runs south th
 half of its column and back north through the east half, so both its ends lie near the north
 edge. The SRAMs are not on the chains.
 
-.. list-table:: Scan chains of the final netlist of run 15 (``scripts/scan_chains.py``)
+.. list-table:: Scan chains of the final netlist of run 20 (``scripts/scan_chains.py``)
    :header-rows: 1
    :widths: 26 14 18 18 24
 
@@ -567,11 +608,11 @@ points 38.016 um apart from y = 21.168 um, as ``make power_sources`` prints them
 analysed again with your points.
 
 The power is the sign-off command's, on the final netlist with extracted parasitics at TT,
-with the activity of the testbench's sustained workload run at 1.0 GHz. Run 15 gave 74.6 mW.
-Of that, 45.4 mW is macro power, which the sign-off power adds up from two sources for each of
-the nine macros:
+with the activity of the testbench's sustained workload run at 1.0 GHz. Run 19's sign-off gave
+69.3 mW on the layout of run 20. Of that, 45.4 mW is macro power, which the sign-off power adds
+up from two sources for each of the nine macros:
 
-.. list-table:: Macro power in the sign-off power run (run 15)
+.. list-table:: Macro power in the sign-off power run (run 19, layout of run 20)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -594,21 +635,21 @@ the nine macros:
 
 The specification's figure is meant as each macro's whole power, and the SRAM view adds its own
 on top, so the analysis charges every macro 1.9 to 2.4 times the specification's figure. The
-standard cells draw the other 29.3 mW, against 21.5 mW in run 12, mostly because the clock
-network draws 16.8 mW against 9.3 mW with the deeper tree of the fanout limit. At the
-specification's macro power the block would draw about 49.3 mW.
+standard cells draw the other 23.9 mW, of which the clock network takes 11.6 mW against 16.8 mW
+in run 15, whose tree was built under a fanout limit of 6 in place of 10. At the
+specification's macro power the block would draw about 43.9 mW.
 
 The static IR drop must stay within 3% per rail inside the block. That is the block's share of
-the chip's budget, because the drop in your grid up to the feed points adds to it. On the routed
-layout of run 15, at 74.6 mW, the worst static drop is 3.03% (21.2 mV) on VDD, at the clock
-buffer ``delaybuf_57_clk`` (28.67, 144.99 um), and 3.09% (21.6 mV) on VSS, at the clock buffer
-``clkbuf_4_2_0_clk_regs`` (28.67, 155.52 um). Both lie in lane 0 near its curve tables, and
-both rails fail the sign-off IR check. Run 12 gave 2.61% and 2.29% at 66.9 mW. The macro power
-is the same in both runs (45.4 mW), so the rise comes from the standard cells, mostly the clock
-tree. The analysis charges the curve tables 4.82 mW each against the specification's 2 mW, so
-the figures are conservative for the specification's power, but a run at the specification's
-macro power alone has not been made. The fakeram views are typical only, so every power and
-IR-drop figure here is an estimate.
+the chip's budget, because the drop in your grid up to the feed points adds to it. On the
+routed layout of run 20, at 69.3 mW (run 19's sign-off), the worst static drop is 2.77%
+(19.4 mV) on VDD, at the curve table ``u_gain0.u_highlight_table.u_ram`` (35.48, 152.93 um),
+and 2.53% (17.7 mV) on VSS, at the clock buffer ``delaybuf_46_clk`` (28.67, 146.88 um). Both
+lie in lane 0 near its curve tables, and both rails are within the limit. Run 15 gave 3.03%
+and 3.09% at 74.6 mW, with the clock network at 16.8 mW.
+The analysis charges the curve tables 4.82 mW each against the specification's 2 mW, so the
+figures are conservative for the specification's power, but a run at the specification's macro
+power alone has not been made. The fakeram views are typical only, so every power and IR-drop
+figure here is an estimate.
 
 Power-grid tracks
 -----------------
@@ -617,9 +658,10 @@ The power grid shares M6 and M7 with signals. ``scripts/strap_tracks.tcl`` measu
 on the final layout (``make strap_tracks``, and ``make handoff`` writes its report to
 ``strap_tracks.txt``). A track counts as taken where a strap lies closer to it than half a wire
 width plus the layer's spacing, the same measurement by which ``scripts/check_targets.tcl``
-checks the share in ``make signoff``. Run 15 gave the same straps as run 12:
+checks the share in ``make signoff``. Run 20 gave the same straps as run 15, and its
+``strap_tracks.txt`` equals run 15's byte for byte:
 
-.. list-table:: Supply straps on the final layout of run 15
+.. list-table:: Supply straps on the final layout of run 20
    :header-rows: 1
    :widths: 10 10 14 14 22 30
 
@@ -678,11 +720,13 @@ routed over the block on M1 to M7.
 What is still open
 ------------------
 
-On the layout of run 15 the sign-off command passes every check in ``func`` and ``shift`` and at
-SS, TT and FF except four, and the own checks of SLVT share, strap share, starting utilization,
-GDS layers, scan shift and four-state reset pass. SLVT takes 8.7% of the 83,177 logic cells
-(7,219), the straps 14.3% of the M6 and 6.7% of the M7 tracks, and the cells, taps and macros
-fill 57.7% of the core, after 50.8% at the start. These items stay open.
+Run 20's ``make signoff`` passes its own checks of SLVT share, strap share, starting
+utilization, GDS layers, scan shift, four-state reset, log2 widths and floorplan, and it builds
+the hand-off set. SLVT takes 9.1% of the 79,859 logic cells (7,286), the straps 14.3% of the M6
+and 6.7% of the M7 tracks, and the cells, taps and macros fill 56.4% of the core, after 50.8% at
+the start. On the same layout every item that run 19's sign-off measured is within its limit,
+in timing, clock skew and slew, power, IR drop, routing, DRC, LVS, equivalence, benches,
+coverage and mutants. These items stay open.
 
 .. list-table::
    :header-rows: 1
@@ -690,31 +734,28 @@ fill 57.7% of the core, after 50.8% at the start. These items stay open.
 
    * - Item
      - State
-   * - IR drop
-     - Run 15 gives 3.03% on VDD and 3.09% on VSS, over the 3% of the specification, at clock
-       buffers in lane 0. The deeper clock tree raised the standard-cell power from 21.5 to
-       29.3 mW.
-   * - Port-register skew
-     - Three ``clk`` port registers of run 15 lie up to 81 ps from the mean arrival at SS,
-       against 50 ps. The farthest is ``u_grid.u_finalize.a_count[1]``, which drives
-       ``scan_out[7]``.
-   * - Committed views and figures
-     - The Liberty views in ``views/`` and the figures in ``runs/signoff.csv`` are those of
-       run 12, so the sign-off rebuilt and record checks fail on run 15 (power 74.6 mW against
-       66.9 mW, cell area 11,370 um2 against 10,800 um2, and the figure ``core_aspect`` not
-       yet recorded). The abstract equals the committed one.
+   * - Sign-off of run 20
+     - The sign-off command of run 20 was stopped by an out-of-memory kill and wrote no report,
+       so ``make signoff`` of run 20 ends with one miss (key ``signoff``). The sign-off figures
+       here are run 19's, whose database, netlist and views equal run 20's byte for byte. Run the command again
+       on run 20's build folder, with no other sign-off on the machine, to close it.
+   * - Pending rows
+     - ``signoff/pending`` still lists run 15's IR drop and port-register skew. Nothing fails
+       under those rows on this layout, so the sign-off command fails the clocks and IR checks
+       until they are removed.
    * - Macro views
      - The fakeram macros have typical views only and no layout. Timing through them is
        derated, their power is the sum of their Liberty power and the specification's figure,
-       and the GDS holds them as empty cells, so power, IR drop and timing through them are
-       estimates.
+       and the GDS holds them as empty cells, which you replace with the SRAM layouts of your
+       chip. Power, IR drop and timing through them are estimates.
    * - Mutants
-     - Three mutants of the RTL survive the benches (28 of 30 and 19 of 20 caught in run 15).
+     - Three mutants of the RTL survive the benches (28 of 30 and 19 of 20 caught in run 19's sign-off,
+       on the RTL that run 20 also built).
        No legal stimulus reaches the first two while the rules above hold, and the third
        changes a flag only outside a frame, where it is masked (the specification, section
        Surviving mutants).
    * - Constraints
      - There is no timing model for ``shift``. Time scan shift at the chip on the netlist.
    * - Instance count
-     - The block places 83,177 cells in run 15, above the estimate of about 50,000, at the
+     - The block places 79,859 cells in run 20, above the estimate of about 50,000, at the
        narrowest log-luma width.
