@@ -12,18 +12,14 @@ the boundary and what you receive.
 Every figure below comes from run 20 (commit ``02af076``), a ``make signoff`` from an empty
 build folder in a fresh clone, unless another run is named. Against run 15 it changed only the
 clock-tree stage: a fanout limit of 10 in place of 6, the tree's levels moved to the centre of
-their loads, and late port registers fed from a higher level of their tree. Its
-``make signoff`` rebuilt the layout and passed every own check, but its sign-off command was
-stopped by an out-of-memory kill after 4 min 33 s, while run 19 ran its own sign-off beside it,
-so run 20 wrote no sign-off report and ends with that one miss. Run 19 is the same build from
-another empty build folder, and it gave exactly the same layout: its ``7_eco.odb``, DEF,
-netlist, abstract, Liberty views and SDC files equal run 20's byte for byte. The figures of the
-sign-off command below are therefore run 19's, on that layout. Its static IR drop and the
-skew at every port register are within the specification's limits, and every item that it
-measured in timing, layout and function passes. The checks ``rebuilt`` and ``record`` fail only
-because the Liberty views and recorded figures committed at ``02af076`` are run 15's, and the
-clocks and IR checks fail only on the rows of ``signoff/pending`` that listed run 15's two
-misses, which no longer fail. The set of run 20 is the candidate for release 1.0.
+their loads, and late port registers fed from a higher level of their tree. Run 19 is the same
+build from another empty build folder, run beside it, and it gave exactly the same layout: its
+``7_eco.odb``, DEF, netlist, abstract, Liberty views and SDC files equal run 20's byte for byte.
+The figures of the sign-off command below are run 19's ``signoff run --record`` on that layout,
+with its Liberty views committed in ``views/`` and nothing pending, which gave SIGNOFF PASS
+(29 checks passed). Run 20's first sign-off was stopped by an out-of-memory kill while run 19's
+two sign-off runs shared the machine, so its own sign-off is repeated at the release commit
+(the README, section Release 1.0). The set of run 20 is the set of release 1.0.
 When the block is built again, you rerun the commands named with each figure and replace it
 together with its run.
 
@@ -726,7 +722,7 @@ the hand-off set. SLVT takes 9.1% of the 79,859 logic cells (7,286), the straps 
 and 6.7% of the M7 tracks, and the cells, taps and macros fill 56.4% of the core, after 50.8% at
 the start. On the same layout every item that run 19's sign-off measured is within its limit,
 in timing, clock skew and slew, power, IR drop, routing, DRC, LVS, equivalence, benches,
-coverage and mutants. These items stay open.
+coverage and mutants, and it gives SIGNOFF PASS. These items stay open.
 
 .. list-table::
    :header-rows: 1
@@ -734,15 +730,6 @@ coverage and mutants. These items stay open.
 
    * - Item
      - State
-   * - Sign-off of run 20
-     - The sign-off command of run 20 was stopped by an out-of-memory kill and wrote no report,
-       so ``make signoff`` of run 20 ends with one miss (key ``signoff``). The sign-off figures
-       here are run 19's, whose database, netlist and views equal run 20's byte for byte. Run the command again
-       on run 20's build folder, with no other sign-off on the machine, to close it.
-   * - Pending rows
-     - ``signoff/pending`` still lists run 15's IR drop and port-register skew. Nothing fails
-       under those rows on this layout, so the sign-off command fails the clocks and IR checks
-       until they are removed.
    * - Macro views
      - The fakeram macros have typical views only and no layout. Timing through them is
        derated, their power is the sum of their Liberty power and the specification's figure,
