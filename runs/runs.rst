@@ -180,3 +180,12 @@ Area is the cell and macro area of the database.
      - not routed
      - not routed
      - not built
+   * - 19
+     - ``02af076``
+     - ``make signoff`` from an empty build folder on the new clock tree, then ``signoff run --record`` with its views and nothing pending, SIGNOFF PASS
+     - +11.6
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 20,521
