@@ -189,3 +189,12 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 20,521
+   * - 20
+     - ``259085e``
+     - release 1.0: ``make signoff`` built from an empty build folder (stage inputs of ``02af076``, equal to run 19 byte for byte), signed off at ``259085e``, SIGNOFF PASS, and ``--release`` passes
+     - +11.6
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 20,521

@@ -9,37 +9,32 @@ reduction on its east edge. It is programmed over the chip's register ring. The 
 flat level, `korat_shr`, on ASAP7 with the metal stack cut to M7, closed at 1.0 GHz at the slow
 corner, with nine SRAM macros.
 
-![Routed layout of run 15](runs/korat_shr_routed.png)
+![Routed layout of release 1.0 (make image on the GDS of run 19, whose layout equals run 20's)](runs/korat_shr_routed.png)
 
-**The block is not signed off on its current RTL and flow.** `make signoff` in a fresh clone
-with an empty build folder (run 15, stage inputs of commit `6f76340`, 1 h 54 min, peak 14.8 GB)
-rebuilt the fixed RTL to the ECO layout. The layout is clean, timing is met in every mode and
-corner, the clock tree meets the clock-pin slew limit without help from the ECO, and every own
-check passes, but sign-off fails on two targets: the static IR drop (3.03% on VDD and 3.09% on
-VSS against 3%) and the skew of three port registers (81.5 ps against 50 ps). Both follow from
-the deeper clock tree, and both stand in `signoff/pending` with their causes. With run 15's
-views and record committed, the sign-off command gives SIGNOFF OPEN with only those two open
-(run 16). The last layout that signed off is run 12's (commit `4078ba4`, frozen RTL), which the
-RTL fixes below have since replaced.
+**Release 1.0 is signed off at commit `259085e`.** Its layout was built by `make signoff` in a
+fresh clone with an empty build folder (run 20, 1 h 55 min, peak 14.0 GB, 8 threads), and at that
+commit `make signoff` gives `SIGNOFF PASS korat_shr: 30 passed; not applicable: frozen, antenna,
+levels, faults` with every own check passed, as does `signoff run signoff/korat_shr.toml
+--release` with nothing pending. Every figure in the table below comes from that run.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 15 (`6f76340`) | met |
-| Pixel latency | at most 32 cycles | 29, exact in every run | 15 (`6f76340`) | met |
-| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +20.5 ps (func), +118.2 ps (shift), TNS 0 | 15 (`6f76340`) | met |
-| Hold, every mode and corner | slack at least 0 | +8.5 ps (FF), +15.8 ps (TT), +25.5 ps (SS) | 15 (`6f76340`) | met |
-| Clock-pin slew at TT | at most 60 ps | 31.3 ps (36.3 ps at SS), with no ECO clock cell | 15 (`6f76340`) | met |
-| Port registers from the mean clock arrival | at most 50 ps | 81.5 ps at SS, 3 of 217 registers over | 15 (`6f76340`) | **missed** |
-| Port buffers | a buffer at every port | every port, placed before global placement | 15 (`6f76340`) | met |
-| SLVT share | at most 25% of instances | 8.7% | 15 (`6f76340`) | met |
-| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 3.03% VDD, 3.09% VSS (21.6 mV) at 74.6 mW, an estimate | 15 (`6f76340`) | **missed** |
-| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 15 (`6f76340`) | met |
-| Routing layers | M1 to M7, no shape above M7 | none above M7 in the GDS | 15 (`6f76340`) | met |
-| DRC and LVS | no class beyond a stock block's | pass | 15 (`6f76340`) | met |
-| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um (38,202 um2), 50.8% at the start | 15 (`6f76340`) | met |
-| Placed instances | about 50,000 | 83,177 logic cells at LOG_BITS 10, the narrowest width | 15 (`6f76340`) | above the estimate |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.3% | 15 (`6f76340`) | met |
-| log2 of luma | monotonic at every LOG_BITS from 10 to 13 | monotonic and equal to the model at 10 to 13 (`tests/log2_widths.py`) | 15 (`6f76340`) | met |
+| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 20 (`259085e`) | met |
+| Pixel latency | at most 32 cycles | 29, exact in every run | 20 (`259085e`) | met |
+| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +11.6 ps (func), +136.2 ps (shift), TNS 0 | 20 (`259085e`) | met |
+| Hold, every mode and corner | slack at least 0 | +8.8 ps (FF), +15.4 ps (TT), +20.0 ps (SS) | 20 (`259085e`) | met |
+| Clock-pin slew at TT | at most 60 ps | 34.2 ps (38.1 ps at SS), with no ECO clock cell | 20 (`259085e`) | met |
+| Port registers from the mean clock arrival | at most 50 ps | 29.7 ps at SS, 22.0 ps at TT and FF, none of 217 over | 20 (`259085e`) | met |
+| Port buffers | a buffer at every port | every port, placed before global placement | 20 (`259085e`) | met |
+| SLVT share | at most 25% of instances | 9.1% | 20 (`259085e`) | met |
+| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.77% VDD (19.4 mV), 2.53% VSS at 69.3 mW, an estimate | 20 (`259085e`) | met |
+| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 20 (`259085e`) | met |
+| Routing layers | M1 to M7, no shape above M7 | none above M7 in the GDS | 20 (`259085e`) | met |
+| DRC and LVS | no class beyond a stock block's | pass | 20 (`259085e`) | met |
+| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um (38,202 um2), 50.8% at the start | 20 (`259085e`) | met |
+| Placed instances | about 50,000 | 79,859 logic cells at LOG_BITS 10, the narrowest width | 20 (`259085e`) | above the estimate |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.3% | 20 (`259085e`) | met |
+| log2 of luma | monotonic at every LOG_BITS from 10 to 13 | monotonic and equal to the model at 10 to 13 (`tests/log2_widths.py`) | 20 (`259085e`) | met |
 
 Where the sign-off command is not the judge (SLVT share, strap share, starting utilization, GDS
 layers, scan shift, four-state reset, log2 at every LOG_BITS), the project's own scripts in
@@ -47,11 +42,39 @@ layers, scan shift, four-state reset, log2 at every LOG_BITS), the project's own
 
 ## Release 1.0
 
-Release 1.0 is not declared. It needs a commit whose `make signoff` from an empty build folder
-gives SIGNOFF PASS and whose `signoff run signoff/korat_shr.toml --release` passes with nothing
-pending, and run 15 leaves the IR drop and the port-register skew open. The hand-off set is
-complete and builds with one command (`make handoff`), so the views of run 15 can be taken for
-early integration work, marked as not signed off.
+Release 1.0 is commit `259085e`. `runs/20_release_1_0.rst` records the release run:
+
+- Build: `make signoff` in a fresh clone with an empty build folder, 8 threads, 1 h 55 min,
+  peak 14.0 GB in the ECO. The clone stood at `02af076`, whose stage inputs equal those of
+  `259085e` (the commits between change only `views/`, `runs/`, `signoff/pending` and `doc/`).
+  Run 19, a second build from another empty folder, gave the same databases and views byte for
+  byte.
+- Sign-off: the first sign-off of that build was killed for lack of memory beside run 19's.
+  `make signoff` again at `259085e` on the same build folder redid no stage and gave
+  `SIGNOFF PASS korat_shr: 30 passed; not applicable: frozen, antenna, levels, faults` and
+  `make_signoff: PASS signed off, and every own check passed` (sign-off 29 min 16 s, peak 8.2 GB).
+- Release bars: `signoff run signoff/korat_shr.toml --release` at `259085e` gave the same
+  verdict line, with nothing pending.
+- CI: a dry run of `.ci/run` in a fresh clone of `259085e`, with `env -i`, an empty home folder
+  and 6 threads, passed (`make ci`, 35 min 50 s while release sign-off runs shared the machine).
+- Not checked: the sign-off command's fault cases (the configuration lists none, and the
+  project's own are those of `make faults`), antenna rules (the kit has none) and the frozen
+  check (nothing is frozen). The release run did not start from an empty build folder at
+  `259085e` itself.
+
+The hand-off set of release 1.0 is built by `make handoff`; the integration notes describe each
+view. The committed `views/` hold its abstract and Liberty models at SS and FF.
+
+## Clock tree after run 15
+
+Run 15 (commit `6f76340`) rebuilt the fixed RTL with port buffers at placement and a clock
+tree under a fanout limit of 6. It met timing, but missed the IR drop (3.03% and 3.09%) and
+the port-register skew (81.5 ps). The tree builder had kept the register tree's levels near the
+centre of the sinks' region, south of the central SRAM column, so the leaves north of it hung
+on wires of 100 to 130 um, and the deeper tree drew 16.8 mW. The clock-tree stage now builds
+under a fanout limit of 10, moves each level of the trees to the centre of its loads, and feeds
+the input stage's far port registers from a higher level of their gated tree (runs 18 and 19).
+The clock network draws 11.6 mW, and the worst port register lies 29.7 ps from the mean.
 
 ## RTL freeze and the changes after it
 
@@ -96,7 +119,7 @@ It runs the sign-off command on the lock, the design description, the testbench,
 mutants, the four-state reset simulation, the log2 simulation at every LOG_BITS, synthesis and
 the flow through global placement and scan stitching, the early sign-off run on the placed
 database, and the floorplan and scan check. A dry run of `.ci/run` in a fresh clone of commit
-`9264d9f` with an empty home folder and 6 threads passed in 20 min.
+`259085e` with an empty home folder and 6 threads passed in 35 min 50 s (run 20).
 
 To build every view for chip integration, run `make handoff`. It builds whatever is out of date
 and gathers the set in `build/korat_shr/handoff/` with a manifest. The integration notes
@@ -114,7 +137,7 @@ describe each file.
 | `make strap_tracks` | M6 and M7 strap widths, pitches, offsets, track share and M7 strap positions |
 | `make unit_cells`, `make pin_table` | the synthesized cells by unit in the specification and the pin table in the integration notes |
 | `make image`, `make congestion` | layout picture of the ECO layout, global-route congestion picture |
-| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (15 caught, 0 missed on the build of run 15) |
+| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (15 caught, 0 missed on the build of run 19) |
 | `make signoff` | every result that is out of date, the full sign-off, the own checks and the hand-off set |
 
 A stage is redone when the content of its scripts, settings or RTL changes, or of those of an
@@ -138,14 +161,6 @@ Every figure here comes from runs with 8 threads.
 
 ## Open items
 
-- Static IR drop, 3.03% on VDD and 3.09% on VSS against 3% (run 15). Clock power rose from
-  9.3 to 16.8 mW, because the tree built under a fanout limit of 6 holds 3,283 BUFx12 and
-  BUFx12f buffers with long delay chains of the latency balancer. The fix belongs in the
-  clock-tree stage: the deeper split only on the input stage's gated trees, lighter buffers on
-  leaves of a few registers and shorter delay chains. It was not run.
-- Port-register skew, 81.5 ps against 50 ps (run 15). `u_grid.u_finalize.a_count[1]`, the last
-  flop of scan chain 7, arrives late behind the overloaded leaf buffer `clkbuf_leaf_6_clk_regs`
-  (95.7 ps at SS). The same tree-stage change is to cure it.
 - Three mutants survive the benches, and no legal stimulus reaches any of them: the register
   file's table-read flag on a table write (the ring holds a request at least nine core cycles
   against the two that the mutant needs, rule Clock ratio of the specification), the row
@@ -161,12 +176,11 @@ Every figure here comes from runs with 8 threads.
   so they are estimates. The sign-off power adds the specification's per-macro power to the
   macro models' own (45.4 mW for the macros against the specification's 20 mW), so the IR drop
   is conservative by that difference.
-- The placed count, 83,177, lies above the estimate of 50,000 at every legal LOG_BITS.
+- The placed count, 79,859, lies above the estimate of 50,000 at every legal LOG_BITS.
 - There is no timing model for `shift`, and the fakeram macros are empty cells in the GDS.
 - Antenna rules are not checked, because the kit has none.
-- Tree-stage trials on run 15's placement (run 17) point to a fanout limit of 10, which takes
-  29% off the clock power at the tree stage, but it was not routed, and the late leaves need
-  their own repair.
+- The setup slack at SS is +11.6 ps, less than run 15's +20.5 ps, on a path inside lane 0's
+  upsampler.
 - The clock insertion report of `scripts/check_targets.tcl` sets no limit and has no fault case.
-  `make faults` on the build of run 15 (commit `9e6169a`) caught every other own check on its
-  broken input: 15 caught, 0 missed.
+  `make faults` on run 19's build, whose layout equals release 1.0's, caught every other own
+  check on its broken input: 15 caught, 0 missed.
