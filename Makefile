@@ -104,7 +104,8 @@ check_floorplan: $(DESIGN_DIR)/3_stitch.odb
 VIEWS_DIR := $(DESIGN_DIR)/views
 VIEW_ENV = $(STAGE_ENV) DESIGN_DIR=$(DESIGN_DIR)
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,korat_shr.lef korat_shr_slow.spef korat_shr_fast.spef \
-	korat_shr_slow.lib korat_shr_fast.lib korat_shr.v korat_shr_func.sdc korat_shr_shift.sdc)
+	korat_shr_slow.lib korat_shr_fast.lib korat_shr_shift_slow.lib korat_shr_shift_fast.lib \
+	korat_shr.v korat_shr_func.sdc korat_shr_shift.sdc)
 views: $(VIEW_FILES)
 
 $(STAMP_DIR)/views: FORCE | $(DESIGN_DIR)/7_eco.odb $(DESIGN_DIR)/7_eco.v
@@ -122,6 +123,10 @@ $(VIEWS_DIR)/korat_shr_slow.spef $(VIEWS_DIR)/korat_shr_fast.spef &: $(STAMP_DIR
 # Write each timing model in a session of its own, with only its corner loaded
 $(VIEWS_DIR)/korat_shr_%.lib: $(VIEWS_DIR)/korat_shr_%.spef
 	$(VIEW_ENV) VIEW=lib CORNER=$* $(OPENROAD) -log $(DESIGN_DIR)/logs/view_lib_$*.log flow/views.tcl
+
+# Scan shift models, for timing the chains at the chip level
+$(VIEWS_DIR)/korat_shr_shift_%.lib: $(VIEWS_DIR)/korat_shr_%.spef
+	$(VIEW_ENV) VIEW=lib MODE=shift CORNER=$* $(OPENROAD) -log $(DESIGN_DIR)/logs/view_lib_shift_$*.log flow/views.tcl
 
 $(VIEWS_DIR)/korat_shr.v: $(STAMP_DIR)/views
 	mkdir -p $(VIEWS_DIR)

@@ -59,7 +59,9 @@ database beside it.
      - ``korat_shr_func.sdc``, ``korat_shr_shift.sdc``
      - ``write_sdc`` in ``flow/views.tcl``, after ``flow/korat_shr_func.sdc`` or
        ``flow/korat_shr_shift.sdc`` is read on the final layout with its SS parasitics, so that
-       every port budget counts from a named register clock pin (``-reference_pin``)
+       every port budget counts from a named register clock pin (``-reference_pin``). Use
+       ``korat_shr_func.sdc`` to time the netlist in mission mode and ``korat_shr_shift.sdc``
+       to time the scan chains at 100 MHz with ``scan_en`` high.
      - ``func``, ``shift``
      - The port budgets of the specification and the clock arrivals of ``7_eco.odb``
    * - Abstract
@@ -71,10 +73,20 @@ database beside it.
      - ``korat_shr_slow.lib``, ``korat_shr_fast.lib``
      - ``write_timing_model`` in ``flow/views.tcl``, in an OpenROAD session of its own for each
        corner, with only that corner's cell views loaded, the extracted parasitics, propagated
-       clocks and the ``func`` constraints without their driving cells
+       clocks and the ``func`` constraints without their driving cells. Use them for setup at SS
+       and hold at FF of the chip's mission-mode paths to and from the block.
      - SS 0.63 V 100 C and FF, ``func``
      - The kit's SS or FF cell views, and the fakeram views, which are typical only. Paths that
        reach a macro are estimates.
+   * - Scan timing models
+     - ``korat_shr_shift_slow.lib``, ``korat_shr_shift_fast.lib``
+     - The same as the timing models, in sessions of their own, with the ``shift`` constraints
+       (both clocks at 10 ns, ``scan_en`` held high) without their driving cells. Use them for
+       the chip's scan shift paths through ``scan_in`` and ``scan_out`` and the other ports in
+       ``shift``. Each model names its cell ``korat_shr``, so load one mode's model per timing
+       scene.
+     - SS 0.63 V 100 C and FF, ``shift``
+     - As the timing models
    * - Parasitics
      - ``korat_shr_slow.spef``, ``korat_shr_fast.spef``
      - ``extract_parasitics`` in ``flow/views.tcl``, one extraction written twice
@@ -99,7 +111,7 @@ database beside it.
      - None
      - ``korat_shr.lef``
 
-The abstract and both timing models of the signed-off layout are also committed in ``views/``,
+The abstract and the four timing models of the signed-off layout are also committed in ``views/``,
 and the sign-off command checks that a rebuild gives the same files. The power and IR-drop
 figures below rest on the fakeram views and the specification's power per macro, so they are
 estimates too.
@@ -110,8 +122,9 @@ hand-off SDC files hold the result: each input and output delay names the regist
 whose arrival is nearest the mean, so they need no script of the sign-off installation. Read
 them with the block's netlist and parasitics (SS: ``korat_shr_func.sdc`` on ``7_eco.odb`` with
 ``korat_shr_slow.spef`` gave a worst setup slack of +11.59 ps in run 20's build, the same as
-run 19's sign-off on that layout). The timing models are written for ``func`` only. For ``shift`` at the chip level, time the netlist with its
-parasitics and ``korat_shr_shift.sdc``.
+run 19's sign-off on that layout). The ``shift`` timing models are written from the same layout
+with ``korat_shr_shift.sdc``. For sign-off of the chip's scan paths you can also time the
+netlist with its parasitics and ``korat_shr_shift.sdc``.
 
 Run 20 gave this set (``make handoff`` at the end of its ``make signoff``, commit ``02af076``):
 
@@ -186,7 +199,10 @@ tree must therefore deliver ``clk`` to the registers of the block and of its two
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
 delays, from the port to the clock pins of its registers on the routed layout, are given below
 (the means and port-register figures from the clocks check of run 19's sign-off, the ranges
-from ``scripts/check_targets.tcl`` in run 20). The timing models carry them in their arcs.
+from ``scripts/check_targets.tcl`` in run 20). The timing models carry them in their arcs. The
+specification sets no limit on the insertion delay or its range, so the range lines of
+``scripts/check_targets.tcl`` are a report, which fails only where it cannot read a figure. The
+port-register offset is a limit, which the sign-off command checks.
 
 .. list-table::
    :header-rows: 1

@@ -60,13 +60,15 @@ switch -- $view {
     }
     lib {
         set corner $::env(CORNER)
+        set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+        set name [expr {$mode eq "func" ? "korat_shr_$corner" : "korat_shr_${mode}_$corner"}]
         read_corner [dict get {slow SS fast FF} $corner]
         read_db $database
         read_spef $views_dir/korat_shr_$corner.spef
 
         # Drop the port driving cells, because write_timing_model adds the clock driver's delay to every arc
-        set source [open $project_dir/flow/korat_shr_func.sdc]
-        set constraints [open $views_dir/korat_shr_func_model_$corner.sdc w]
+        set source [open $project_dir/flow/korat_shr_$mode.sdc]
+        set constraints [open $views_dir/korat_shr_${mode}_model_$corner.sdc w]
         foreach line [split [read $source] "\n"] {
             if {![regexp {^\s*set_driving_cell\s} $line]} {
                 puts $constraints $line
@@ -75,13 +77,13 @@ switch -- $view {
         close $source
         close $constraints
         set ::clock_tree_built 1
-        read_sdc $views_dir/korat_shr_func_model_$corner.sdc
-        file delete $views_dir/korat_shr_func_model_$corner.sdc
+        read_sdc $views_dir/korat_shr_${mode}_model_$corner.sdc
+        file delete $views_dir/korat_shr_${mode}_model_$corner.sdc
         set_propagated_clock [all_clocks]
 
-        write_timing_model -library_name korat_shr_$corner -cell_name korat_shr $views_dir/korat_shr_$corner.lib
-        mark_generated $views_dir/korat_shr_$corner.lib "/*" " */"
-        puts "views: wrote $views_dir/korat_shr_$corner.lib"
+        write_timing_model -library_name $name -cell_name korat_shr $views_dir/$name.lib
+        mark_generated $views_dir/$name.lib "/*" [expr {$mode eq "func" ? " */" : " (mode $mode) */"}]
+        puts "views: wrote $views_dir/$name.lib"
     }
     sdc {
         # Resolve the port budgets against this layout's clock arrivals, so that the hand-off SDC

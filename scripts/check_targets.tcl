@@ -190,7 +190,10 @@ if {[catch {
         }
     }
 
-    # Write the clock figures for the run record
+    # Write the clock figures for the run record.
+    # The specification sets no limit on insertion delay or sink spread, so these lines are a
+    # report and fail only where a figure cannot be read. Sign-off holds the port registers'
+    # offset from the mean arrival to its limit.
     set lines [list "clock   corner insertion_min_ps insertion_max_ps sink_spread_ps path_skew_ps"]
     foreach clock {clk rng_clk} {
         foreach corner {slow fast} {
@@ -203,7 +206,7 @@ if {[catch {
             lappend lines [format "%-7s %-6s %16.1f %16.1f %14.1f %12.1f" $clock $corner \
                 [dict get $entry insertion_min] [dict get $entry insertion_max] [dict get $entry spread] \
                 [dict get $entry skew]]
-            puts [format "check_targets: %s at %s: insertion %.1f to %.1f ps, sinks spread %.1f ps, worst path skew %.1f ps (%s)" \
+            puts [format "check_targets: %s at %s: insertion %.1f to %.1f ps, sinks spread %.1f ps, worst path skew %.1f ps (%s; report, no limit)" \
                 $clock $corner [dict get $entry insertion_min] [dict get $entry insertion_max] \
                 [dict get $entry spread] [dict get $entry skew] $parasitics]
         }

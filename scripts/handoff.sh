@@ -24,6 +24,8 @@ sources=(
     "$VIEWS_DIR/korat_shr.lef korat_shr.lef"
     "$VIEWS_DIR/korat_shr_slow.lib korat_shr_slow.lib"
     "$VIEWS_DIR/korat_shr_fast.lib korat_shr_fast.lib"
+    "$VIEWS_DIR/korat_shr_shift_slow.lib korat_shr_shift_slow.lib"
+    "$VIEWS_DIR/korat_shr_shift_fast.lib korat_shr_shift_fast.lib"
     "$VIEWS_DIR/korat_shr_slow.spef korat_shr_slow.spef"
     "$VIEWS_DIR/korat_shr_fast.spef korat_shr_fast.spef"
     "$DESIGN_DIR/7_eco.gds korat_shr.gds"

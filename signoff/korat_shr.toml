@@ -160,3 +160,11 @@ built = "build/korat_shr/views/korat_shr_slow.lib"
 [[rebuilt]]
 committed = "views/korat_shr_fast.lib"
 built = "build/korat_shr/views/korat_shr_fast.lib"
+
+[[rebuilt]]
+committed = "views/korat_shr_shift_slow.lib"
+built = "build/korat_shr/views/korat_shr_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/korat_shr_shift_fast.lib"
+built = "build/korat_shr/views/korat_shr_shift_fast.lib"
