@@ -160,10 +160,12 @@ results are in the run records.
      - Each cell window limits the next band to the band of the last row, which the fetch unit
        derives from HEIGHT. A line start on the last row keeps its own band loaded, so every
        clamped line finds its cells ready.
-     - ``+test=errors``, a bench run of ``design.json``, holds the case at its end: a good
+     - ``+test=errors``, a bench run of ``design.json``, holds the case: a good
        256 x 192 frame, a frame whose line 191 is short with two more lines, then another
        256 x 192 frame (output line 1325 and pairs 172372 and 172374 wrong before the fix).
-       No bench run reaches the level-2 case.
+       The run ends with the level-2 case at height 768: a good frame, then a frame whose line
+       767 is short with two more lines, both black above row 512 and white below (output line
+       3049 and pairs 393784 to 393786 wrong before the fix).
 
 Margins
 -------

@@ -57,6 +57,8 @@ def pattern_pixel(kind, seed, x, y):
         return seed & 0xFFF, 2048, 2048
     if kind == 2:
         return (x * 5 + y * 3) % 4096, 1920 + x % 256, 1920 + y % 256
+    if kind == 4:
+        return (0 if y < 512 else 4095), 2048, 2048
     region = mix32(seed * 0x9E3779B9 + (y // 48) * 0x85EBCA6B + (x // 80) * 0xC2B2AE35)
     level = region & 0xFFF
     level = (level * level) >> 12
@@ -340,6 +342,16 @@ def case_errors():
     early.short_pairs = 100
     case.frame(early)
     case.frame(Frame(128, 192, 0, 173))
+    for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
+        case.read(address)
+
+    # Same at level 2, whose last band at height 768 ends half way down a cell row
+    case.configure(settings_a(2, 768))
+    case.frame(Frame(128, 768, 4, 174))
+    early = Frame(128, 770, 4, 175)
+    early.short_line = 767
+    early.short_pairs = 100
+    case.frame(early)
     for address in (LINE_ERRORS, FRAME_ERRORS, FRAME_COUNT):
         case.read(address)
     return case

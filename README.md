@@ -167,9 +167,9 @@ Every figure here comes from runs with 8 threads.
   accumulator's finalize grant during a line write (line writes are at least 64 cycles apart
   against a finalize window of four, rule Line-write spacing), and the input stage's last-row
   step, which differs only on lines outside a frame, where the frame end is masked.
-- No bench run reaches the level-2 variant of the clamped-line fault (heights of 256 modulo 512
-  from 768 up, with lines clamped after a frame that ended early); the fix covers it by
-  construction.
+- The level-2 variant of the clamped-line fault (heights of 256 modulo 512 from 768 up, with
+  lines clamped after a frame that ended early) is run at height 768 only, at the end of the
+  `errors` run. Without the fix that case fails at output line 3049.
 - The clock ratio of the register ring is simulated only at ten. The specification derives a
   window of 5 to 16 from the RTL.
 - Power, IR drop and timing through the macros rest on the fakeram macros' typical-only views,
