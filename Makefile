@@ -229,15 +229,19 @@ power_sources: $(DESIGN_DIR)/6_final.odb
 clean_backend:
 	rm -f $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb) $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/7_eco.gds
 
-# Continuous integration: function checks, reset simulation, log2 widths, flow through placement, early sign-off
-.PHONY: ci function x_reset log2_widths early
-ci: function x_reset log2_widths place early check_floorplan
+# Continuous integration: function checks, reset simulation, log2 widths, clock ratio, flow through placement, early sign-off
+.PHONY: ci function x_reset log2_widths clock_ratio early
+ci: function x_reset log2_widths clock_ratio place early check_floorplan
 
 function:
 	signoff run signoff/korat_shr.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
 
 x_reset:
 	tests/x_reset.sh
+
+# Register ring at both ends of the clock-ratio window and outside it
+clock_ratio:
+	tests/clock_ratio.sh
 
 # Log2 of luma at LOG_BITS 10 to 13 against the model, which the sign-off bench cannot override
 log2_widths:

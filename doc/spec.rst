@@ -700,18 +700,18 @@ its reset for a new one.
 Integration rules
 -----------------
 
-Two rules hold the register ring and the grid builder to timings that the testbench does not
-vary. Every testbench run and the timing sign-off use one clock ratio, and the line writes of
-the row accumulator are spaced by the pixel stream itself. Two mutants of the RTL survive the
+Two rules hold the register ring and the grid builder to timings that the sign-off bench does
+not vary. Every sign-off bench run and the timing sign-off use a clock ratio of ten (the bench
+adds a drift below 1%), and the line writes of the row accumulator are spaced by the pixel
+stream itself. Two mutants of the RTL survive the
 benches because of these rules, and the Korat-SHR chip integration document repeats both rules
 for the chip.
 
 Clock ratio
 ~~~~~~~~~~~
 
-``clk`` runs at ten times the frequency of ``rng_clk`` (1.0 GHz and 100 MHz). Other ratios are
-not simulated. From the handshake, the ``rng_clk`` period must lie between 5 and 16 ``clk``
-periods:
+``clk`` runs at ten times the frequency of ``rng_clk`` (1.0 GHz and 100 MHz). From the
+handshake, the ``rng_clk`` period must lie between 5 and 16 ``clk`` periods:
 
 * The minimum ``rst_n`` length of 64 ``clk`` cycles must cover the four ``rng_clk`` periods in
   which the ring node can still synchronize an acknowledge that the reset cuts and capture its
@@ -723,6 +723,58 @@ periods:
   least one cycle fewer than the ratio, nine cycles at the ratio of ten. The register file's
   table-read flag acts within the three cycles after the request is seen, so a request of four
   cycles or more is enough, which needs a ratio of at least 5.
+
+The testbench takes the ``rng_clk`` period from ``+rng_ratio`` (default 10) times the ``clk``
+period and adds a drift chosen from the seed. The drift is below 1% and is chosen so that the
+``rng_clk`` edges walk through every 2 ps phase of ``clk`` in each run. Every sign-off run saw
+all 500 phases. ``make clock_ratio`` runs the ring, table and reset runs of the sign-off bench
+at four ratios inside the window, a reset sweep at both ends of it, and one run beyond each
+end. The reset sweep (``+test=reset_sweep``) cuts a table write, a table read and a register
+read with ``rst_n`` (64 cycles), ``rng_rst_n`` (8 ring cycles) or both, starting in each
+``clk`` cycle of ten ring periods and 20 more cycles. It then repeats the cut access, as a ring
+master does after a retry, and reads another table entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Ratio (``rng_clk`` period)
+     - Runs
+     - Result
+   * - 5.026 (5026 ps)
+     - ring, table_pause, reset_core, reset_ring, reset_both, commit, reset_sweep
+     - pass
+   * - 7.37 with drift (7314 to 7414 ps)
+     - ring, table_pause, reset_core, reset_ring, reset_both, commit
+     - pass
+   * - 12.61 with drift (12554 to 12718 ps)
+     - ring, table_pause, reset_core, reset_ring, reset_both, commit
+     - pass
+   * - 15.974 (15974 ps)
+     - ring, table_pause, reset_core, reset_ring, reset_both, commit, reset_sweep
+     - pass
+   * - 39.678 (39678 ps)
+     - reset_sweep, table reads cut by ``rst_n``
+     - fails, as expected
+   * - 4.974 (4974 ps)
+     - reset_sweep, table reads cut by ``rng_rst_n``
+     - passes, so ``make clock_ratio`` fails
+
+Above the window, a core reset can cut a table read whose acknowledge the node has already
+caught in the first flop of its synchronizer. After the reset the core executes the repeated
+request, and it loads its read data register with 0 two cycles before the table data arrives.
+When the node captures in those two cycles, it answers the repeated request with 0 and status
+OK. The reset sweep on table reads with ``rst_n`` showed this at ratios from 34.886 (seed 4) up
+to 100.454, the largest that was run. It did not show at 17.094, 20.194 and 24.066 (every reset
+and access, seed 3), nor in seven runs from 29.998 to 35.058 (seeds 3 to 5), one of which lies
+above the first failure. The bound of 16 therefore holds with a margin of about two.
+
+Below the window, no failure was found. The full reset sweep passes at nominal ratios of 1.2,
+1.5, 2, 2.5, 3, 3.5, 4 and 4.5 (seed 3), and the ring, table_pause, reset_core, reset_ring,
+reset_both and commit runs pass at 2, 3 and 4.5. A ring reset that cuts a table read can
+shorten the synchronized request below four cycles, but the table-read flag still raises the
+acknowledge, which falls with busy one cycle later, while the node is still held in its reset
+of 8 ring cycles. The bound of 5 is therefore not confirmed by simulation.
 
 Line-write spacing
 ~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,19 @@
+// Behavioural model of the ASAP7 clock gate
+
+module ICGx1_ASAP7_75t_R (
+    output logic GCLK,
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE
+);
+
+    logic enable_latch;
+
+    always_latch begin
+        if (!CLK)
+            enable_latch = ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
