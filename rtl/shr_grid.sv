@@ -449,4 +449,12 @@ module shr_grid #(
     assign l1_rd_data = l1_rdata[rd_bank_data];
     assign l2_rd_data = l2_rdata[rd_bank_data];
 
+`ifndef SYNTHESIS
+    // Check the line-write spacing rule
+    always @(posedge clk) begin
+        if (!rst)
+            assert (!(line_write && (fin_rd_req || fin_wr_req)));
+    end
+`endif
+
 endmodule

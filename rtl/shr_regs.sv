@@ -428,4 +428,39 @@ module shr_regs #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Count the cycles of each synchronized request
+    // A request that is already high when the core reset ends can be cut by a ring reset one
+    // rng_clk period after it rose, so the run that starts as soon as the synchronizer refills
+    // is not checked.
+    logic [1:0] cycles_after_reset;
+    logic [2:0] request_cycles;
+    logic       request_checked;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cycles_after_reset <= 2'd0;
+            request_cycles     <= 3'd0;
+            request_checked    <= 1'b0;
+        end else begin
+            if (cycles_after_reset != 2'd3)
+                cycles_after_reset <= cycles_after_reset + 2'd1;
+
+            if (!req_sync)
+                request_cycles <= 3'd0;
+            else if (request_cycles != 3'd4)
+                request_cycles <= request_cycles + 3'd1;
+
+            if (req_sync && (request_cycles == 3'd0))
+                request_checked <= (cycles_after_reset == 2'd3);
+        end
+    end
+
+    // Check the request length of the clock ratio rule
+    always @(posedge clk) begin
+        if (!rst && !req_sync && request_checked && (request_cycles != 3'd0))
+            assert (request_cycles == 3'd4);
+    end
+`endif
+
 endmodule
