@@ -229,9 +229,9 @@ power_sources: $(DESIGN_DIR)/6_final.odb
 clean_backend:
 	rm -f $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb) $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/7_eco.gds
 
-# Continuous integration: function checks, reset simulation, log2 widths, flow through placement, early sign-off
-.PHONY: ci function x_reset log2_widths early
-ci: function x_reset log2_widths place early check_floorplan
+# Continuous integration: function checks, reset simulation, log2 widths, proofs, flow through placement, early sign-off
+.PHONY: ci function x_reset log2_widths formal early
+ci: function x_reset log2_widths formal place early check_floorplan
 
 function:
 	signoff run signoff/korat_shr.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
@@ -242,6 +242,10 @@ x_reset:
 # Log2 of luma at LOG_BITS 10 to 13 against the model, which the sign-off bench cannot override
 log2_widths:
 	python3 tests/log2_widths.py
+
+# Proofs of the line-write spacing and clock ratio rules on their units
+formal:
+	tests/formal/run.sh
 
 early: $(DESIGN_DIR)/3_stitch.odb
 	signoff run signoff/korat_shr.toml --early $(DESIGN_DIR)/3_stitch.odb

@@ -7,6 +7,7 @@ packages=()
 command -v make >/dev/null || packages+=(make)
 command -v rsync >/dev/null || packages+=(rsync)
 command -v gzip >/dev/null || packages+=(gzip)
+command -v z3 >/dev/null || packages+=(z3)
 if [ ${#packages[@]} -gt 0 ]; then
     echo "install: ${packages[*]}"
     apt-get update -q
@@ -15,7 +16,7 @@ fi
 
 # Stop on a missing flow tool, which no package provides here
 missing=0
-for tool in signoff yosys openroad verilator iverilog klayout python3; do
+for tool in signoff yosys openroad verilator iverilog sby klayout python3; do
     if command -v "$tool" >/dev/null; then
         echo "tool: $tool $(command -v "$tool")"
     else

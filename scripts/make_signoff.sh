@@ -118,6 +118,7 @@ run_check() {
 }
 run_check x_reset sh tests/x_reset.sh
 run_check log2_widths python3 tests/log2_widths.py
+run_check formal tests/formal/run.sh
 run_check gds_layers "$PYTHON" scripts/check_gds_layers.py "$DESIGN_DIR/7_eco.gds"
 run_check targets openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_targets.tcl
 run_check scan_shift scripts/scan_shift.sh "$DESIGN_DIR/7_eco.v"

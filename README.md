@@ -104,7 +104,7 @@ The project builds from its own checkout with these installed tools:
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as signed off.
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD and Yosys (with
   `read_slang`).
-- Verilator and Icarus Verilog 13, KLayout with its Python module (`$PYTHON_EXE`), Python 3.
+- Verilator and Icarus Verilog 13, SymbiYosys with z3, KLayout with its Python module (`$PYTHON_EXE`), Python 3.
 
 `scripts/install_tools.sh` checks them and installs the few Debian packages that the scripts
 use.
@@ -116,9 +116,10 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the testbench, coverage and
-mutants, the four-state reset simulation, the log2 simulation at every LOG_BITS, synthesis and
-the flow through global placement and scan stitching, the early sign-off run on the placed
-database, and the floorplan and scan check. A dry run of `.ci/run` in a fresh clone of commit
+mutants, the four-state reset simulation, the log2 simulation at every LOG_BITS, the proofs of
+the two integration rules (specification, section Integration rules), synthesis and the flow
+through global placement and scan stitching, the early sign-off run on the placed database,
+and the floorplan and scan check. A dry run of `.ci/run` in a fresh clone of commit
 `259085e` with an empty home folder and 6 threads passed in 35 min 50 s (run 20).
 
 To build every view for chip integration, run `make handoff`. It builds whatever is out of date
@@ -137,6 +138,7 @@ describe each file.
 | `make strap_tracks` | M6 and M7 strap widths, pitches, offsets, track share and M7 strap positions |
 | `make unit_cells`, `make pin_table` | the synthesized cells by unit in the specification and the pin table in the integration notes |
 | `make image`, `make congestion` | layout picture of the ECO layout, global-route congestion picture |
+| `make formal` | proofs of the line-write spacing and clock ratio rules on the grid builder and the register file (SymbiYosys, `build/formal/`) |
 | `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (15 caught, 0 missed on the build of run 19) |
 | `make signoff` | every result that is out of date, the full sign-off, the own checks and the hand-off set |
 
