@@ -724,6 +724,14 @@ periods:
   table-read flag acts within the three cycles after the request is seen, so a request of four
   cycles or more is enough, which needs a ratio of at least 5.
 
+An assertion at the end of ``rtl/shr_regs.sv`` checks the request length in every simulation
+(Verilator and Icarus read it, synthesis does not): once ``req_sync`` rises, it must stay high
+for at least four cycles. A core reset may cut a request at any time (section Resets), so the
+count starts again after it. The run that starts as soon as the synchronizer refills after a
+core reset is not checked, because that request may have risen during the reset, and a ring
+reset can end it one ``rng_clk`` period after it rose. The ring node is then in its own reset
+for at least eight ``rng_clk`` cycles and takes no acknowledge.
+
 Line-write spacing
 ~~~~~~~~~~~~~~~~~~
 
@@ -741,6 +749,15 @@ closes, and reads and writes the row accumulator 41 and 44 cycles later at LOG_B
 the next line write can. This rule binds the design rather than the chip. It must be checked
 again if the cell span, the input rate or the finalizer's phases change.
 
+An assertion at the end of ``rtl/shr_grid.sv`` checks the rule in every simulation outside
+reset: a line write never falls in a cycle in which the finalizer requests the port
+(``fin_rd_req`` or ``fin_wr_req``). ``make formal`` also proves it on the grid builder alone at
+each LOG_BITS from 10 to 13, with SymbiYosys and abc pdr, which closes without a depth bound.
+The proof assumes only that stage 3 numbers the grid pairs of a line from 0, one pair per cycle
+at most, and that the first grid pair after a core reset is pair 0. Every other input is free in
+every cycle, including line and frame flags, stalls, settings, core resets and the read data of
+the macros. Without the numbering, the same proof fails at LOG_BITS 10 within 50 cycles.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -754,13 +771,25 @@ Surviving mutants
      - A table write also raises the table-read flag, which sets the acknowledge again two
        cycles after it first rose. The acknowledge is still high then unless the synchronized
        request lasted three cycles or less, and at the ratio of ten it lasts at least nine
-       (rule Clock ratio).
+       (rule Clock ratio). The flag also loads the table read data into ``rsp_rdata`` after a
+       table write, which the ring node never returns, because it answers a write with the
+       written data. ``make formal`` proves with abc pdr, without a depth bound, that the unit
+       and the mutant give the same outputs as the ring node and the tables take them (every
+       other output in every cycle, ``rsp_status`` while ``ack`` is high, ``rsp_rdata`` while
+       ``ack`` is high for a read, and the table address and data with an access). The proof
+       assumes that every synchronized request that no core reset cuts lasts four cycles, and
+       that the request fields change only while ``req``, ``req_sync``, ``busy`` and ``ack``
+       are low. Without the four cycles it fails. The assumption also covers the run after a
+       core reset that the assertion leaves out, in which the ring node is in its own reset
+       (section Clock ratio).
    * - ``rtl/shr_grid.sv``, ``line_write`` stuck at 0 in ``fin_grant``
      - The finalizer is granted the port during a line write, which keeps the port's address
        and data, so the finalizer's access is lost. That differs only if a finalizer access
        meets a line write, and the finalizer's accesses
        end 44 cycles after its start while the next line write comes at least 64 cycles after
-       it (rule Line-write spacing).
+       it (rule Line-write spacing). The finalizer reads its grant only while it requests the
+       port, so under the rule the mutant behaves exactly as the design. The rule is proved on
+       the grid builder (section Line-write spacing), and no proof compares the mutant itself.
    * - ``rtl/shr_input.sv``, ``!row_over_step`` stuck at 1 in ``last_row_step``
      - The last-row flag is raised one row early, at a line start where the row-over flag is
        set and the row is HEIGHT - 2. Inside a frame the row-over flag means the row is
