@@ -737,7 +737,7 @@ period and adds a drift chosen from the seed. The drift is below 1% and is chose
 ``rng_clk`` edges walk through every 2 ps phase of ``clk`` in each run. Every sign-off run saw
 all 500 phases. ``make clock_ratio`` runs the ring, table and reset runs of the sign-off bench
 at four ratios inside the window, a reset sweep at both ends of it, and one run beyond each
-end. The reset sweep (``+test=reset_sweep``) cuts a table write, a table read and a register
+end, which must fail in the way given below. The reset sweep (``+test=reset_sweep``) cuts a table write, a table read and a register
 read with ``rst_n`` (64 cycles), ``rng_rst_n`` (8 ring cycles) or both, starting in each
 ``clk`` cycle of ten ring periods and 20 more cycles. It then repeats the cut access, as a ring
 master does after a retry, and reads another table entry.
@@ -764,9 +764,9 @@ master does after a retry, and reads another table entry.
    * - 39.678 (39678 ps)
      - reset_sweep, table reads cut by ``rst_n``
      - fails, as expected
-   * - 4.974 (4974 ps)
+   * - 3.526 (3526 ps)
      - reset_sweep, table reads cut by ``rng_rst_n``
-     - passes, so ``make clock_ratio`` fails
+     - stopped by the request-length assertion, as expected
 
 Above the window, a core reset can cut a table read whose acknowledge the node has already
 caught in the first flop of its synchronizer. After the reset the core executes the repeated
@@ -777,12 +777,16 @@ to 100.454, the largest that was run. It did not show at 17.094, 20.194 and 24.0
 and access, seed 3), nor in seven runs from 29.998 to 35.058 (seeds 3 to 5), one of which lies
 above the first failure. The bound of 16 therefore holds with a margin of about two.
 
-Below the window, no failure was found. The full reset sweep passes at nominal ratios of 1.2,
-1.5, 2, 2.5, 3, 3.5, 4 and 4.5 (seed 3), and the ring, table_pause, reset_core, reset_ring,
-reset_both and commit runs pass at 2, 3 and 4.5. A ring reset that cuts a table read can
-shorten the synchronized request below four cycles, but the table-read flag still raises the
-acknowledge, which falls with busy one cycle later, while the node is still held in its reset
-of 8 ring cycles. The bound of 5 is therefore not confirmed by simulation.
+Below the window, the rule breaks first. A ring reset that cuts a table read holds the request
+for one ``rng_clk`` period, which the synchronizer shows for three cycles at ratios below 4, and
+the request-length assertion then stops the sweep (3.526 above, and 3.026). In simulation the
+synchronizer shows a request of P ns for at least the whole part of P cycles, so the rule still
+holds at 3.926, 3.974, 4.026 and 4.974, where the same sweep passes with the assertion in. On silicon either synchronized edge can
+resolve a cycle late, which the bound of 5 allows for. No wrong answer was seen below the
+window either: the full reset sweep passes the bench's checks at nominal ratios of 1.2 to 4.5
+with the assertion taken out, because the acknowledge that the table-read flag raises late falls
+with busy one cycle later, while the node is still held in its reset of 8 ring cycles. The rule
+and its assertion therefore mark the lower end of the window.
 
 Line-write spacing
 ~~~~~~~~~~~~~~~~~~

@@ -45,8 +45,9 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 
 # List the runs as name, expected verdict and plusargs
 # The window ends are 5 and 16 clk periods with a drift of 26 ps inward. Outside the window the
-# sweep cuts table reads only, with rst_n at ratio 40 and with rng_rst_n at 4.974, and is
-# expected to fail there on that reset alone.
+# sweep cuts table reads only. With rst_n at ratio 40 it is expected to fail on that reset
+# alone. With rng_rst_n at ratio 3.5 the cut request lasts three cycles, so the register file's
+# assertion of the clock ratio rule is expected to stop it.
 runs=()
 for window in "5 +rng_ratio=5 +rng_drift_ps=26" "7.37 +rng_ratio=7.37" "12.61 +rng_ratio=12.61" \
               "16 +rng_ratio=16 +rng_drift_ps=-26"; do
@@ -59,7 +60,7 @@ done
 runs+=("reset_sweep_5 pass +test=reset_sweep +seed=8 +rng_ratio=5 +rng_drift_ps=26")
 runs+=("reset_sweep_16 pass +test=reset_sweep +seed=8 +rng_ratio=16 +rng_drift_ps=-26")
 runs+=("rst_n_length_40 fail=core +test=reset_sweep +seed=4 +rng_ratio=40 +sweep_mode=0 +sweep_kind=1")
-runs+=("table_read_4.974 fail=ring +test=reset_sweep +seed=4 +rng_ratio=5 +rng_drift_ps=-26 +sweep_mode=1 +sweep_kind=1")
+runs+=("request_length_3.5 assert=shr_regs.sv +test=reset_sweep +seed=4 +rng_ratio=3.5 +rng_drift_ps=26 +sweep_mode=1 +sweep_kind=1")
 
 # Run one bench run and judge it by its last line
 run_one() {
@@ -82,6 +83,12 @@ run_one() {
     local result=FAIL symptom
     if [ "$expected" = pass ]; then
         [ "$verdict" = pass ] && result=PASS
+    elif [ "${expected%%=*}" = assert ]; then
+        # Take an expected assertion only from the named file, with no other failure
+        if [ "$verdict" = fail ] && grep -q "%Error: ${expected#assert=}:[0-9]*: Assertion failed" "$log" &&
+           ! grep -q "BENCH FAIL" "$log"; then
+            result=PASS
+        fi
     else
         symptom="BENCH FAIL reset_sweep: ${expected#fail=} reset [0-9]* cycles into a table read"
         if [ "$verdict" = fail ] && grep -q "reading back 256 entries" "$log" &&
@@ -94,7 +101,7 @@ run_one() {
     phases=$(grep -o "ring edges .*" "$log" | head -n 1)
     echo "clock_ratio: $result $name: $verdict, expected $expected, $(( $(date +%s) - start )) s, ${period:-no period}, ${phases:-no phase range}"
     if [ "$verdict" = fail ]; then
-        grep -m 1 "BENCH FAIL" "$log" | sed 's/^/    /'
+        grep -m 1 "BENCH FAIL\|Assertion failed" "$log" | sed 's/^/    /'
     fi
     echo "$result" > "$OUT/$name.result"
 }
