@@ -2,9 +2,10 @@ Korat-SHR design review
 =======================
 
 The plan was reviewed against the Korat-SHR requirements before any design work, by working
-concrete cases through it. Every finding below was shown with a failing case, and the plan was
-fixed as stated. A later review of the register ring and the table window found two more cases,
-listed after the first table. A testbench run after the RTL freeze found one more, listed last.
+concrete cases through it. Every finding of that review was shown with a failing case, and the
+plan was fixed as stated. A later review of the register ring and the table window found two more cases,
+listed after the first table. Testbench runs after the RTL freeze found two more, and the
+verification of release 1.0 found six, listed last.
 
 Bench runs are named as ``+test=NAME`` of the top-level testbench, and every one named here
 passes under ``signoff run signoff/korat_shr.toml --only design,bench``. The runs
@@ -166,6 +167,75 @@ results are in the run records.
        The run ends with the level-2 case at height 768: a good frame, then a frame whose line
        767 is short with two more lines, both black above row 512 and white below (output line
        3049 and pairs 393784 to 393786 wrong before the fix).
+
+.. list-table:: Verification findings after release 1.0
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - In every bench run ``rng_clk`` toggled every 5.0 ns after a seeded start, so it ran at
+       exactly ten ``clk`` periods and kept one phase against ``clk`` for the whole run. A
+       crossing fault that shows only at some phases of the two clocks could not show.
+     - Medium
+     - The bench takes the ``rng_clk`` period from the seed, within 1% of ten ``clk`` periods
+       and not a multiple of one, so the ring edges walk through every 2 ps phase of ``clk``.
+       Each run prints its ring period and the phase range that it covered.
+     - The twelve runs of ``design.json`` (ring periods 9,946 to 10,098 ps, 500 of 500 phases in
+       each run). No run fails on the RTL of release 1.0, so no functional change followed.
+   * - V2
+     - The window of 5 to 16 ``clk`` periods per ``rng_clk`` period was derived but simulated
+       only at 10, from neither side.
+     - Medium
+     - ``make clock_ratio`` runs the ring, table and reset runs at 5.026, 7.37, 12.61 and
+       15.974 with the drifting phase, and sweeps both resets at their minimum lengths through
+       every ``clk`` cycle of ten ring periods of an access at both ends. Beyond each end one
+       run must fail in the derived way.
+     - ``make clock_ratio``, in ``make ci`` and ``make signoff``: every run inside the window
+       passes. At 39.678 a core reset of 64 cycles lets a repeated table read be answered 0
+       with status OK (first seen at 34.886). At 3.526 a ring reset cuts a request to three
+       cycles and the assertion of V4 fires. No wrong answer was seen below the window.
+   * - V3
+     - No run reached the level-2 variant of T2 (heights of 256 modulo 512 from 768 on, lines
+       clamped after a frame that ended early). With the bench's scene pattern a wrong top row
+       of the level-2 window weighs only 1/1024 on the last row, so the case passed even on
+       the RTL without the fix of T2.
+     - Medium
+     - The ``errors`` run ends with the case at height 768 on a pattern that is black above row
+       512 and white below.
+     - ``+test=errors``. On a copy of the RTL without the fix of T2 it fails at output line
+       3049 and at pairs 393784 to 393786.
+   * - V4
+     - Two surviving mutants rest on the rules Clock ratio and Line-write spacing, which no run
+       checked. A stimulus or a later change that broke a rule would have passed.
+     - Medium
+     - Each rule is an assertion at the end of its unit (``rtl/shr_regs.sv``: a synchronized
+       request lasts at least four cycles; ``rtl/shr_grid.sv``: a line write never meets a
+       finalizer request), which every simulation checks and synthesis drops. ``make formal``
+       proves the spacing rule on the grid builder and the register file equal to its mutant
+       under the ratio rule.
+     - Every bench run and ``make clock_ratio``. ``make formal`` (abc pdr, no depth bound, at
+       LOG_BITS 10 to 13 for the grid). Each assertion fired on a scratch testbench that breaks
+       its rule, and each proof fails without its assumption.
+   * - V5
+     - The hand-off set had timing models for ``func`` only, so scan shift paths at the chip
+       level could be timed only from the netlist and its parasitics.
+     - Low
+     - ``make views`` writes ``shift`` models at SS and FF from the final layout, and the
+       hand-off set and ``views/`` hold them.
+     - The sign-off rebuilt check compares the committed ``shift`` models with the ones just
+       built.
+   * - V6
+     - The clock insertion report of ``scripts/check_targets.tcl`` printed figures with no
+       limit, as if it were a check.
+     - Low
+     - The specification sets no limit on insertion delay, so the lines are named a report in
+       the script's output, the README and the integration notes.
+     - ``scripts/check_targets.tcl`` in ``make signoff``.
 
 Margins
 -------

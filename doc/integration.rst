@@ -246,6 +246,9 @@ Rules the chip must keep
 
 Two rules come from the block's own logic rather than from its timing, and two mutants that the
 testbench cannot catch rest on them. The specification, section Integration rules, derives both.
+Each rule is an assertion in the RTL, which every testbench run and own simulation checks and
+synthesis drops, and ``make formal`` proves each on its unit (SymbiYosys, abc pdr, no depth
+bound).
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +259,11 @@ testbench cannot catch rest on them. The specification, section Integration rule
      - What rests on it
    * - Clock ratio
      - ``clk`` runs at ten times the frequency of ``rng_clk`` (1.0 GHz and 100 MHz), as the
-       block is timed and verified. A chip that scales the clocks must keep the ``rng_clk``
-       period between 5 and 16 ``clk`` periods.
+       block is timed. A chip that scales the clocks must keep the ``rng_clk`` period between 5
+       and 16 ``clk`` periods. The testbench drifts the phase of the two clocks through every
+       2 ps step of the ``clk`` period in each run, and ``make clock_ratio`` simulates the ring,
+       table and reset runs at ratios of 5.026, 7.37, 12.61 and 15.974, with a sweep of both
+       resets at their minimum lengths at both ends.
      - The minimum ``rst_n`` length of 64 ``clk`` cycles (at most 16), and the surviving
        mutant of the register file's table-read flag (at least 5)
    * - Line-write spacing
@@ -278,11 +284,14 @@ testbench cannot catch rest on them. The specification, section Integration rule
        cycles later. That differs only if the synchronized ring request has fallen by then,
        that is within three core cycles of being seen. The node holds a request until it has
        seen the acknowledge, and even a ring reset holds it for one ``rng_clk`` period, which
-       the core sees for at least nine cycles at the ratio of ten.
+       the core sees for at least nine cycles at the ratio of ten. The assertion of the rule
+       fires below a ratio of 4, and ``make formal`` proves that under the rule the mutant
+       changes no output as its reader takes it.
    * - ``rtl/shr_grid.sv``: ``line_write`` stuck at 0 in ``fin_grant``
      - The finalizer is then granted the row accumulator during a line write. Its accesses
        fall 41 and 44 cycles after it starts on a cell, while the next line write closes the
-       next span of 64 pairs, at least 64 cycles after that start.
+       next span of 64 pairs, at least 64 cycles after that start. ``make formal`` proves the
+       rule on the grid builder. No proof compares the mutant itself with the design.
    * - ``rtl/shr_input.sv``: ``!row_over_step`` stuck at 1 in ``last_row_step``
      - The last-row flag is then raised one row early, but only on a line outside a frame after
        a commit that raised the height. The flag feeds only the frame end, which a pair outside

@@ -116,10 +116,11 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the testbench, coverage and
-mutants, the four-state reset simulation, the log2 simulation at every LOG_BITS, the proofs of
-the two integration rules (specification, section Integration rules), synthesis and the flow
-through global placement and scan stitching, the early sign-off run on the placed database,
-and the floorplan and scan check. A dry run of `.ci/run` in a fresh clone of commit
+mutants, the four-state reset simulation, the log2 simulation at every LOG_BITS, the register
+ring at the edges of the clock-ratio window, the proofs of the two integration rules
+(specification, section Integration rules), synthesis and the flow through global placement
+and scan stitching, the early sign-off run on the placed database, and the floorplan and scan
+check. A dry run of `.ci/run` in a fresh clone of commit
 `259085e` with an empty home folder and 6 threads passed in 35 min 50 s (run 20).
 
 To build every view for chip integration, run `make handoff`. It builds whatever is out of date
@@ -133,11 +134,12 @@ describe each file.
 | `make cts` | clock tree and timing repair, `build/korat_shr/4_cts.odb` |
 | `make final` | routing, fill, extraction and the GDS `build/korat_shr/6_final.gds` |
 | `make eco` | hold repair and a last setup repair on the routed database, `build/korat_shr/7_eco.gds` |
-| `make views` | LEF, Liberty at SS and FF, SPEF, netlist and SDC of both modes (the LEF and Liberty of the signed-off layout are also committed in `views/`) |
+| `make views` | LEF, Liberty of both modes at SS and FF, SPEF, netlist and SDC of both modes (the LEF and Liberty of the signed-off layout are also committed in `views/`) |
 | `make handoff` | the whole hand-off set in one folder, with the stack script, strap report and pin list |
 | `make strap_tracks` | M6 and M7 strap widths, pitches, offsets, track share and M7 strap positions |
 | `make unit_cells`, `make pin_table` | the synthesized cells by unit in the specification and the pin table in the integration notes |
 | `make image`, `make congestion` | layout picture of the ECO layout, global-route congestion picture |
+| `make clock_ratio` | the ring, table and reset runs of the bench at four ratios inside the clock-ratio window, a sweep of both resets at both ends, and one run beyond each end that must fail (`build/clock_ratio/`) |
 | `make formal` | proofs of the line-write spacing and clock ratio rules on the grid builder and the register file (SymbiYosys, `build/formal/`) |
 | `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (15 caught, 0 missed on the build of run 19) |
 | `make signoff` | every result that is out of date, the full sign-off, the own checks and the hand-off set |
@@ -163,26 +165,39 @@ Every figure here comes from runs with 8 threads.
 
 ## Open items
 
-- Three mutants survive the benches, and no legal stimulus reaches any of them: the register
-  file's table-read flag on a table write (the ring holds a request at least nine core cycles
-  against the two that the mutant needs, rule Clock ratio of the specification), the row
-  accumulator's finalize grant during a line write (line writes are at least 64 cycles apart
-  against a finalize window of four, rule Line-write spacing), and the input stage's last-row
-  step, which differs only on lines outside a frame, where the frame end is masked.
+- Three mutants survive the benches, and no legal stimulus reaches any of them. The register
+  file's table-read flag on a table write needs a synchronized ring request of three cycles or
+  less, which rule Clock ratio of the specification excludes. The rule is an assertion in
+  `rtl/shr_regs.sv`, and `make formal` proves that under it the register file and the mutant
+  give the same outputs as their readers take them. The row accumulator's finalize grant during
+  a line write needs a line write inside a finalize window, which rule Line-write spacing
+  excludes. The rule is an assertion in `rtl/shr_grid.sv` and is proved on the grid builder, but
+  no proof compares the mutant itself with the design. The input stage's last-row step differs
+  only on lines outside a frame, where the frame end is masked, and no proof was made for it.
+- The proofs rest on assumptions about neighbouring units that are not proved there: the grid
+  proof on the input stage numbering the grid pairs of a line from 0, one per cycle at most, and
+  the register-file proof on the ring node changing the request fields only while the handshake
+  is idle. The proofs cut the macros and use their own model of the clock gate.
 - The level-2 variant of the clamped-line fault (heights of 256 modulo 512 from 768 up, with
   lines clamped after a frame that ended early) is run at height 768 only, at the end of the
   `errors` run. Without the fix that case fails at output line 3049.
-- The clock ratio of the register ring is simulated only at ten. The specification derives a
-  window of 5 to 16 from the RTL.
+- The clock-ratio window is simulated at 5.026, 7.37, 12.61 and 15.974 (`make clock_ratio`), and
+  in the sign-off bench at ring periods of 9,946 to 10,098 ps. The seven sign-off runs without a
+  `+seed` share seed 1 and so one ring period, 10,098 ps. Below the window no wrong answer was
+  seen: the lower bound of 5 is shown by the rule's assertion, which fires at 3.5, and not by a
+  functional failure. Simulation has no metastability, so the synchronizers always resolve on
+  the first edge.
 - Power, IR drop and timing through the macros rest on the fakeram macros' typical-only views,
   so they are estimates. The sign-off power adds the specification's per-macro power to the
   macro models' own (45.4 mW for the macros against the specification's 20 mW), so the IR drop
   is conservative by that difference.
 - The placed count, 79,859, lies above the estimate of 50,000 at every legal LOG_BITS.
-- There is no timing model for `shift`, and the fakeram macros are empty cells in the GDS.
+- The fakeram macros are empty cells in the GDS.
 - Antenna rules are not checked, because the kit has none.
 - The setup slack at SS is +11.6 ps, less than run 15's +20.5 ps, on a path inside lane 0's
   upsampler.
-- The clock insertion report of `scripts/check_targets.tcl` sets no limit and has no fault case.
-  `make faults` on run 19's build, whose layout equals release 1.0's, caught every other own
-  check on its broken input: 15 caught, 0 missed.
+- The clock insertion lines of `scripts/check_targets.tcl` are a report with no limit, because
+  the specification sets none. `make faults` on run 19's build, whose layout equals release
+  1.0's, caught every own check of release 1.0 on its broken input: 15 caught, 0 missed. It has
+  no case yet for `make clock_ratio` and `make formal`, which were each seen to fail once on a
+  broken copy of the RTL or the proof (the run record of release 1.1).
