@@ -19,7 +19,9 @@ The figures of the sign-off command below are run 19's ``signoff run --record`` 
 with its Liberty views committed in ``views/`` and nothing pending, which gave SIGNOFF PASS
 (29 checks passed). Run 20's first sign-off was stopped by an out-of-memory kill while run 19's
 two sign-off runs shared the machine, so its own sign-off is repeated at the release commit
-(the README, section Release 1.0). The set of run 20 is the set of release 1.0.
+(the README, section Release 1.0). The set of run 20 is the set of release 1.0. Run 21, the release run of release 1.1 at commit
+``e845939``, built the same layout byte for byte from an empty build folder and adds the
+``shift`` timing models, so every figure below holds for release 1.1.
 When the block is built again, you rerun the commands named with each figure and replace it
 together with its run.
 
@@ -126,30 +128,35 @@ run 19's sign-off on that layout). The ``shift`` timing models are written from 
 with ``korat_shr_shift.sdc``. For sign-off of the chip's scan paths you can also time the
 netlist with its parasitics and ``korat_shr_shift.sdc``.
 
-Run 20 gave this set (``make handoff`` at the end of its ``make signoff``, commit ``02af076``):
+Run 21, the release run of release 1.1, gave this set (``make handoff`` at the end of its
+``make signoff``, commit ``e845939``):
 
 .. code-block:: text
 
    Korat-SHR hand-off set
-   commit: 02af076b2fd0
+   commit: e84593916923
    database: build/korat_shr/7_eco.odb, sha256 3f06442c88999e5c431533d1f1a1fb3b792f130f57a4cc1dda14882674e27533
 
    file                          bytes  sha256
-   korat_shr.gds             119533248  71ff103818ad58672ae0ae92e33ed42d73337555e1ffca0da649fd489983daf0
+   korat_shr.gds             119533248  4ba627276440c7adc72fb7086bafa127cac9034de2fff40739a98f4aa622be6c
    korat_shr.lef                 50778  873b34a3f5201b04a8a34ce64297da1b055dc9efe6dc1f7dc488165d95664946
    korat_shr.v                 9930096  b39dda44a3e233fa1f7bd86c504b80ae6f4641c07caa4353f143b10714f04d49
    korat_shr_fast.lib           254154  dcbaf8deef5e3feb7689bde8f8c407b8f99a7fa8a8602a10576205606c9273d2
-   korat_shr_fast.spef       111142272  307a81070ca860a03445402accd5efd2fc3738fbfe08095c623a5f79c8ff75f8
-   korat_shr_func.sdc           142552  b373699d3a8459a38d6f53add90192196f3d5b7e61b4012d3531dfbaca15b5b9
-   korat_shr_shift.sdc          140175  3bfcada26b8786ae4ebdc8e3616250ddf6bd00f26847b138de4c3c34f44f0c04
+   korat_shr_fast.spef       111142272  d0bc8fc6033a0b8a8f4205a1007f23d8f3663248879a4d928798089ad1ecc023
+   korat_shr_func.sdc           142552  aa4192d28cad610935e2d5246b6c28ee9fc776e1a2ecfb980e63453dfc288ba1
+   korat_shr_shift.sdc          140175  140b4dc43feabbbb23c8d2aa15465f488356de974934ba569eec58edc887c51e
+   korat_shr_shift_fast.lib       130566  948d22af8784f16e01bb27b5ae4900cd6984e427187bc30ffc2e819c4229d2cc
+   korat_shr_shift_slow.lib       130826  a7b13ca6737ae784b51ca93b28485bcec285ec09397ee3cfca1ee6921dc3faa7
    korat_shr_slow.lib           254738  f2c2fb30ce106bc3b736da1e5a35c8f2a58d46255fe615eef41a421ca705a7fe
-   korat_shr_slow.spef       111142272  dea699f0ac8b00ed8b18614f4548e7feb10d941774f5ed0fc228741777b413ee
+   korat_shr_slow.spef       111142272  40b76dedbca785c113ac62b5fc13e00fd09f06f75855b8e188f046040f043e44
    make_platform.py               6779  ca3bf5745a5c93d2a0a4508966b048c3aed4ac2aa2991a24d26e3ebabecc4bd8
    pins.csv                      11779  e4bf00083c4d19642b92edb9ab30fcf24e8de962fbbacb990a103f4b480a79fd
-   pins.rst                       2542  19392e43781eccdd489c928faf87de661ea700b63ddf3e1b2bec8cb847f5e482
+   pins.rst                       2540  f6acce8236a9ec73ff458be736fef52cf3c652ea6cf3c80033d1a5d81a1d4468
    strap_tracks.txt               1321  97054d8a5419f5f1c9ea2daa88f64ff74ad684472ddf86a7a8f6f93fdd2f32f8
 
-The abstract equals that of run 15 and the one committed in ``views/``. The SDC files are
+The database, netlist, abstract and the ``func`` timing models equal release 1.0's (run 20)
+byte for byte. The SDC files hold the same lines as run 20's, with two derate lines in another
+order, and the GDS and SPEF files differ from run 20's only in their time stamps. The abstract equals that of run 15 and the one committed in ``views/``. The SDC files are
 written by ``write_sdc`` and hold every resolved port delay, so they are far larger than the
 source constraints.
 

@@ -198,3 +198,12 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 20,521
+   * - 21
+     - ``e845939``
+     - release 1.1: ``make signoff`` from an empty build folder at ``e845939`` with the drifting ring clock, ``make clock_ratio`` and ``make formal``, SIGNOFF PASS, and ``--release`` passes; layout equal to run 20 byte for byte
+     - +11.6
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 20,521

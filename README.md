@@ -9,36 +9,67 @@ reduction on its east edge. It is programmed over the chip's register ring. The 
 flat level, `korat_shr`, on ASAP7 with the metal stack cut to M7, closed at 1.0 GHz at the slow
 corner, with nine SRAM macros.
 
-![Routed layout of release 1.0 (make image on the GDS of run 19, whose layout equals run 20's)](runs/korat_shr_routed.png)
+![Routed layout of releases 1.0 and 1.1 (make image on the GDS of run 19, whose layout equals runs 20 and 21)](runs/korat_shr_routed.png)
 
-**Release 1.0 is signed off at commit `259085e`.** Its layout was built by `make signoff` in a
-fresh clone with an empty build folder (run 20, 1 h 55 min, peak 14.0 GB, 8 threads), and at that
-commit `make signoff` gives `SIGNOFF PASS korat_shr: 30 passed; not applicable: frozen, antenna,
-levels, faults` with every own check passed, as does `signoff run signoff/korat_shr.toml
---release` with nothing pending. Every figure in the table below comes from that run.
+**Release 1.1 is signed off at commit `e845939`.** `make signoff` in a fresh clone of that commit
+with an empty build folder (run 21, 8 threads, 1 h 59 min, peak 14.2 GB in the ECO) gives `SIGNOFF PASS
+korat_shr: 30 passed; not applicable: frozen, antenna, levels, faults` and `make_signoff: PASS
+signed off, and every own check passed`, and `signoff run signoff/korat_shr.toml --release`
+gives the same verdict with nothing pending. Every figure in the table below comes from that
+run. The layout database is that of release 1.0, byte for byte.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 20 (`259085e`) | met |
-| Pixel latency | at most 32 cycles | 29, exact in every run | 20 (`259085e`) | met |
-| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +11.6 ps (func), +136.2 ps (shift), TNS 0 | 20 (`259085e`) | met |
-| Hold, every mode and corner | slack at least 0 | +8.8 ps (FF), +15.4 ps (TT), +20.0 ps (SS) | 20 (`259085e`) | met |
-| Clock-pin slew at TT | at most 60 ps | 34.2 ps (38.1 ps at SS), with no ECO clock cell | 20 (`259085e`) | met |
-| Port registers from the mean clock arrival | at most 50 ps | 29.7 ps at SS, 22.0 ps at TT and FF, none of 217 over | 20 (`259085e`) | met |
-| Port buffers | a buffer at every port | every port, placed before global placement | 20 (`259085e`) | met |
-| SLVT share | at most 25% of instances | 9.1% | 20 (`259085e`) | met |
-| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.77% VDD (19.4 mV), 2.53% VSS at 69.3 mW, an estimate | 20 (`259085e`) | met |
-| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 20 (`259085e`) | met |
-| Routing layers | M1 to M7, no shape above M7 | none above M7 in the GDS | 20 (`259085e`) | met |
-| DRC and LVS | no class beyond a stock block's | pass | 20 (`259085e`) | met |
-| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um (38,202 um2), 50.8% at the start | 20 (`259085e`) | met |
-| Placed instances | about 50,000 | 79,859 logic cells at LOG_BITS 10, the narrowest width | 20 (`259085e`) | above the estimate |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.3% | 20 (`259085e`) | met |
-| log2 of luma | monotonic at every LOG_BITS from 10 to 13 | monotonic and equal to the model at 10 to 13 (`tests/log2_widths.py`) | 20 (`259085e`) | met |
+| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 21 (`e845939`) | met |
+| Pixel latency | at most 32 cycles | 29, exact in every run | 21 (`e845939`) | met |
+| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +11.6 ps (func), +136.2 ps (shift), TNS 0 | 21 (`e845939`) | met |
+| Hold, every mode and corner | slack at least 0 | +8.8 ps (FF), +15.4 ps (TT), +20.0 ps (SS) | 21 (`e845939`) | met |
+| Clock-pin slew at TT | at most 60 ps | 34.2 ps (38.1 ps at SS), with no ECO clock cell | 21 (`e845939`) | met |
+| Port registers from the mean clock arrival | at most 50 ps | 29.7 ps at SS, 22.0 ps at TT and FF, none of 217 over | 21 (`e845939`) | met |
+| Port buffers | a buffer at every port | every port, placed before global placement | 21 (`e845939`) | met |
+| SLVT share | at most 25% of instances | 9.1% | 21 (`e845939`) | met |
+| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.77% VDD (19.4 mV), 2.53% VSS at 69.2 mW, an estimate | 21 (`e845939`) | met |
+| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 21 (`e845939`) | met |
+| Routing layers | M1 to M7, no shape above M7 | none above M7 in the GDS | 21 (`e845939`) | met |
+| DRC and LVS | no class beyond a stock block's | pass | 21 (`e845939`) | met |
+| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um (38,202 um2), 50.8% at the start | 21 (`e845939`) | met |
+| Placed instances | about 50,000 | 79,859 logic cells at LOG_BITS 10, the narrowest width | 21 (`e845939`) | above the estimate |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.3% | 21 (`e845939`) | met |
+| log2 of luma | monotonic at every LOG_BITS from 10 to 13 | monotonic and equal to the model at 10 to 13 (`tests/log2_widths.py`) | 21 (`e845939`) | met |
 
 Where the sign-off command is not the judge (SLVT share, strap share, starting utilization, GDS
 layers, scan shift, four-state reset, log2 at every LOG_BITS), the project's own scripts in
 `scripts/` and `tests/` measure the figure, and `make signoff` runs them after the command.
+
+## Release 1.1
+
+Release 1.1 is commit `e845939`. It closes verification items of release 1.0 and adds timing
+models for `shift`. No run found a functional fault in the RTL of release 1.0, so no functional
+ECO was made. The RTL gained only two assertions, which synthesis drops: the synthesized netlist,
+every stage database, the ECO netlist, the abstract and the timing models of `func` equal release
+1.0's byte for byte. The run record of release 1.1 (`runs/21_release_1_1.rst`) gives the runs.
+
+| Change | Closes |
+|---|---|
+| The testbench drifts `rng_clk` within 1% of ten `clk` periods, so the phase of the two clocks walks through every 2 ps step of `clk` in each of the twelve sign-off runs (ring periods 9,946 to 10,098 ps, 500 of 500 phases in each) | the fixed phase of the two clocks |
+| `make clock_ratio` runs the ring, table and reset runs at ratios of 5.026, 7.37, 12.61 and 15.974, sweeps both resets at their minimum lengths through an access at both ends, and shows each end from outside (a wrong read answer at 39.678, the rule's assertion at 3.526) | the clock ratio simulated only at ten |
+| The `errors` run ends with the level-2 clamped-line case at height 768, which fails without commit `12b2d3b` at output line 3049 | the level-2 case reached by no run |
+| Assertions of rules Clock ratio (`rtl/shr_regs.sv`) and Line-write spacing (`rtl/shr_grid.sv`) in every simulation, and `make formal` (SymbiYosys, abc pdr, no depth bound): the spacing rule on the grid builder at LOG_BITS 10 to 13, and the register file equal to its surviving mutant under the ratio rule | the unchecked rules behind two surviving mutants |
+| `make views` writes `korat_shr_shift_slow.lib` and `korat_shr_shift_fast.lib`, which the hand-off set and `views/` hold | the missing `shift` timing model |
+| The clock insertion lines of `scripts/check_targets.tcl` are named a report with no limit | the insertion report without a limit |
+
+Run 21:
+
+- Build and sign-off: `make signoff` in a fresh clone of `e845939` with an empty build folder,
+  8 threads, from 06:56 to 08:56 UTC. Every stage and own check passed, `clock_ratio` and
+  `formal` among them.
+- Release bars: `signoff run signoff/korat_shr.toml --release` on that build at `e845939`, with
+  nothing pending, gave the same verdict line, and its report holds `"release": true`.
+- CI: a dry run of `.ci/run` in a fresh clone of `e845939`, with `env -i`, an empty home folder
+  and 6 threads, passed in 27 min 53 s beside run 21's build.
+- Not checked: the sign-off command's fault cases (the configuration lists none), antenna
+  rules (the kit has none) and the frozen check (nothing is frozen). `make faults` was not run
+  again and has no case for `make clock_ratio` or `make formal`.
 
 ## Release 1.0
 
@@ -120,8 +151,8 @@ mutants, the four-state reset simulation, the log2 simulation at every LOG_BITS,
 ring at the edges of the clock-ratio window, the proofs of the two integration rules
 (specification, section Integration rules), synthesis and the flow through global placement
 and scan stitching, the early sign-off run on the placed database, and the floorplan and scan
-check. A dry run of `.ci/run` in a fresh clone of commit
-`259085e` with an empty home folder and 6 threads passed in 35 min 50 s (run 20).
+check. A dry run of `.ci/run` in a fresh clone of commit `e845939` with an empty home folder and
+6 threads passed in 27 min 53 s (run 21).
 
 To build every view for chip integration, run `make handoff`. It builds whatever is out of date
 and gathers the set in `build/korat_shr/handoff/` with a manifest. The integration notes
