@@ -45,9 +45,9 @@ layers, scan shift, four-state reset, log2 at every LOG_BITS), the project's own
 
 Release 1.1 is commit `e845939`. It closes verification items of release 1.0 and adds timing
 models for `shift`. No run found a functional fault in the RTL of release 1.0, so no functional
-ECO was made. The RTL gained only two assertions, which synthesis drops: the synthesized netlist,
-every stage database, the ECO netlist, the abstract and the timing models of `func` equal release
-1.0's byte for byte. The run record of release 1.1 (`runs/21_release_1_1.rst`) gives the runs.
+ECO was made. The RTL gained only two assertions, which synthesis drops: the synthesized, placed,
+routed and ECO databases, the ECO netlist, the abstract and the timing models of `func` equal
+release 1.0's byte for byte. The run record of release 1.1 (`runs/21_release_1_1.rst`) gives the runs.
 
 | Change | Closes |
 |---|---|
