@@ -48,7 +48,8 @@ sign-off step, with ``signoff/pending`` empty:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS korat_shr: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Its report holds ``"release": true``. The rebuilt check compared all five committed views, the
+Its report holds ``"release": true``. A second ``--release`` run, started on the same build after
+``make signoff`` had ended, gave the same verdict line. The rebuilt check compared all five committed views, the
 two ``shift`` models among them, with the ones that run 21 built. The whole ``make signoff``
 took 1 h 59 min 26 s, with a peak of 14.2 GB in the ECO.
 
