@@ -114,6 +114,35 @@ else
     expect_line log2_widths "LOG_BITS 10: FAIL lane 0 drops at y = "
 fi
 
+# Reload the ring node's request fields from any request for the node, also while its access is
+# outstanding, so that they change under the core while it executes
+rm -rf "$OUT/ring_fields_rtl"
+mkdir -p "$OUT/ring_fields_rtl"
+cp rtl/*.sv "$OUT/ring_fields_rtl/"
+sed -i 's/if (!rng_rst \&\& launch) begin/if (!rng_rst \&\& hit) begin/' "$OUT/ring_fields_rtl/shr_ring.sv"
+if cmp -s rtl/shr_ring.sv "$OUT/ring_fields_rtl/shr_ring.sv"; then
+    echo "faults: ring_fields not run, because the load of the request fields was not found in rtl/shr_ring.sv"
+    missed=$((missed + 1))
+else
+    expect_fail ring_fields "clock_ratio: FAIL ring_5: fail, expected pass" env CLOCK_RATIO_RTL="$OUT/ring_fields_rtl" \
+        CLOCK_RATIO_DIR="$OUT/ring_fields" CLOCK_RATIO_JOBS=4 tests/clock_ratio.sh
+    expect_line ring_fields "clock_ratio: FAIL reset_sweep_16: fail, expected pass"
+fi
+
+# Decode the last pair of a cell span from five bits, so that a span closes every 32 pairs and a
+# line write can meet the finalizer
+rm -rf "$OUT/line_spacing_rtl"
+mkdir -p "$OUT/line_spacing_rtl"
+cp rtl/*.sv "$OUT/line_spacing_rtl/"
+sed -i "s/(s3_x\[6:1\] == 6'd63)/(s3_x[5:1] == 5'd31)/" "$OUT/line_spacing_rtl/shr_grid.sv"
+if cmp -s rtl/shr_grid.sv "$OUT/line_spacing_rtl/shr_grid.sv"; then
+    echo "faults: line_spacing not run, because the last-pair decode was not found in rtl/shr_grid.sv"
+    missed=$((missed + 1))
+else
+    expect_fail line_spacing "formal: FAIL grid_spacing pdr10 gave FAIL" env FORMAL_RTL="$OUT/line_spacing_rtl" \
+        FORMAL_DIR="$OUT/line_spacing" FORMAL_TASKS=grid_spacing_pdr10 tests/formal/run.sh
+fi
+
 # Cut one chain link, and stop one chain flop's clock
 python3 tests/faults/scan_break.py cut "$NETLIST" "$OUT/scan_cut.v"
 expect_fail scan_cut "reaches no scan flop" env SCAN_SHIFT_DIR="$OUT/scan_cut" scripts/scan_shift.sh "$OUT/scan_cut.v"

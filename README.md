@@ -172,7 +172,7 @@ describe each file.
 | `make image`, `make congestion` | layout picture of the ECO layout, global-route congestion picture |
 | `make clock_ratio` | the ring, table and reset runs of the bench at four ratios inside the clock-ratio window, a sweep of both resets at both ends, and one run beyond each end that must fail (`build/clock_ratio/`) |
 | `make formal` | proofs of the line-write spacing and clock ratio rules on the grid builder and the register file (SymbiYosys, `build/formal/`) |
-| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (15 caught, 0 missed on the build of run 19) |
+| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (18 caught, 0 missed on the release 1.1 build) |
 | `make signoff` | every result that is out of date, the full sign-off, the own checks and the hand-off set |
 
 A stage is redone when the content of its scripts, settings or RTL changes, or of those of an
@@ -228,7 +228,8 @@ Every figure here comes from runs with 8 threads.
 - The setup slack at SS is +11.6 ps, less than run 15's +20.5 ps, on a path inside lane 0's
   upsampler.
 - The clock insertion lines of `scripts/check_targets.tcl` are a report with no limit, because
-  the specification sets none. `make faults` on run 19's build, whose layout equals release
-  1.0's, caught every own check of release 1.0 on its broken input: 15 caught, 0 missed. It has
-  no case yet for `make clock_ratio` and `make formal`, which were each seen to fail once on a
-  broken copy of the RTL or the proof (the run record of release 1.1).
+  the specification sets none.
+- `make faults` on the release 1.1 build caught every own check on its broken input: 18 caught,
+  0 missed. Its cases for `make clock_ratio` (ring node fields reloaded while an access is
+  outstanding) and `make formal` (cell span closed every 32 pairs, line-write spacing proof at
+  LOG_BITS 10 only) were added after release 1.1.
