@@ -176,7 +176,8 @@ $(eval $(call chain_stage,4_cts,5_route))
 $(eval $(call chain_stage,5_route,6_final))
 $(eval $(call chain_stage,6_final,7_eco))
 $(foreach stage,$(BACKEND_STAGES),$(STAMP_DIR)/$(stage)): flow/corners.tcl flow/measure.tcl
-$(STAMP_DIR)/4_cts: flow/clock_tree.tcl
+$(STAMP_DIR)/4_cts: flow/clock_tree.tcl flow/clock_build.tcl
+$(STAMP_DIR)/7_eco: flow/clock_tree.tcl
 
 $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb): $(DESIGN_DIR)/%.odb: $(STAMP_DIR)/%
 	mkdir -p $(DESIGN_DIR)/logs

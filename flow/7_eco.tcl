@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] measure.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 load_corners 6_final
 set ::clock_tree_built 1
 load_constraints
@@ -57,6 +58,14 @@ global_route -start_incremental
 # ECO adds none, and sign-off's electrical check judges the result.
 set unbuffered [unbuffered_ports]
 puts "eco: [llength $unbuffered] data ports without a buffer, no port buffer added [lrange $unbuffered 0 9]"
+
+# Give the far loads of slow clock nets a repeater, ahead of hold repair, which sees the delay.
+# A clock gate whose registers spread wide leaves its drivers on long wires, which the router
+# takes partly on M2 and M3, so a few pins of the tree read more than the specification's 60 ps
+# of slew at TT on the routed layout. A limit of 50 ps at SS leaves room at TT.
+set repeaters [split_slow_tree_pins slow 50.0 20.0 BUFx12f_ASAP7_75t_L]
+puts "eco: $repeaters clock repeaters for slow clock-network pins"
+report_corners clock_repeaters
 
 repair_timing -hold -hold_margin $hold_margin -verbose
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {

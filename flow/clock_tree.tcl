@@ -29,109 +29,6 @@ proc register_arrivals {clock} {
     return $arrivals
 }
 
-# Return the earliest register arrival below an instance of the clock tree
-proc earliest_below {inst arrivals} {
-    set earliest 1e30
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output [$iterm getNet]
-        }
-    }
-    if {$output eq "" || $output eq "NULL"} {
-        return $earliest
-    }
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal] || [$iterm isInputSignal] == 0} {
-            continue
-        }
-        set load [$iterm getInst]
-        if {[dict exists $arrivals [$load getName]]} {
-            set earliest [expr {min($earliest, [dict get $arrivals [$load getName]])}]
-        } elseif {![[$load getMaster] isBlock]} {
-            set earliest [expr {min($earliest, [earliest_below $load $arrivals])}]
-        }
-    }
-    return $earliest
-}
-
-# Remove a buffer, moving its loads onto its input net
-proc bypass_buffer {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {$iterm ne [$inst findITerm Y]} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
-# Remove the latency balancer's delay buffers where every register below them stays at or above
-# the early end of the clock's arrivals (its 2nd percentile) less a tolerance, in rounds
-proc trim_delay_buffers {clock tolerance} {
-    set block [ord::get_db_block]
-    for {set round 1} {$round <= 12} {incr round} {
-        estimate_parasitics -placement
-        set arrivals [register_arrivals $clock]
-        set values [lsort -real [dict values $arrivals]]
-        set target [lindex $values [expr {[llength $values] / 50}]]
-        # Find the buffers whose registers all stay at or above the target without them
-        set candidates {}
-        foreach inst [$block getInsts] {
-            if {![string match delaybuf_*_$clock [$inst getName]]} {
-                continue
-            }
-            set pin_a [get_pins [$inst getName]/A]
-            set pin_y [get_pins [$inst getName]/Y]
-            set arrival_a [dict get [::clock_arrival::at_vertex [lindex [$pin_a vertices] 0] rise] $clock slow]
-            set arrival_y [dict get [::clock_arrival::at_vertex [lindex [$pin_y vertices] 0] rise] $clock slow]
-            set delay [expr {($arrival_y - $arrival_a) * 1e12}]
-            if {[earliest_below $inst $arrivals] - $delay >= $target - $tolerance} {
-                lappend candidates [list $inst $arrival_a]
-            }
-        }
-
-        # Take one buffer a path each round, the upstream one first, so that no path loses more than its surplus
-        set removed {}
-        set chosen {}
-        foreach candidate [lsort -real -index 1 $candidates] {
-            set inst [lindex $candidate 0]
-            set upstream 0
-            set net [[$inst findITerm A] getNet]
-            while {$net ne "NULL" && !$upstream} {
-                set next "NULL"
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set driver [$iterm getInst]
-                        if {[dict exists $chosen [$driver getName]]} {
-                            set upstream 1
-                        }
-                        set input [$driver findITerm A]
-                        if {$input ne "NULL"} {
-                            set next [$input getNet]
-                        }
-                    }
-                }
-                set net $next
-            }
-            if {!$upstream} {
-                lappend removed [$inst getName]
-                dict set chosen [$inst getName] 1
-            }
-        }
-        if {![llength $removed]} {
-            break
-        }
-        foreach name $removed {
-            bypass_buffer [$block findInst $name]
-        }
-        puts [format "cts: round %d, target %.1f ps, removed %d delay buffers" $round $target [llength $removed]]
-    }
-}
-
 # Return the clock gate above a register clock pin, or nothing for an ungated register
 proc gate_above {iterm} {
     set net [$iterm getNet]
@@ -153,52 +50,6 @@ proc gate_above {iterm} {
         set net $next
     }
     return ""
-}
-
-# Delay the clock-gate branches whose registers arrive early, with buffers in front of the gate.
-# The target is the upper quartile of the gated registers' arrivals, and each buffer adds
-# about step ps at the slow corner.
-proc pad_gated_branches {clock tolerance step} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-    estimate_parasitics -placement
-    set arrivals [register_arrivals $clock]
-    set groups {}
-    dict for {name arrival} $arrivals {
-        set gate [gate_above [[$block findInst $name] findITerm CLK]]
-        if {$gate ne ""} {
-            dict lappend groups [$gate getName] $arrival
-        }
-    }
-    set gated [lsort -real [concat {*}[dict values $groups]]]
-    set target [lindex $gated [expr {[llength $gated] * 3 / 4}]]
-    set added 0
-    dict for {name values} $groups {
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        set count [expr {int(round(($target - $mean) / $step))}]
-        if {$target - $mean < $tolerance || $count < 1} {
-            continue
-        }
-        set gate [$block findInst $name]
-        set pin [$gate findITerm CLK]
-        set net [$pin getNet]
-        lassign [$gate getLocation] x y
-        $pin disconnect
-        for {set i 0} {$i < $count} {incr i} {
-            set buffer [odb::dbInst_create $block $master "clkpad_${added}_$clock"]
-            set output [odb::dbNet_create $block "clkpad_${added}_${clock}_net"]
-            $output setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set net $output
-            incr added
-        }
-        $pin connect $net
-    }
-    global_connect
-    puts [format "cts: target %.1f ps, added %d buffers in front of clock gates" $target $added]
 }
 
 # Give each group of register clock pins that reads a slew over the limit at the slow corner a
@@ -261,79 +112,6 @@ proc split_slow_leaves {limit reach buffer_cell} {
     return $added
 }
 
-# Move each buffer of the trees' levels that stands more than reach um from the centre of its
-# loads to that centre, in rounds, so that the levels above follow the ones below.
-# The tree builder keeps the levels of a tree near the centre of the sinks' region and moves the
-# ones that fall on a macro aside, so the register tree's branches to the north of the central
-# SRAM column sat 100 to 130 um south of their leaves, each with a long wire of its own, and the
-# leaves there arrived 50 to 80 ps after the mean. A branch at its loads' centre shares one wire
-# from the level above instead.
-proc relocate_tree_buffers {reach} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set buffers {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^clkbuf_[0-9]} [$inst getName]]} {
-            continue
-        }
-        set output [$inst findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-            continue
-        }
-        lappend buffers $inst
-    }
-    set total 0
-    for {set round 1} {$round <= 12} {incr round} {
-        set moved 0
-        foreach inst $buffers {
-            set sum_x 0.0
-            set sum_y 0.0
-            set count 0
-            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lassign [$iterm getAvgXY] found x y
-                    if {$found} {
-                        set sum_x [expr {$sum_x + $x}]
-                        set sum_y [expr {$sum_y + $y}]
-                        incr count
-                    }
-                }
-            }
-            if {!$count} {
-                continue
-            }
-            set box [$inst getBBox]
-            set half_x [expr {([$box xMax] - [$box xMin]) / 2}]
-            set half_y [expr {([$box yMax] - [$box yMin]) / 2}]
-            set centre_x [expr {[$box xMin] + $half_x}]
-            set centre_y [expr {[$box yMin] + $half_y}]
-            set target_x [expr {$sum_x / $count}]
-            set target_y [expr {$sum_y / $count}]
-            if {abs($target_x - $centre_x) + abs($target_y - $centre_y) > $reach * $dbu} {
-                $inst setLocation [expr {int($target_x) - $half_x}] [expr {int($target_y) - $half_y}]
-                $inst setPlacementStatus PLACED
-                incr moved
-            }
-        }
-        puts "cts: round $round, moved $moved tree buffers to their loads"
-        incr total $moved
-        if {!$moved} {
-            break
-        }
-    }
-    return $total
-}
-
-# Mean slow-corner arrival, in ps, of a list of register clock pins (sta pins) of a clock
-proc pins_mean_arrival {clock pins} {
-    sta::worst_slack_cmd max
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock slow]}]
-    }
-    return [expr {$sum / [llength $pins] * 1e12}]
-}
-
 # Return the worst offset, in ps, of the port registers' slow-corner arrivals from the mean of all
 # registers of a clock, as {offset register}, leaving out the registers named in skip
 proc worst_port_offset {clock ports {skip {}}} {
@@ -358,10 +136,8 @@ proc worst_port_offset {clock ports {skip {}}} {
 # own, beside them, fed from the level of their tree above the leaf that brings the worst port
 # register nearest the mean, and keep it only where that improves. Groups are taken the latest
 # first, and the groups still to come are left out of the worst. Port budgets count from the
-# mean arrival, and the specification holds port registers within 50 ps of it. The input stage's
-# gated tree (u_input.gclk1) splits its registers evenly rather than by place, so a few input
-# registers 50 to 70 um from the rest hang on long leaf wires behind a split buffer and arrived
-# 73 to 77 ps late by estimate. A level is tried only below the clock gate, whose output is weak.
+# mean arrival, and the specification holds port registers within 50 ps of it. A level is tried
+# only below the clock gate.
 proc advance_late_port_registers {clock limit buffer_cell} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_cell]
@@ -508,5 +284,74 @@ proc advance_late_port_registers {clock limit buffer_cell} {
     global_connect
     estimate_parasitics -placement
     puts "cts: $added buffers added for late port registers"
+    return $added
+}
+
+# Give each group of clock-network pins that reads more than limit ps of slew at a corner a
+# repeater of its own, halfway between the net's driver and the group's centre. Pins join a group
+# within reach um of its first pin. Nets driven from a port are left to the port's driver.
+# Return the number of repeaters.
+proc split_slow_tree_pins {corner limit reach buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set scene [sta::find_scene $corner]
+    set groups [dict create]
+    foreach pin [clock_network_pins] {
+        if {[pin_slew $pin $scene] <= $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[llength [[$iterm getNet] getBTerms]]} {
+            continue
+        }
+        set net [[$iterm getNet] getName]
+        lassign [$iterm getAvgXY] found x y
+        set placed 0
+        set net_groups [expr {[dict exists $groups $net] ? [dict get $groups $net] : {}}]
+        for {set i 0} {$i < [llength $net_groups]} {incr i} {
+            lassign [lindex $net_groups $i 0] first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $reach * $dbu} {
+                lset net_groups $i end+1 [list $x $y [get_full_name $pin]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend net_groups [list [list $x $y [get_full_name $pin]]]
+        }
+        dict set groups $net $net_groups
+    }
+    set added 0
+    dict for {net net_groups} $groups {
+        set driver_x ""
+        foreach iterm [[$block findNet $net] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found driver_x driver_y
+            }
+        }
+        foreach group $net_groups {
+            set sum_x 0.0
+            set sum_y 0.0
+            set names {}
+            foreach member $group {
+                lassign $member x y pin_name
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend names $pin_name
+            }
+            set x [expr {$sum_x / [llength $names]}]
+            set y [expr {$sum_y / [llength $names]}]
+            if {$driver_x ne ""} {
+                set x [expr {($x + $driver_x) / 2}]
+                set y [expr {($y + $driver_y) / 2}]
+            }
+            insert_buffer -buffer_cell $buffer_cell -load_pins $names \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                -buffer_name eco_clock_ -net_name eco_clock_net_
+            [[sta::sta_to_db_pin [get_pins [lindex $names 0]]] getNet] setSigType CLOCK
+            puts "eco: $net given a repeater for [llength $names] pins over $limit ps"
+            incr added
+        }
+    }
     return $added
 }

@@ -141,3 +141,63 @@ proc clock_pin_slews {corner} {
     }
     return $slews
 }
+
+# Return the pins of the clock networks: the inputs of every buffer, inverter and clock gate
+# whose output net is a clock net, and every clock pin of a register or macro
+proc clock_network_pins {} {
+    set pins {}
+    foreach clock [all_clocks] {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            lappend pins $pin
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|ICG)} $master]} {
+            continue
+        }
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# Return the input slew, in ps, of a pin at a corner, the worse of its edges
+proc pin_slew {pin scene} {
+    set worst 0.0
+    foreach edge {rise fall} {
+        set text [sta::Vertex_slew_scenes_string [lindex [$pin vertices] 0] $edge $scene max 0 2]
+        if {![string is double -strict $text]} {
+            error "unparsed slew '$text' at [get_full_name $pin]"
+        }
+        set worst [expr {max($worst, $text)}]
+    }
+    return $worst
+}
+
+# Return the slowest input slew, in ps, at any pin of the clock networks at a corner, as
+# {slew pin count}
+proc clock_network_slew {corner} {
+    set scene [sta::find_scene $corner]
+    if {$scene eq "NULL"} {
+        error "no corner $corner is defined"
+    }
+    set pins [clock_network_pins]
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+        set slew [pin_slew $pin $scene]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    return [list $worst $worst_pin [llength $pins]]
+}

@@ -228,6 +228,19 @@ if {[catch {
                 $clock $corner $slew [llength $pins] $parasitics [join $slowest ", "]]
         }
     }
+    # Check the slew at every pin of the clock networks, buffers and gates included, at TT
+    # against the specification's 60 ps, and report it at SS and FF
+    foreach corner {typical slow fast} {
+        lassign [clock_network_slew $corner] slew pin count
+        lappend lines [format "tree    %-7s %17.1f %s" $corner $slew $pin]
+        set what [format "clock network slew at %s up to %.1f ps over %d pins (%s) at %s" \
+            $corner $slew $count $parasitics $pin]
+        if {$corner eq "typical"} {
+            verdict clock_network_slew [expr {$slew <= 60.0}] "$what (at most 60 ps)"
+        } else {
+            puts "check_targets: $what (report, no limit)"
+        }
+    }
     set clock_file $report_dir/clock_figures.txt
     set handle [open $clock_file w]
     puts $handle [join $lines "\n"]

@@ -125,6 +125,12 @@ run_check targets openroad -no_init -no_splash -exit -threads "$THREADS" scripts
 run_check scan_shift scripts/scan_shift.sh "$DESIGN_DIR/7_eco.v"
 run_check floorplan make check_floorplan
 run_check handoff make handoff
+SIGNOFF_DIR=build/signoff/korat_shr
+run_check clock_power env PLATFORM_DIR="$PWD/build/platform/asap7_m7" PROJECT_DIR="$PWD" \
+    POWER_DB="$SIGNOFF_DIR/layout/final.odb" POWER_SPEF="$SIGNOFF_DIR/parasitics/TT.spef" \
+    POWER_ACTIVITY="$SIGNOFF_DIR/activity/activity.tcl" POWER_REPORT="$LOG_DIR/clock_power.txt" \
+    openroad -no_init -no_splash -exit -threads "$THREADS" scripts/clock_power.tcl
+run_check release_targets python3 scripts/check_release.py "$report"
 
 # List every miss, marking those that stand in signoff/pending
 echo

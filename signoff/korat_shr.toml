@@ -106,6 +106,11 @@ name = "fakeram7_256x32"
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# Release 1.2: the clock network's power is taken out without any other figure growing
+[[goal]]
+figure = "power_mw"
+max = 66.0
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -85,6 +85,21 @@ done
 expect_fail no_typical "the typical corner is missing" env CHECK_DB="$DATABASE" PLATFORM_DIR="$OUT/no_typical" \
     REPORT_DIR="$OUT/reports" openroad -no_init -no_splash -exit -threads 3 scripts/check_targets.tcl
 
+# Weaken one tap of the clock tree
+FAULT_IN=$DATABASE FAULT_OUT=$OUT/tree_buffer.odb openroad -no_init -no_splash -exit -threads 3 tests/faults/tree_buffer.tcl
+expect_fail tree_buffer "FAIL clock_network_slew" env CHECK_DB="$OUT/tree_buffer.odb" REPORT_DIR="$OUT/reports" \
+    openroad -no_init -no_splash -exit -threads 3 scripts/check_targets.tcl
+
+# Raise the clock network power in a copy of the sign-off report
+REPORT=${FAULT_REPORT:-build/signoff/korat_shr/report.json}
+if python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['figures']['clock_power_mw'] = 8.5; json.dump(report, open(sys.argv[2], 'w'))" \
+        "$REPORT" "$OUT/release_report.json"; then
+    expect_fail release_targets "check_release: FAIL clock_power_mw" python3 scripts/check_release.py "$OUT/release_report.json"
+else
+    echo "faults: release_targets not run, because $REPORT could not be read"
+    missed=$((missed + 1))
+fi
+
 # Move one macro of the stitched database off its track
 mkdir -p "$OUT/floorplan"
 FAULT_IN=$(dirname "$DATABASE")/3_stitch.odb FAULT_OUT=$OUT/floorplan/3_stitch.odb \
