@@ -16,6 +16,12 @@ file mkdir $design_dir/reports
 foreach corner {slow fast} {
     read_spef -corner $corner $design_dir/6_final.spef
 }
+
+# Read the constraints again, so that the port budgets count from the extracted mean clock
+# arrival. Read before the parasitics, they counted from an arrival without wires, and a scan
+# input's hold read 8.2 ps where sign-off read -2.9 ps.
+load_constraints
+set_propagated_clock [all_clocks]
 report_corners before
 
 # Take the fillers out, so that new and resized cells find room
