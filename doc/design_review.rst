@@ -237,6 +237,90 @@ results are in the run records.
        the script's output, the README and the integration notes.
      - ``scripts/check_targets.tcl`` in ``make signoff``.
 
+The clock tree plan of release 1.2 (the specification, section Tree structure) was reviewed
+before it was built by working cases through it with the kit's Liberty tables and the
+platform's wire resistance and capacitance. The findings, and what was done with each:
+
+.. list-table:: Clock tree plan findings for release 1.2
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Disposition
+     - Test or run
+   * - C1
+     - Each clock gate's clock pin sits at a tap, four stages (about 120 ps at SS) ahead of its
+       registers, so every enable path loses that much against ideal clocks.
+     - High
+     - Kept. The tree of release 1.1 also clocked its gates ahead of their registers, by the
+       three to five levels of each gated tree below the gate, and the enables met timing.
+       Repair at the tree stage sees the propagated clocks.
+     - Sign-off of run 22b, the layout before the last ECO: setup at SS in ``func`` +15.6 ps,
+       on ``u_upsample0.s5_high[3][0]`` to ``u_upsample0.s6_similarity[3][4]``, which is no
+       enable path.
+   * - C2
+     - A BUFx6f leaf reads about 58 ps of slew at SS into an SRAM clock pin of 25 fF, and the
+       stages above the SRAM leaves were not stated.
+     - Medium
+     - The SRAM leaves are BUFx12f. They hang below a stand-in, a buffer beside it and a driver,
+       as ungated registers do.
+     - On the placed tree of run 22b no clock pin reads over 30.5 ps at SS, the SRAMs' among them,
+       and the sign-off clocks check passes every clock pin.
+   * - C3
+     - The largest leaf (24 registers within 36 um on a BUFx12f) reads about 34 ps at the far
+       pin at SS by hand.
+     - Low
+     - No change.
+     - The slowest register clock pin reads 26.5 ps at TT and 32.1 ps at SS on the routed
+       layout (``scripts/check_targets.tcl``, run 22b).
+   * - C4
+     - Skew between branch kinds is systematic, so adjacent scan flops under a gate fed one
+       level higher can miss hold in ``shift`` at FF by about 11 ps.
+     - Medium
+     - Hold repair at the tree stage runs with ``scan_en`` free, so the shift paths are
+       repaired with the functional ones, as in release 1.1.
+     - On the routed layout before the last ECO the shift paths met hold. Three scan input
+       ports missed it at FF by up to 2.9 ps, because the ECO counted their budgets from a mean
+       arrival without wires; the ECO now reads the constraints after the parasitics (commit
+       ``0750a70``). The hold cells are counted in the release record.
+   * - C5
+     - Only late port registers are moved. Early ones, such as the reset synchronizer on a
+       small ungated leaf, can come 35 to 45 ps ahead of the mean.
+     - Medium
+     - Measured at each stage. The reset synchronizer is the earliest port register.
+     - The worst port register at SS is ``u_input.s1_last_col`` at +35.9 ps; the reset
+       synchronizer is within 40 ps on the placed tree (sign-off clocks check, run 22b).
+   * - C6
+     - A gate is moved up a level only when it is at least about 27 ps late, and each move
+       loads the node above. A tap with 12 gates reads about 61 ps at SS on a BUFx12f.
+     - Medium
+     - The moves run in two rounds, each on fresh estimates. A branch point with over eight
+       loads is a BUFx24, and a tap with over 12 sinks is doubled.
+     - Six taps were doubled and two rounds moved five gates. No register clock pin and no
+       pin of the tree reads over 60 ps at TT on the routed layout (42.9 ps at most).
+   * - C7
+     - A single BUFx12f at one end of the ring zone could drive the ``rng_clk`` leaves with
+       about 79 ps of slew at SS.
+     - Medium
+     - The ``rng_clk`` port stands near the middle of the north edge (x = 52 um of 95 um).
+     - The ring leaves read 20.9 ps at SS on the routed layout, with a BUFx16f at the centre
+       of the ring leaves below the port buffer.
+   * - C8
+     - Clusters of BUFx24 taps can raise the local drop by a few millivolts.
+     - Low
+     - The static drop is measured at sign-off with the workload activity.
+     - Sign-off IR drop of run 22b, before the last ECO: 2.57% on VDD at a curve table and 2.33% on VSS
+       at the tap ``clktree_5_11``, against 2.77% and 2.53% in release 1.1.
+   * - C9
+     - The trunk and upper levels have no non-default rule, so coupling can move each 50 um
+       segment by about 5 ps, which sign-off timing does not see.
+     - Low
+     - Open. The trunk is shared by every register, and the upper levels by half or a quarter
+       of them.
+     - Not tested.
+
 Margins
 -------
 

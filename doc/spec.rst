@@ -1119,12 +1119,117 @@ record *Run 04: trial netlist placed within the period* meets every path with id
 have been registered once more near the input, with a third skid entry and the same latency.
 
 The port budgets count from the mean clock arrival at the registers, so the ``clk`` tree must
-bring every port register to within 50 ps of that mean. The tree is built under a fanout limit
-of 10, its levels are moved to the centre of their loads, and each late group of port
-registers is fed from a higher level of its own tree (run record *Run 18: tree levels at their
-loads, and late port registers advanced*). On the routed layout of run 20 the mean ``clk``
-arrival at SS is 395 ps, and the farthest port register lies 29.7 ps from it (run 19's
-sign-off on the same layout).
+bring every port register to within 50 ps of that mean, and every pin of the tree must see at
+most 60 ps of slew at TT. The tree is built to meet the slew at SS, which leaves room for the
+routed wires.
+
+Clock network power
+~~~~~~~~~~~~~~~~~~~
+
+In the sign-off power run of release 1.1 (workload activity, extracted parasitics at TT), the
+clock network draws 11.5 mW of the 23.8 mW of the standard cells, and the registers draw
+8.1 mW, of which 5.3 mW is their clock pins with the data held. The tree of release 1.1 has
+2,085 buffers for 9,528 registers, mostly BUFx12f, and 345 inverters that the tree builder adds as dummy loads, in these groups
+(``scripts/clock_power.tcl``, run record *Run 22: clock tree for power*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Group
+     - Cells
+     - Registers
+     - Power (mW)
+   * - Leaves below clock gates
+     - 1,365
+     - 8,637
+     - 5.76
+   * - Branches below clock gates
+     - 288
+     - 0
+     - 1.91
+   * - Ungated leaves
+     - 156
+     - 879
+     - 1.06
+   * - Trunk and register tree levels
+     - 85
+     - 0
+     - 1.06
+   * - Latency balancer delay buffers and clock-gate pads
+     - 191
+     - 0
+     - 1.45
+   * - Clock gates (ICGx1)
+     - 174
+     - 12
+     - 0.25
+
+Of the clock network's switching power (4.06 mW), 2.87 mW charges pin capacitance and 1.19 mW
+wire. The gated trees are the cost: a gate's registers seldom span more than 30 um, yet the
+tree builder split them under a fanout limit of 10 into up to five levels of BUFx12f. In the
+workload run, the clock gates pass 54% of the clock edges to the registers, and at 83% of the
+edges that reach a register its D input equals its output. The 879 ungated registers hold
+their value at 99.6% of their edges, 364 of them in the register file. Gating the register
+file's 364 registers would save about 0.7 mW (a register's clock pin and its share of a leaf
+take about 1.9 uW at the full clock rate). The tree below meets the power target without it,
+so the RTL keeps its gates.
+
+Tree structure
+~~~~~~~~~~~~~~
+
+The ``clk`` tree is built by ``flow/4_cts.tcl`` from the placed database, without the tool's
+tree builder. Every register sees four stages below the top tree, a clock gate or a buffer in
+its place, a buffer beside it, a driver and a leaf, so gated and ungated registers arrive
+together without delay chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Stage
+     - Cells
+     - Placement and load
+   * - Trunk
+     - BUFx6f at the port, then BUFx16f
+     - From the ``clk`` port at the north edge down the long axis to the core centre, at most
+       50 um between repeaters
+   * - H-tree
+     - BUFx24 at levels 0 and 1, BUFx12f to BUFx24 below, sized for their loads
+     - Five levels of halving over the core, 32 taps on a 23.8 x 47.5 um grid, a BUFx16f
+       halfway along every branch longer than 60 um; branches without loads are removed
+   * - Clock gate or stand-in
+     - ICGx2; BUFx2 in place of a gate above ungated leaves
+     - A gate is moved to the centre of its drivers. A tap with over 12 of them is doubled,
+       each half at the centre of its sinks.
+   * - Beside the gate
+     - BUFx6f, BUFx12f or BUFx24 for one, two or more drivers
+     - Next to the gate, so the gate drives one short net
+   * - Drivers
+     - BUFx6f, BUFx12f or BUFx16f for up to two, four or more leaves
+     - At most four, each halfway between the centre of its share of the gate's leaves and the
+       centre of all of them, so that the wires above and below it share the distance
+   * - Leaves
+     - BUFx4f, BUFx6f or BUFx12f for up to 4, 10 or 24 registers
+     - At most 24 registers within 36 um of width plus height, at their centre
+
+The gate and its stand-in differ in delay, and a gate whose registers are spread wide has long
+wires below it. The gate is therefore fed one level higher in the H-tree wherever that brings
+the mean arrival of its registers at least 12 ps nearer the median of all registers. Each SRAM
+clock pin has a BUFx12f leaf of its own, 3 um outside the macro, which is treated as an ungated
+leaf below the stand-in of its tap. The ``rng_clk`` tree has a BUFx6f at its port and a BUFx16f at the centre of its leaves, which
+are of the same kind.
+
+The largest leaf, 24 registers within 36 um, is driven by a BUFx12f. On the placed tree of run
+22b the slowest register clock pin read 30.5 ps at SS. Leaves whose far pins still read over
+45 ps at SS get a buffer of their own, and port registers that arrive more than 25 ps after the
+mean are fed from a higher level of their gate's branch.
+
+Clock nets are routed on M4 to M7, set for the router as the clock layer range, and estimated
+on M5 before routing. No non-default rule is applied. The router still takes part of a long
+clock net on M2 and M3, so on the routed layout the ECO stage gives every group of
+clock-network pins that reads over 50 ps of slew at SS a BUFx12f repeater halfway from the
+net's driver, before it repairs hold.
 
 Reference model
 ---------------

@@ -207,3 +207,21 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 20,521
+   * - 22a
+     - ``f406b62``
+     - clock tree of its own with four stages below each tap (trial v7), routed and through the ECO
+     - +22.0
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 19,976
+   * - 22b
+     - ``f406b62``
+     - the tree of release 1.2 (trial v11), routed and through the ECO, ``signoff run --record``: hold -2.9 ps at FF on a scan input
+     - +15.6
+     - 0
+     - -2.9 (FF)
+     - 0
+     - 0
+     - 19,940 at the tree stage
