@@ -9,19 +9,14 @@ built with LOG_BITS = 10, so its ID register reads 0x4B53000A. What each port an
 is given in the Korat-SHR interface document. This document gives what the chip must provide at
 the boundary and what you receive.
 
-Every figure below comes from run 20 (commit ``02af076``), a ``make signoff`` from an empty
-build folder in a fresh clone, unless another run is named. Against run 15 it changed only the
-clock-tree stage: a fanout limit of 10 in place of 6, the tree's levels moved to the centre of
-their loads, and late port registers fed from a higher level of their tree. Run 19 is the same
-build from another empty build folder, run beside it, and it gave exactly the same layout: its
-``7_eco.odb``, DEF, netlist, abstract, Liberty views and SDC files equal run 20's byte for byte.
-The figures of the sign-off command below are run 19's ``signoff run --record`` on that layout,
-with its Liberty views committed in ``views/`` and nothing pending, which gave SIGNOFF PASS
-(29 checks passed). Run 20's first sign-off was stopped by an out-of-memory kill while run 19's
-two sign-off runs shared the machine, so its own sign-off is repeated at the release commit
-(the README, section Release 1.0). The set of run 20 is the set of release 1.0. Run 21, the release run of release 1.1 at commit
-``e845939``, built the same layout byte for byte from an empty build folder and adds the
-``shift`` timing models, so every figure below holds for release 1.1.
+Release 1.2 is run 23 (commit ``31c4c22``), a ``make signoff`` from an empty build folder
+in a fresh clone. It changed the block from its placed database on: the clock tree, and with
+it the timing repair, routing, ECO, views and power. The pins, the floorplan, the power grid,
+the placement of the logic before the tree and the scan chains are those of release 1.1 (run
+21, commit ``e845939``), whose synthesized and placed databases equal release 1.0's (run 20,
+commit ``02af076``) byte for byte. Figures that the new tree changes (timing, clocks, power, IR
+drop and the hand-off set) come from run 23; the others are named with the run that made them,
+and hold for release 1.2 because the stages that make them did not change.
 When the block is built again, you rerun the commands named with each figure and replace it
 together with its run.
 
@@ -123,40 +118,38 @@ block's registers, which the sign-off installation's ``at_mean_arrival`` finds o
 hand-off SDC files hold the result: each input and output delay names the register clock pin
 whose arrival is nearest the mean, so they need no script of the sign-off installation. Read
 them with the block's netlist and parasitics (SS: ``korat_shr_func.sdc`` on ``7_eco.odb`` with
-``korat_shr_slow.spef`` gave a worst setup slack of +11.59 ps in run 20's build, the same as
-run 19's sign-off on that layout). The ``shift`` timing models are written from the same layout
+``korat_shr_slow.spef`` gave a worst setup slack of +11.59 ps on release 1.0's layout, the same
+as its sign-off; this reading was not repeated on release 1.2's layout). The ``shift`` timing models are written from the same layout
 with ``korat_shr_shift.sdc``. For sign-off of the chip's scan paths you can also time the
 netlist with its parasitics and ``korat_shr_shift.sdc``.
 
-Run 21, the release run of release 1.1, gave this set (``make handoff`` at the end of its
-``make signoff``, commit ``e845939``):
+Run 23, the release run of release 1.2, gave this set (``make handoff`` at the end of its
+``make signoff``, commit ``31c4c22``):
 
 .. code-block:: text
 
    Korat-SHR hand-off set
-   commit: e84593916923
-   database: build/korat_shr/7_eco.odb, sha256 3f06442c88999e5c431533d1f1a1fb3b792f130f57a4cc1dda14882674e27533
+   commit: 31c4c22faf82
+   database: build/korat_shr/7_eco.odb, sha256 36ce310764913f95304d4831cf78a430362029afaa51cac277bcc4997996fd2c
 
    file                          bytes  sha256
-   korat_shr.gds             119533248  4ba627276440c7adc72fb7086bafa127cac9034de2fff40739a98f4aa622be6c
+   korat_shr.gds             116656540  f36098c61d57c5e93fbb7afcb802cb3a82e66fd086bbc25bea291011dbf4392a
    korat_shr.lef                 50778  873b34a3f5201b04a8a34ce64297da1b055dc9efe6dc1f7dc488165d95664946
-   korat_shr.v                 9930096  b39dda44a3e233fa1f7bd86c504b80ae6f4641c07caa4353f143b10714f04d49
-   korat_shr_fast.lib           254154  dcbaf8deef5e3feb7689bde8f8c407b8f99a7fa8a8602a10576205606c9273d2
-   korat_shr_fast.spef       111142272  d0bc8fc6033a0b8a8f4205a1007f23d8f3663248879a4d928798089ad1ecc023
-   korat_shr_func.sdc           142552  aa4192d28cad610935e2d5246b6c28ee9fc776e1a2ecfb980e63453dfc288ba1
-   korat_shr_shift.sdc          140175  140b4dc43feabbbb23c8d2aa15465f488356de974934ba569eec58edc887c51e
-   korat_shr_shift_fast.lib       130566  948d22af8784f16e01bb27b5ae4900cd6984e427187bc30ffc2e819c4229d2cc
-   korat_shr_shift_slow.lib       130826  a7b13ca6737ae784b51ca93b28485bcec285ec09397ee3cfca1ee6921dc3faa7
-   korat_shr_slow.lib           254738  f2c2fb30ce106bc3b736da1e5a35c8f2a58d46255fe615eef41a421ca705a7fe
-   korat_shr_slow.spef       111142272  40b76dedbca785c113ac62b5fc13e00fd09f06f75855b8e188f046040f043e44
+   korat_shr.v                 9154052  23dde799950cfbf268d2af7454e8e45d9b75ed2659004a5c041c1ea2fd530b42
+   korat_shr_fast.lib           254170  fd28528dfaba6d85e52cf5a1acab11deaea4628cdddd21ed08baeb29e4e62aaa
+   korat_shr_fast.spef       107033776  85f2257163e1b6cb7875c7b3a9a00961addd3bc03aa7b7152545cfd5ed33fe7a
+   korat_shr_func.sdc           140230  3620c4d9a2b2a601e93cf712ce660f835d5e857570ce83755f78ee21a784664f
+   korat_shr_shift.sdc          138951  50d662f40794168167c1bb4827ce5fd5f6a926c8e670785c23ef5200556859b9
+   korat_shr_shift_fast.lib       130573  868696fbdf107933a343d29a5238641d24cdc67a56e853e9d7eac3b4f69a2026
+   korat_shr_shift_slow.lib       130830  03ca77c1a23a5670a7b5eda9b04384bf51a3ea2f5fa3f16e3231ae31a58ad23c
+   korat_shr_slow.lib           254740  cfe6bcc8999d6b4704a832645bd52619b6e75322fca9e1610e70ca52a69cc7a9
+   korat_shr_slow.spef       107033776  7a1a7c3c488aafc57c8e1744473d527fdd8b9dff26a4b0458880b1ffd9656abc
    make_platform.py               6779  ca3bf5745a5c93d2a0a4508966b048c3aed4ac2aa2991a24d26e3ebabecc4bd8
    pins.csv                      11779  e4bf00083c4d19642b92edb9ab30fcf24e8de962fbbacb990a103f4b480a79fd
    pins.rst                       2540  f6acce8236a9ec73ff458be736fef52cf3c652ea6cf3c80033d1a5d81a1d4468
    strap_tracks.txt               1321  97054d8a5419f5f1c9ea2daa88f64ff74ad684472ddf86a7a8f6f93fdd2f32f8
 
-The database, netlist, abstract and the ``func`` timing models equal release 1.0's (run 20)
-byte for byte. The SDC files hold the same lines as run 20's, with two derate lines in another
-order, and the GDS and SPEF files differ from run 20's only in their time stamps. The abstract equals that of run 15 and the one committed in ``views/``. The SDC files are
+The abstract equals release 1.1's and the one committed in ``views/``. The SDC files are
 written by ``write_sdc`` and hold every resolved port delay, so they are far larger than the
 source constraints.
 
@@ -205,8 +198,8 @@ The port budgets count from the mean arrival of the clock at the block's registe
 tree must therefore deliver ``clk`` to the registers of the block and of its two neighbours at
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
 delays, from the port to the clock pins of its registers on the routed layout, are given below
-(the means and port-register figures from the clocks check of run 19's sign-off, the ranges
-from ``scripts/check_targets.tcl`` in run 20). The timing models carry them in their arcs. The
+(the means and port-register figures from the clocks check of run 23's sign-off, the ranges
+from ``scripts/check_targets.tcl`` in run 23). The timing models carry them in their arcs. The
 specification sets no limit on the insertion delay or its range, so the range lines of
 ``scripts/check_targets.tcl`` are a report, which fails only where it cannot read a figure. The
 port-register offset is a limit, which the sign-off command checks.
@@ -222,31 +215,32 @@ port-register offset is a limit, which the sign-off command checks.
      - Port registers from the mean
    * - ``clk``
      - SS
-     - 395 ps
-     - 347 to 490 ps
-     - at most 29.7 ps, none of 217 over 50 ps
+     - 465 ps
+     - 392 to 540 ps
+     - at most 36.3 ps, none of 217 over 50 ps
    * - ``clk``
      - FF
-     - 237 ps
-     - 205 to 299 ps
-     - at most 22.0 ps, none of 217 over 50 ps
+     - 290 ps
+     - 243 to 339 ps
+     - at most 26.0 ps, none of 217 over 50 ps
    * - ``rng_clk``
      - SS
-     - 114 ps
-     - 103 to 125 ps
-     - at most 1.4 ps
+     - 108 ps
+     - 97 to 119 ps
+     - at most 2.9 ps
    * - ``rng_clk``
      - FF
-     - 62 ps
-     - 56 to 68 ps
-     - at most 1.6 ps
+     - 60 ps
+     - 52 to 66 ps
+     - at most 3.3 ps
 
 Every ``clk`` port register lies within the specification's 50 ps of the mean in ``func``
-at SS, TT and FF. The farthest at SS is ``u_upsample0.s4_distance[2][6]``, at 425 ps against
-the mean of 395 ps, and at TT and FF it is ``u_output.in_flight[4]`` (22.0 ps). The late
-register at the end of scan chain 7, which set run 15's figure of 81 ps, is no longer among
-them. The clock-pin slew is at most 34.2 ps at TT and 38.1 ps at SS
-(``scripts/check_targets.tcl``), within the limit of 60 ps.
+at SS, TT and FF. The farthest at SS is ``u_input.s1_pair[7]``, at 502 ps against the mean of 465 ps, and at TT and FF it is
+``u_input.s1_pair[7]`` (26.0 ps at FF). The ``clk`` tree of release 1.2 is an H-tree from the core centre with four
+stages below each tap (the specification, section Tree structure), and its mean arrival lies
+70 ps later than release 1.1's. The clock-pin slew is at most 25.6 ps at TT and
+31.1 ps at SS, and no pin of the clock networks, buffers and gates included, reads more
+than 42.9 ps at TT (``scripts/check_targets.tcl``), within the limit of 60 ps.
 
 Rules the chip must keep
 ------------------------
@@ -338,9 +332,9 @@ path and the wire to the pin. Every input is assumed to be driven by a BUFx2_ASA
 every port to be loaded with 5 fF. If your drivers are weaker or your loads heavier, the block
 must be timed again with your figures. ``rng_node_id`` must be tied to a constant, and
 ``scan_en`` must be held at 0 in functional operation. No mode or corner has negative slack on
-the layout of run 20:
+the layout of run 23:
 
-.. list-table:: Worst slack on the final layout (run 19's sign-off, layout of run 20)
+.. list-table:: Worst slack on the final layout (run 23's sign-off)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -350,28 +344,28 @@ the layout of run 20:
      - Hold
    * - ``func``
      - SS
-     - +11.6 ps
-     - +20.0 ps
+     - +14.0 ps
+     - +23.9 ps
    * - ``func``
      - TT
-     - +237.6 ps
-     - +15.4 ps
+     - +225.0 ps
+     - +14.6 ps
    * - ``func``
      - FF
-     - +329.9 ps
-     - +8.8 ps
+     - +324.4 ps
+     - +3.9 ps
    * - ``shift``
      - SS
-     - +136.2 ps
-     - +20.0 ps
+     - +144.7 ps
+     - +23.9 ps
    * - ``shift``
      - TT
-     - +393.6 ps
-     - +15.4 ps
+     - +407.7 ps
+     - +14.6 ps
    * - ``shift``
      - FF
-     - +533.8 ps
-     - +8.8 ps
+     - +547.8 ps
+     - +3.9 ps
 
 Pins
 ----
@@ -636,11 +630,11 @@ points 38.016 um apart from y = 21.168 um, as ``make power_sources`` prints them
 analysed again with your points.
 
 The power is the sign-off command's, on the final netlist with extracted parasitics at TT,
-with the activity of the testbench's sustained workload run at 1.0 GHz. Run 19's sign-off gave
-69.3 mW on the layout of run 20. Of that, 45.4 mW is macro power, which the sign-off power adds
-up from two sources for each of the nine macros:
+with the activity of the testbench's sustained workload run at 1.0 GHz. Run 23's sign-off gave
+64.86 mW. Of that, 45.4 mW is macro power, which the sign-off power adds up from two sources for
+each of the nine macros:
 
-.. list-table:: Macro power in the sign-off power run (run 19, layout of run 20)
+.. list-table:: Macro power in the sign-off power run (run 23)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -663,21 +657,21 @@ up from two sources for each of the nine macros:
 
 The specification's figure is meant as each macro's whole power, and the SRAM view adds its own
 on top, so the analysis charges every macro 1.9 to 2.4 times the specification's figure. The
-standard cells draw the other 23.9 mW, of which the clock network takes 11.6 mW against 16.8 mW
-in run 15, whose tree was built under a fanout limit of 6 in place of 10. At the
-specification's macro power the block would draw about 43.9 mW.
+standard cells draw the other 19.5 mW, of which the clock network takes 7.33 mW against
+11.54 mW in release 1.1, whose tree the tool's builder made with 2,085 buffers and 191 delay
+buffers. ``make signoff`` writes the clock network's power by kind of cell to
+``build/make_signoff/clock_power.txt``. At the specification's macro power the block would draw
+about 39.5 mW.
 
 The static IR drop must stay within 3% per rail inside the block. That is the block's share of
 the chip's budget, because the drop in your grid up to the feed points adds to it. On the
-routed layout of run 20, at 69.3 mW (run 19's sign-off), the worst static drop is 2.77%
-(19.4 mV) on VDD, at the curve table ``u_gain0.u_highlight_table.u_ram`` (35.48, 152.93 um),
-and 2.53% (17.7 mV) on VSS, at the clock buffer ``delaybuf_46_clk`` (28.67, 146.88 um). Both
-lie in lane 0 near its curve tables, and both rails are within the limit. Run 15 gave 3.03%
-and 3.09% at 74.6 mW, with the clock network at 16.8 mW.
-The analysis charges the curve tables 4.82 mW each against the specification's 2 mW, so the
-figures are conservative for the specification's power, but a run at the specification's macro
-power alone has not been made. The fakeram views are typical only, so every power and IR-drop
-figure here is an estimate.
+routed layout of run 23, at 64.86 mW, the worst static drop is 2.57% (18 mV) on VDD, at ``u_gain0.u_highlight_table.u_ram`` (35.476, 152.928 um), and
+2.33% (16.3 mV) on VSS, at ``clktree_5_11`` (28.566, 153.36 um). Release 1.1 gave 2.77% and 2.53% at 69.2 mW, with its VSS hot
+spot at the latency balancer's delay buffer ``delaybuf_46_clk``, which the new tree does not
+have. The analysis charges the curve tables 4.82 mW each against the specification's 2 mW, so
+the figures are conservative for the specification's power, but a run at the specification's
+macro power alone has not been made. The fakeram views are typical only, so every power and
+IR-drop figure here is an estimate.
 
 Power-grid tracks
 -----------------
@@ -748,13 +742,14 @@ routed over the block on M1 to M7.
 What is still open
 ------------------
 
-Run 20's ``make signoff`` passes its own checks of SLVT share, strap share, starting
-utilization, GDS layers, scan shift, four-state reset, log2 widths and floorplan, and it builds
-the hand-off set. SLVT takes 9.1% of the 79,859 logic cells (7,286), the straps 14.3% of the M6
-and 6.7% of the M7 tracks, and the cells, taps and macros fill 56.4% of the core, after 50.8% at
-the start. On the same layout every item that run 19's sign-off measured is within its limit,
-in timing, clock skew and slew, power, IR drop, routing, DRC, LVS, equivalence, benches,
-coverage and mutants, and it gives SIGNOFF PASS. These items stay open.
+Run 23's ``make signoff`` passes its own checks of SLVT share, strap share, starting
+utilization, GDS layers, scan shift, four-state reset, log2 widths, floorplan, slew at every
+pin of the clock networks, clock network power and the release targets, and it builds the
+hand-off set. SLVT takes 9.2% of the 76,544 logic cells, the straps 14.3% of the M6 and 6.7% of
+the M7 tracks, and the cells, taps and macros fill 55.3% of the core, after 50.8% at the start.
+On the same layout every item that the sign-off command measures is within its limit, in
+timing, clock skew and slew, power, IR drop, routing, DRC, LVS, equivalence, benches, coverage
+and mutants, and it gives SIGNOFF PASS. These items stay open.
 
 .. list-table::
    :header-rows: 1
@@ -768,13 +763,17 @@ coverage and mutants, and it gives SIGNOFF PASS. These items stay open.
        and the GDS holds them as empty cells, which you replace with the SRAM layouts of your
        chip. Power, IR drop and timing through them are estimates.
    * - Mutants
-     - Three mutants of the RTL survive the benches (28 of 30 and 19 of 20 caught in run 19's sign-off,
-       on the RTL that run 20 also built).
-       No legal stimulus reaches the first two while the rules above hold, and the third
-       changes a flag only outside a frame, where it is masked (the specification, section
-       Surviving mutants).
-   * - Constraints
-     - There is no timing model for ``shift``. Time scan shift at the chip on the netlist.
+     - Three mutants of the RTL survive the benches (28 of 30 and 19 of 20 caught in run 23's
+       sign-off). No legal stimulus reaches the first two while the rules above hold, and the
+       third changes a flag only outside a frame, where it is masked (the specification,
+       section Surviving mutants).
+   * - Hold margin
+     - Hold at FF is +3.9 ps inside the block, less than the 4 to 6 ps by which flat timing at
+       the chip has read a block's hold worse than the block alone. Time hold flat at the chip
+       with the block's netlist and parasitics.
+   * - Clock tree
+     - The ``clk`` tree has one buffer for every 6.4 registers and a mean insertion of 465 ps at
+       SS, 70 ps more than release 1.1's. Its trunk and upper levels have no non-default rule.
    * - Instance count
-     - The block places 79,859 cells in run 20, above the estimate of about 50,000, at the
+     - The block places 76,544 cells in run 23, above the estimate of about 50,000, at the
        narrowest log-luma width.

@@ -225,3 +225,12 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 19,940 at the tree stage
+   * - 23
+     - ``31c4c22``
+     - release 1.2: ``make signoff`` from an empty build folder with the ECO reading the constraints after the parasitics, SIGNOFF PASS, and ``--release`` passes
+     - +14.0
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 19,974

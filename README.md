@@ -9,37 +9,90 @@ reduction on its east edge. It is programmed over the chip's register ring. The 
 flat level, `korat_shr`, on ASAP7 with the metal stack cut to M7, closed at 1.0 GHz at the slow
 corner, with nine SRAM macros.
 
-![Routed layout of releases 1.0 and 1.1 (make image on the GDS of run 19, whose layout equals runs 20 and 21)](runs/korat_shr_routed.png)
+![Routed layout of release 1.2 (make image on the GDS of run 23)](runs/korat_shr_routed.png)
 
-**Release 1.1 is signed off at commit `e845939`.** `make signoff` in a fresh clone of that commit
-with an empty build folder (run 21, 8 threads, 1 h 59 min, peak 14.2 GB in the ECO) gives `SIGNOFF PASS
-korat_shr: 30 passed; not applicable: frozen, antenna, levels, faults` and `make_signoff: PASS
-signed off, and every own check passed`, and `signoff run signoff/korat_shr.toml --release`
+**Release 1.2 is signed off at commit `31c4c22`.** `make signoff` in a fresh clone of that
+commit with an empty build folder (run 23, 8 threads, 1 h 45 min 53 s, peak 13.3 GB) gives `SIGNOFF PASS
+korat_shr: 30 passed; not applicable: frozen, antenna, levels, faults` and `make_signoff:
+PASS signed off, and every own check passed`, and `signoff run signoff/korat_shr.toml --release`
 gives the same verdict with nothing pending. Every figure in the table below comes from that
-run. The layout database is that of release 1.0, byte for byte.
+run.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 21 (`e845939`) | met |
-| Pixel latency | at most 32 cycles | 29, exact in every run | 21 (`e845939`) | met |
-| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +11.6 ps (func), +136.2 ps (shift), TNS 0 | 21 (`e845939`) | met |
-| Hold, every mode and corner | slack at least 0 | +8.8 ps (FF), +15.4 ps (TT), +20.0 ps (SS) | 21 (`e845939`) | met |
-| Clock-pin slew at TT | at most 60 ps | 34.2 ps (38.1 ps at SS), with no ECO clock cell | 21 (`e845939`) | met |
-| Port registers from the mean clock arrival | at most 50 ps | 29.7 ps at SS, 22.0 ps at TT and FF, none of 217 over | 21 (`e845939`) | met |
-| Port buffers | a buffer at every port | every port, placed before global placement | 21 (`e845939`) | met |
-| SLVT share | at most 25% of instances | 9.1% | 21 (`e845939`) | met |
-| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.77% VDD (19.4 mV), 2.53% VSS at 69.2 mW, an estimate | 21 (`e845939`) | met |
-| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 21 (`e845939`) | met |
-| Routing layers | M1 to M7, no shape above M7 | none above M7 in the GDS | 21 (`e845939`) | met |
-| DRC and LVS | no class beyond a stock block's | pass | 21 (`e845939`) | met |
-| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um (38,202 um2), 50.8% at the start | 21 (`e845939`) | met |
-| Placed instances | about 50,000 | 79,859 logic cells at LOG_BITS 10, the narrowest width | 21 (`e845939`) | above the estimate |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.3% | 21 (`e845939`) | met |
-| log2 of luma | monotonic at every LOG_BITS from 10 to 13 | monotonic and equal to the model at 10 to 13 (`tests/log2_widths.py`) | 21 (`e845939`) | met |
+| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 23 (`31c4c22`) | met |
+| Pixel latency | at most 32 cycles | 29, exact in every run | 23 (`31c4c22`) | met |
+| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +14.0 ps (func), +144.7 ps (shift), TNS 0 | 23 (`31c4c22`) | met |
+| Hold, every mode and corner | slack at least 0 | +3.9 ps (FF), +14.6 ps (TT), +23.9 ps (SS) | 23 (`31c4c22`) | met |
+| Clock-pin slew at TT | at most 60 ps | 25.6 ps (31.1 ps at SS); every pin of the tree at most 42.9 ps at TT | 23 (`31c4c22`) | met |
+| Port registers from the mean clock arrival | at most 50 ps | 36.3 ps at SS, 29.6 ps at TT, 26.0 ps at FF, none of 217 over | 23 (`31c4c22`) | met |
+| Port buffers | a buffer at every port | every port, placed before global placement | 23 (`31c4c22`) | met |
+| SLVT share | at most 25% of instances | 9.2% | 23 (`31c4c22`) | met |
+| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.57% VDD (18 mV), 2.33% VSS at 64.9 mW, an estimate | 23 (`31c4c22`) | met |
+| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 23 (`31c4c22`) | met |
+| Routing layers | M1 to M7, no shape above M7 | none above M7 in the GDS | 23 (`31c4c22`) | met |
+| DRC and LVS | no class beyond a stock block's | pass | 23 (`31c4c22`) | met |
+| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um (38,202 um2), 50.8% at the start | 23 (`31c4c22`) | met |
+| Placed instances | about 50,000 | 76,544 logic cells at LOG_BITS 10, the narrowest width | 23 (`31c4c22`) | above the estimate |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.3% | 23 (`31c4c22`) | met |
+| log2 of luma | monotonic at every LOG_BITS from 10 to 13 | monotonic and equal to the model at 10 to 13 (`tests/log2_widths.py`) | 23 (`31c4c22`) | met |
 
 Where the sign-off command is not the judge (SLVT share, strap share, starting utilization, GDS
-layers, scan shift, four-state reset, log2 at every LOG_BITS), the project's own scripts in
-`scripts/` and `tests/` measure the figure, and `make signoff` runs them after the command.
+layers, scan shift, four-state reset, log2 at every LOG_BITS, slew at every pin of the clock
+networks, the release targets below), the project's own scripts in `scripts/` and `tests/`
+measure the figure, and `make signoff` runs them after the command.
+
+## Release 1.2
+
+Release 1.2 is commit `31c4c22`. It takes the power out of the clock network. The RTL and the
+placed and stitched database are those of release 1.1; from there on, `flow/4_cts.tcl` builds
+the specification's tree (section Tree structure) in place of the tool's tree builder, and the
+ECO gives slow clock-network pins a repeater and reads the constraints after the parasitics. Run
+records: `runs/22_clock_tree_power.rst` (measurement and trials) and `runs/23_release_1_2.rst`
+(the release run).
+
+These are the release's own targets. `power_mw` is a goal of `signoff/korat_shr.toml`, and
+`scripts/check_release.py` holds the rest against the sign-off report in `make signoff`.
+
+| Target of release 1.2 | Release 1.1 (run 21) | Release 1.2 (run 23) | Status |
+|---|---|---|---|
+| Clock-network power in the sign-off power run, at most 8.0 mW | 11.54 mW | 7.33 mW | met |
+| `power_mw`, at most 66.0 mW | 69.21 mW | 64.86 mW | met |
+| Setup at SS in `func`, at least release 1.1's +11.6 ps | +11.6 ps | +14.0 ps | met |
+| Hold at least 0 in every mode and corner | +8.8 ps (FF) | +3.9 ps (FF) | met |
+| Slew at every pin of the clock networks at TT, at most 60 ps | 34.2 ps at register pins (the other pins of the tree were not measured) | 42.9 ps (at clkleaf_966/A); 55.0 ps at SS | met |
+| Port registers within 50 ps of the mean | 29.7 ps | 36.3 ps | met |
+
+| Figure | Release 1.1 (run 21) | Release 1.2 (run 23) |
+|---|---|---|
+| Clock buffers | 2,085 (BUFx12 and BUFx12f), and 345 dummy-load inverters | 1,479 (571 BUFx6f, 628 BUFx12f, 97 BUFx24, 129 BUFx4f, 39 BUFx16f, 15 BUFx2) |
+| `clk` insertion at SS, mean and range | 395 ps, 347 to 490 ps | 465 ps, 392 to 540 ps |
+| Clock-network power | 11.54 mW | 7.33 mW |
+| Total power (macros 45.37 mW in both) | 69.21 mW | 64.86 mW |
+| Static IR drop, VDD and VSS | 2.77% and 2.53% | 2.57% and 2.33% |
+| Setup at SS, `func` and `shift` | +11.6 ps and +136.2 ps | +14.0 ps and +144.7 ps |
+| Hold at FF, TT and SS | +8.8, +15.4 and +20.0 ps | +3.9 ps, +14.6 ps and +23.9 ps |
+| Clock-pin slew at TT and SS | 34.2 and 38.1 ps | 25.6 and 31.1 ps |
+| Worst port register from the mean at SS | 29.7 ps | 36.3 ps |
+| Hold cells added by the ECO, and hold buffers in the netlist | 133, 8,751 | 51 (and 3 clock repeaters), 6,519 |
+| Placed logic cells, SLVT share | 79,859, 9.1% | 76,544, 9.2% |
+
+Run 23:
+
+- Build and sign-off: `make signoff` in a fresh clone of `31c4c22` with an empty build folder,
+  8 threads, from 13:22 to 15:08 UTC. Every stage and own check passed, the new ones among them
+  (`clock_network_slew` in `scripts/check_targets.tcl`, `clock_power` and `release_targets`).
+  Its databases from the tree stage on and its views equal run 22b's byte for byte.
+- Release bars: `signoff run signoff/korat_shr.toml --release` on that build at `31c4c22`, with
+  nothing pending, gave the same verdict line, and its report held `"release": true`.
+- CI: a dry run of `.ci/run` in a fresh clone of `31c4c22`, with `env -i`, an empty home folder
+  and 6 threads, passed in 30 min 53 s beside run 23's build.
+- Faults: `make faults` on run 22b's build, whose layout equals run 23's: 20 caught, 0 missed.
+- Not checked: the sign-off command's fault cases (the configuration lists none), antenna
+  rules (the kit has none) and the frozen check (nothing is frozen).
+
+To rebuild release 1.1, check out commit `e845939` in a fresh clone and run `make signoff` with
+an empty build folder; run 21 did so in 1 h 59 min with 8 threads.
 
 ## Release 1.1
 
@@ -151,8 +204,8 @@ mutants, the four-state reset simulation, the log2 simulation at every LOG_BITS,
 ring at the edges of the clock-ratio window, the proofs of the two integration rules
 (specification, section Integration rules), synthesis and the flow through global placement
 and scan stitching, the early sign-off run on the placed database, and the floorplan and scan
-check. A dry run of `.ci/run` in a fresh clone of commit `e845939` with an empty home folder and
-6 threads passed in 27 min 53 s (run 21).
+check. A dry run of `.ci/run` in a fresh clone of commit `31c4c22` with an empty home folder and
+6 threads passed in 30 min 53 s, beside run 23's build.
 
 To build every view for chip integration, run `make handoff`. It builds whatever is out of date
 and gathers the set in `build/korat_shr/handoff/` with a manifest. The integration notes
@@ -162,9 +215,9 @@ describe each file.
 |---|---|
 | `make synth` | synthesized netlist `build/korat_shr/1_synth.odb` |
 | `make place` | port buffers, placement and scan stitching, `build/korat_shr/3_stitch.odb` |
-| `make cts` | clock tree and timing repair, `build/korat_shr/4_cts.odb` |
+| `make cts` | clock tree (an H-tree to 32 taps, four stages below each tap) and timing repair, `build/korat_shr/4_cts.odb` |
 | `make final` | routing, fill, extraction and the GDS `build/korat_shr/6_final.gds` |
-| `make eco` | hold repair and a last setup repair on the routed database, `build/korat_shr/7_eco.gds` |
+| `make eco` | repeaters for slow clock-network pins, hold repair and a last setup repair on the routed database, `build/korat_shr/7_eco.gds` |
 | `make views` | LEF, Liberty of both modes at SS and FF, SPEF, netlist and SDC of both modes (the LEF and Liberty of the signed-off layout are also committed in `views/`) |
 | `make handoff` | the whole hand-off set in one folder, with the stack script, strap report and pin list |
 | `make strap_tracks` | M6 and M7 strap widths, pitches, offsets, track share and M7 strap positions |
@@ -172,7 +225,7 @@ describe each file.
 | `make image`, `make congestion` | layout picture of the ECO layout, global-route congestion picture |
 | `make clock_ratio` | the ring, table and reset runs of the bench at four ratios inside the clock-ratio window, a sweep of both resets at both ends, and one run beyond each end that must fail (`build/clock_ratio/`) |
 | `make formal` | proofs of the line-write spacing and clock ratio rules on the grid builder and the register file (SymbiYosys, `build/formal/`) |
-| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (18 caught, 0 missed on the release 1.1 build) |
+| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (20 caught, 0 missed (run 22b's build, whose layout equals run 23's)) |
 | `make signoff` | every result that is out of date, the full sign-off, the own checks and the hand-off set |
 
 A stage is redone when the content of its scripts, settings or RTL changes, or of those of an
@@ -222,14 +275,26 @@ Every figure here comes from runs with 8 threads.
   so they are estimates. The sign-off power adds the specification's per-macro power to the
   macro models' own (45.4 mW for the macros against the specification's 20 mW), so the IR drop
   is conservative by that difference.
-- The placed count, 79,859, lies above the estimate of 50,000 at every legal LOG_BITS.
+- The placed count, 76,544, lies above the estimate of 50,000 at every legal LOG_BITS.
 - The fakeram macros are empty cells in the GDS.
 - Antenna rules are not checked, because the kit has none.
-- The setup slack at SS is +11.6 ps, less than run 15's +20.5 ps, on a path inside lane 0's
-  upsampler.
 - The clock insertion lines of `scripts/check_targets.tcl` are a report with no limit, because
   the specification sets none.
-- `make faults` on the release 1.1 build caught every own check on its broken input: 18 caught,
-  0 missed. Its cases for `make clock_ratio` (ring node fields reloaded while an access is
-  outstanding) and `make formal` (cell span closed every 32 pairs, line-write spacing proof at
-  LOG_BITS 10 only) were added after release 1.1.
+- The `clk` tree of release 1.2 has one buffer for every 6.4 registers, not 15 to 30. Every
+  register sees four stages below the top tree, so a small gate still has a buffer beside it, a
+  driver and a leaf: the 442 BUFx6f of those branches draw 0.91 mW. The insertion is longer
+  than release 1.1's (465 ps against 395 ps at SS), because the H-tree from the centre
+  and the four stages below it are deeper than the old gated trees; it costs no setup, which
+  rose to +14.0 ps.
+- The register file's 364 ungated registers hold their value at every clock edge of the
+  workload. Gating them would save about 0.7 mW; the RTL was not changed, because the tree alone
+  meets the targets.
+- The trunk and the upper levels of the H-tree have no non-default rule, so coupling on them is
+  not guarded (design review, row C9).
+- Hold at FF is +3.9 ps after the ECO, less than release 1.1's +8.8 ps. The integration
+  notes ask for 4 to 6 ps of hold margin inside a block for flat chip timing.
+- `make faults` on the release 1.2 build: 20 caught, 0 missed (run 22b's build, whose layout equals run 23's). It covers `make clock_ratio` (ring node
+  fields reloaded while an access is outstanding), `make formal` (cell span closed every 32
+  pairs, line-write spacing proof at LOG_BITS 10 only), the slew at every pin of the clock
+  networks (a weakened tap) and the release targets (a raised clock power in a copy of the
+  sign-off report).
