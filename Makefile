@@ -69,7 +69,7 @@ $(DESIGN_DIR)/1_synth.odb: $(STAMP_DIR)/1_synth | $(PLATFORM_LEF)
 	$(ORFS) synth
 
 # Floorplan to scan stitching, one database each
-PLACE_STAGES = 2_floorplan 2_macros 2_pins 2_taps 2_pdn 3_scan 3_place 3_stitch
+PLACE_STAGES = 2_floorplan 2_macros 2_pins 2_taps 2_pdn 3_scan 3_spares 3_place 3_stitch
 
 # Chain each stage's stamp to the one before and its database to the database before
 define chain_stage
@@ -82,7 +82,9 @@ $(eval $(call chain_stage,2_macros,2_pins))
 $(eval $(call chain_stage,2_pins,2_taps))
 $(eval $(call chain_stage,2_taps,2_pdn))
 $(eval $(call chain_stage,2_pdn,3_scan))
-$(eval $(call chain_stage,3_scan,3_place))
+$(eval $(call chain_stage,3_scan,3_spares))
+$(eval $(call chain_stage,3_spares,3_place))
+$(STAMP_DIR)/3_spares: flow/spares.tcl
 $(eval $(call chain_stage,3_place,3_stitch))
 
 STAGE_SCRIPTS = flow/load.tcl flow/scan.tcl flow/korat_shr_func.sdc
@@ -177,7 +179,8 @@ $(eval $(call chain_stage,5_route,6_final))
 $(eval $(call chain_stage,6_final,7_eco))
 $(foreach stage,$(BACKEND_STAGES),$(STAMP_DIR)/$(stage)): flow/corners.tcl flow/measure.tcl
 $(STAMP_DIR)/4_cts: flow/clock_tree.tcl flow/clock_build.tcl
-$(STAMP_DIR)/7_eco: flow/clock_tree.tcl
+$(STAMP_DIR)/7_eco: flow/clock_tree.tcl flow/fill.tcl
+$(STAMP_DIR)/5_route $(STAMP_DIR)/6_final: flow/fill.tcl
 
 $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb): $(DESIGN_DIR)/%.odb: $(STAMP_DIR)/%
 	mkdir -p $(DESIGN_DIR)/logs

@@ -1,7 +1,7 @@
 # Global placement
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 3_scan
+load_stage 3_spares
 load_constraints
 
 # Set the density a little above the utilization of the free rows

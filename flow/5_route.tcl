@@ -70,10 +70,9 @@ close $report
 puts "route: $drc_count violations after detailed route"
 check_antennas
 
-# Fill the rows with the platform's filler cells in each threshold flavour, leaving out its decap cells.
-# The placer fills a gap only with the flavour of the cells beside it.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+# Fill the rows with decap where it fits and plain fillers in the rest
+source [file join [file dirname [info script]] fill.tcl]
+filler_placement $fill_cells
 global_connect
 check_placement
 

@@ -12,7 +12,8 @@ set_propagated_clock [all_clocks]
 # They are written ahead of extraction, which drops the router's patches.
 write_db $design_dir/6_final.odb
 write_def $design_dir/6_final.def
-write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L} $design_dir/6_final.v
+source [file join [file dirname [info script]] fill.tcl]
+write_verilog -remove_cells $fill_cells $design_dir/6_final.v
 
 # Extract parasitics once and annotate both corners, since the kit has one set of RC rules
 define_process_corner -ext_model_index 0 X

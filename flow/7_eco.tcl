@@ -197,17 +197,16 @@ close $report
 puts "eco: $drc_count violations after detailed route"
 check_antennas
 
-# Fill the rows again with the fillers of 5_route
-set fillers {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-filler_placement $fillers
+# Fill the rows again with the decap and fillers of 5_route
+source [file join [file dirname [info script]] fill.tcl]
+filler_placement $fill_cells
 global_connect
 check_placement
 
 # Write the database, the DEF and the netlist ahead of extraction
 write_db $design_dir/7_eco.odb
 write_def $design_dir/7_eco.def
-write_verilog -remove_cells $fillers $design_dir/7_eco.v
+write_verilog -remove_cells $fill_cells $design_dir/7_eco.v
 
 # Extract once and annotate both corners, as 6_final does
 define_process_corner -ext_model_index 0 X

@@ -34,8 +34,9 @@ proc source_port {iterm} {
     return ""
 }
 
+# Leave the spare flip-flops off the chains
 proc is_scan_flop {inst} {
-    return [string match SDFH* [[$inst getMaster] getName]]
+    return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 # Tell whether a flop captures a signal from the other clock or from an asynchronous reset port.

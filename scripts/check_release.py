@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.2 targets against the figures of a sign-off report."""
+"""Release targets from a sign-off report and the spare cell check's log."""
 import json
 import sys
 
@@ -12,9 +12,36 @@ TARGETS = [
 ]
 HOLD_PREFIX = "hold_slack_"
 
+# Lines of scripts/check_spares.tcl that release 1.3 needs
+SPARE_LINES = ["spare_groups", "spare_ties", "spare_outputs", "spare_clock", "spare_reach", "spare_share",
+               "decap_fill"]
+
+
+def spare_targets(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        print("check_release: FAIL cannot read the spare check's log %s: %s" % (path, error))
+        return 1
+    failures = 0
+    for key in SPARE_LINES:
+        found = [line for line in lines if line.startswith("check_spares: PASS %s: " % key)
+                 or line.startswith("check_spares: FAIL %s: " % key)]
+        if not found:
+            print("check_release: FAIL %s: no line in %s" % (key, path))
+            failures += 1
+        elif found[-1].startswith("check_spares: FAIL"):
+            print("check_release: FAIL %s" % found[-1][len("check_spares: FAIL "):])
+            failures += 1
+        else:
+            print("check_release: PASS %s" % found[-1][len("check_spares: PASS "):])
+    return failures
+
 
 def main():
     path = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/korat_shr/report.json"
+    spare_log = sys.argv[2] if len(sys.argv) > 2 else "build/make_signoff/spares.log"
     try:
         with open(path) as handle:
             figures = json.load(handle)["figures"]
@@ -42,6 +69,7 @@ def main():
                                                             unit, word, limit * scale, unit))
         failures += 0 if met else 1
 
+    failures += spare_targets(spare_log)
     if failures:
         print("check_release: FAIL %d target(s) missed" % failures)
         return 1

@@ -130,7 +130,8 @@ run_check clock_power env PLATFORM_DIR="$PWD/build/platform/asap7_m7" PROJECT_DI
     POWER_DB="$SIGNOFF_DIR/layout/final.odb" POWER_SPEF="$SIGNOFF_DIR/parasitics/TT.spef" \
     POWER_ACTIVITY="$SIGNOFF_DIR/activity/activity.tcl" POWER_REPORT="$LOG_DIR/clock_power.txt" \
     openroad -no_init -no_splash -exit -threads "$THREADS" scripts/clock_power.tcl
-run_check release_targets python3 scripts/check_release.py "$report"
+run_check spares openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_spares.tcl
+run_check release_targets python3 scripts/check_release.py "$report" "$LOG_DIR/spares.log"
 
 # List every miss, marking those that stand in signoff/pending
 echo

@@ -78,8 +78,11 @@ def main():
     for name, (master, pins) in cells.items():
         for pin_name, net in pins.items():
             loads.setdefault(root(net), []).append((name, pin_name))
-    flops = sorted(name for name, (master, pins) in cells.items() if SCAN_FLOP.match(master))
-    print("scan_chains: %d cells, %d scan flops" % (len(cells), len(flops)))
+    # Spare flip-flops stay off the chains until a metal-only change uses them
+    spares = [name for name, (master, pins) in cells.items() if SCAN_FLOP.match(master) and name.startswith("spare_")]
+    flops = sorted(name for name, (master, pins) in cells.items()
+                   if SCAN_FLOP.match(master) and not name.startswith("spare_"))
+    print("scan_chains: %d cells, %d scan flops, %d spare flip-flops left out" % (len(cells), len(flops), len(spares)))
 
     # Follow each chain through buffers and inverters from scan_in to scan_out
     seen = {}

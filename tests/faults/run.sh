@@ -158,6 +158,14 @@ else
         FORMAL_DIR="$OUT/line_spacing" FORMAL_TASKS=grid_spacing_pdr10 tests/formal/run.sh
 fi
 
+# Tie one spare input to a rail, and take out the spare group in the south-west corner
+FAULT_IN=$DATABASE FAULT_OUT=$OUT/spare_tie.odb openroad -no_init -no_splash -exit -threads 3 tests/faults/spare_tie.tcl
+expect_fail spare_tie "FAIL spare_ties" env CHECK_DB="$OUT/spare_tie.odb" \
+    openroad -no_init -no_splash -exit -threads 3 scripts/check_spares.tcl
+FAULT_IN=$DATABASE FAULT_OUT=$OUT/spare_group.odb openroad -no_init -no_splash -exit -threads 3 tests/faults/spare_group.tcl
+expect_fail spare_group "FAIL spare_reach" env CHECK_DB="$OUT/spare_group.odb" \
+    openroad -no_init -no_splash -exit -threads 3 scripts/check_spares.tcl
+
 # Cut one chain link, and stop one chain flop's clock
 python3 tests/faults/scan_break.py cut "$NETLIST" "$OUT/scan_cut.v"
 expect_fail scan_cut "reaches no scan flop" env SCAN_SHIFT_DIR="$OUT/scan_cut" scripts/scan_shift.sh "$OUT/scan_cut.v"

@@ -10,9 +10,9 @@ mode, source, target = sys.argv[1:]
 with open(source) as handle:
     text = handle.read()
 
-# Pick the middle scan flop whose SI comes from another flop rather than from scan_in
+# Pick the middle scan flop whose SI comes from another flop rather than from scan_in or a tie
 flops = [found for found in re.finditer(r"\n\s*SDFH\w+\s+(\\\S+\s|\S+)\s*\((.*?)\);", text, re.S)
-         if not re.search(r"\.SI\(scan_in\[", found.group(2))]
+         if not re.search(r"\.SI\(scan_in\[", found.group(2)) and not found.group(1).lstrip("\\").startswith("spare_")]
 if not flops:
     sys.exit("scan_break: no scan flop found")
 flop = flops[len(flops) // 2]
