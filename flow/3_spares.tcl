@@ -4,11 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 load_stage 3_scan
 
+# Join each spare to the supplies as it is made, since global_connect skips do-not-touch cells
 place_spare_groups
-
-# Join the new cells to the supplies, as the power grid stage does
-add_global_connection -net VDD -inst_pattern {^spare_.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {^spare_.*} -pin_pattern {^VSS$} -ground
-global_connect
 
 write_db $design_dir/3_spares.odb

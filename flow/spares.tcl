@@ -164,6 +164,9 @@ proc spare_add_group {index x y orients} {
             for {set copy 0} {$copy < $count} {incr copy} {
                 set name "${prefix}_${kind}_$row$copy"
                 set inst [odb::dbInst_create $block $master $name]
+                foreach supply {VDD VSS} {
+                    [$inst findITerm $supply] connect [$block findNet $supply]
+                }
                 $inst setOrient [lindex $orients $row]
                 $inst setLocation $cursor $row_y
                 $inst setPlacementStatus FIRM

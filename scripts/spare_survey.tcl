@@ -198,3 +198,24 @@ foreach unit [lsort [dict keys $by_unit]] {
     set list [lsort -integer -decreasing -index 1 $list]
     puts "unit $unit: [dict get $by_unit $unit] cells; [join [lmap item [lrange $list 0 13] {join $item " "}] ", "]"
 }
+
+# Spare groups by region, at the centre of each group
+set centres [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        dict lappend centres $group [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+    }
+}
+set spread [dict create]
+dict for {group points} $centres {
+    set sum_x 0
+    set sum_y 0
+    foreach {x y} $points {
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [expr {[llength $points] / 2}]
+    dict incr spread [region_of [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
+}
+puts "spare_survey: [dict size $centres] spare groups by region: $spread"
