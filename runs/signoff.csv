@@ -2,17 +2,17 @@ name,figure,value
 korat_shr,bench_gate_hold_cycles,71
 korat_shr,bench_latency_cycles,29
 korat_shr,bench_pixels_per_cycle,2
-korat_shr,cell_area_um2,10501
+korat_shr,cell_area_um2,10691
 korat_shr,core_area_um2,36130.4
 korat_shr,core_aspect,4
 korat_shr,die_area_um2,38201.9
 korat_shr,excepted_endpoints,1088
 korat_shr,exceptions,18
-korat_shr,hold_slack_ns,0.003861
+korat_shr,hold_slack_ns,0.009941
 korat_shr,max_delays_ns,1
 korat_shr,period_ns,1
-korat_shr,power_mw,64.8624
-korat_shr,setup_slack_ns,0.014039
+korat_shr,power_mw,65.6211
+korat_shr,setup_slack_ns,0.021734
 korat_shr,synth_cells,69524
 korat_shr,timed_endpoints,39560
-korat_shr,wire_length_um,329577
+korat_shr,wire_length_um,333907
