@@ -215,6 +215,15 @@ $(DESIGN_DIR)/7_eco.gds: $(STAMP_DIR)/7_gds
 # Layout picture of the signed-off design
 image: $(BUILD_DIR)/korat_shr_layout.png
 
+# Picture of the spare groups and macros of the ECO layout
+.PHONY: spare_image
+spare_image: $(DESIGN_DIR)/7_eco.odb
+	mkdir -p $(DESIGN_DIR)/reports
+	BOX_DB=$(DESIGN_DIR)/7_eco.odb BOX_FILE=$(DESIGN_DIR)/reports/spare_boxes.txt \
+		openroad -no_init -no_splash -exit scripts/spare_boxes.tcl
+	klayout -zz -rd in_boxes=$(DESIGN_DIR)/reports/spare_boxes.txt -rd out_png=$(BUILD_DIR)/korat_shr_spares.png \
+		-r scripts/spare_image.py
+
 $(BUILD_DIR)/korat_shr_layout.png: $(DESIGN_DIR)/7_eco.gds flow/layout_image.py
 	klayout -zz -rd platform_dir=$(PLATFORM_DIR) -rd in_gds=$< -rd out_png=$@ -r flow/layout_image.py
 
