@@ -321,6 +321,98 @@ platform's wire resistance and capacitance. The findings, and what was done with
        of them.
      - Not tested.
 
+The spare cell and decap plan of release 1.3 (the specification, section Spare cells and
+decoupling) was reviewed before the first full build by working cases through it with the kit's
+Liberty tables, the cell LEF and the platform's wire resistance and capacitance. Delays marked
+computed come from the Liberty tables; loads and skews are estimates. The findings, and what was
+done with each:
+
+.. list-table:: Spare cell and decap plan findings for release 1.3
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Disposition
+     - Test or run
+   * - S1
+     - A changed bound with a select in the gain limiter, made from an AOI21, an INVx2 and an
+       AO22 in a group 25 um away, adds about 130 ps at SS (computed), or 74 to 96 ps net of the
+       gate that it replaces, against the block's +14 ps. The plan's claim that LVT spares meet
+       1.0 GHz left out the detour wire and the x1 drive.
+     - High
+     - The claim is withdrawn. The specification now gives the setup slack that a spare-based
+       fix needs (about 100 ps at SS at 25 um, 50 ps within 10 um) and each unit's worst slack,
+       and says that a fix on a path with less needs a base-layer change.
+     - ``scripts/unit_slack.tcl`` on run 24b's final database with the flow's extraction: gain
+       limiter +31.8 ps and register file +106.9 ps at their worst registers, the lanes +21.7
+       and +32.9 ps. The specification lists every unit.
+   * - S2
+     - At most about four groups lie within 25 um of a point, so about 4 AO22 and 8 XOR or XNOR.
+       A change applied to every bit of the 16-bit gain word needs about 16 selects.
+     - Medium
+     - Kept. The specification states that a per-bit datapath change is beyond a metal-only
+       fix.
+     - Not tested.
+   * - S3
+     - The Zones table puts the register file in the ring zone, but that zone's rows hold only
+       60 um2 of cells and the register file's 364 registers take 133 um2.
+     - Low
+     - The Zones table was corrected. The register file's registers are placed near the units
+       that they set, between y = 107 and 306 um.
+     - Release 1.2's final database: ``u_regs`` cells span x = 17 to 67 um and y = 107 to
+       306 um.
+   * - S4
+     - A spare flip-flop that a fix joins to a scan chain brings two new scan hops with 15 to
+       24 ps of hold margin before skew at FF (computed), and a group holds one BUFx2 (13 to
+       15 ps) and one BUFx4f.
+     - Medium
+     - Kept off the chains, so that chains, their lengths and shift timing do not change. A fix
+       that must be scanned times both hops in ``shift`` before it is signed off and uses the
+       group's buffers, or those of the next group, as hold delay; otherwise the flip-flop
+       stays unscanned and the coverage loss is listed with the change.
+     - Not tested: no metal-only change has been made.
+   * - S5
+     - Every spare flip-flop is on ungated ``clk``. A stage added to a gated pipeline needs a
+       hold mux on its enable, and the ring node on ``rng_clk`` has no spare flip-flop.
+     - Medium
+     - Open. A ring-node fix that needs a register is beyond a metal-only change in release
+       1.3. It is listed in the README.
+     - Not tested.
+   * - S6
+     - The 124 spare flip-flops add about 0.3 mW of clock power at the plan's 1.9 uW a register,
+       and a group far from other ungated registers can get a leaf of its own.
+     - Low
+     - Measured, and listed as open in the README, since the clock network ends 0.05 mW below
+       its limit.
+     - Run 24b's sign-off power: the clock network draws 7.95 mW against release 1.2's 7.33 mW,
+       with 116 ungated leaves against 60 and 28 stand-ins against 15, and the registers' clock
+       pins 0.13 mW more (``scripts/clock_power.tcl``). The clock-pin slew is at most 30.4 ps
+       at SS.
+   * - S7
+     - The extra clock power could raise the VSS drop from 2.33% to at most 2.43% (estimated).
+       Decap does not change the static drop, and its leakage is not in the Liberty.
+     - Low
+     - Measured. The decap leakage is listed as not counted.
+     - Run 24b's sign-off: 2.59% on VDD at ``u_gain0.u_highlight_table.u_ram`` and 2.27% on VSS
+       at ``u_gain0.u_shadow_table.u_ram``, against 2.57% and 2.33% in release 1.2.
+   * - S8
+     - No layout with spares and decap had been through DRC, LVS, timing and IR; LVS had run
+       only on release 1.2's layout with decap added.
+     - Medium
+     - The full sign-off of run 24b covers spares and decap together. A trial metal-only
+       change was not made, so the frozen-layer check and the do-not-touch clearing are
+       untested on a change.
+     - Run 24b's sign-off: DRC (258 rules of the deck) and LVS (7 of 7) passed with the 62 groups,
+       62,886 decap cells and 45,825 fillers, and so did timing, electrical and grid. Run 24a
+       had failed the grid check on 2,356 supply pins of the spares.
+   * - S9
+     - The plan gave no group count, and the group's cells add up to 9.774 um, not 9.82 um.
+     - Low
+     - Corrected in the specification.
+     - Not applicable.
+
 Margins
 -------
 

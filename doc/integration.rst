@@ -9,16 +9,16 @@ built with LOG_BITS = 10, so its ID register reads 0x4B53000A. What each port an
 is given in the Korat-SHR interface document. This document gives what the chip must provide at
 the boundary and what you receive.
 
-Release 1.2 is run 23 (commit ``31c4c22``), a ``make signoff`` from an empty build folder
-in a fresh clone. It changed the block from its placed database on: the clock tree, and with
-it the timing repair, routing, ECO, views and power. The pins, the floorplan, the power grid,
-the placement of the logic before the tree and the scan chains are those of release 1.1 (run
-21, commit ``e845939``), whose synthesized and placed databases equal release 1.0's (run 20,
-commit ``02af076``) byte for byte. Figures that the new tree changes (timing, clocks, power, IR
-drop and the hand-off set) come from run 23; the others are named with the run that made them,
-and hold for release 1.2 because the stages that make them did not change.
-When the block is built again, you rerun the commands named with each figure and replace it
-together with its run.
+Release 1.3 is run 25 (commit ``e957600``), a ``make signoff`` from an empty build folder
+in a fresh clone. It adds spare cell groups at fixed sites before global placement and decap in
+the fill, so every stage from placement on was run again: placement, scan stitching, the clock
+tree, timing repair, routing, the ECO, the views and power. The RTL, the pins, the floorplan,
+the power grid and the scan-replaced netlist are those of release 1.2 (run 23, commit
+``31c4c22``), and the synthesized to scan-replaced databases equal release 1.2's byte for byte.
+Figures that the new base layers change (timing, clocks, power, IR drop, scan chains and the
+hand-off set) come from run 25. The others are named with the run that made them, and they hold
+for release 1.3 because the stages that make them did not change. When the block is built
+again, you rerun the commands named with each figure and replace it together with its run.
 
 Hand-off set
 ------------
@@ -123,33 +123,34 @@ as its sign-off; this reading was not repeated on release 1.2's layout). The ``s
 with ``korat_shr_shift.sdc``. For sign-off of the chip's scan paths you can also time the
 netlist with its parasitics and ``korat_shr_shift.sdc``.
 
-Run 23, the release run of release 1.2, gave this set (``make handoff`` at the end of its
-``make signoff``, commit ``31c4c22``):
+Run 25, the release run of release 1.3, gave this set (``make handoff`` at the end of its
+``make signoff``, commit ``e957600``):
 
 .. code-block:: text
 
    Korat-SHR hand-off set
-   commit: 31c4c22faf82
-   database: build/korat_shr/7_eco.odb, sha256 36ce310764913f95304d4831cf78a430362029afaa51cac277bcc4997996fd2c
+   commit: e957600fe9df
+   database: build/korat_shr/7_eco.odb, sha256 a4119612f9913bca7b0788621add64e0496da948a3362980efe6fb130ac89731
 
    file                          bytes  sha256
-   korat_shr.gds             116656540  f36098c61d57c5e93fbb7afcb802cb3a82e66fd086bbc25bea291011dbf4392a
+   korat_shr.gds              91543544  1282aa3befcbf4aae0d869f244e149101237d50a9e322522e5169d5f825c6509
    korat_shr.lef                 50778  873b34a3f5201b04a8a34ce64297da1b055dc9efe6dc1f7dc488165d95664946
-   korat_shr.v                 9154052  23dde799950cfbf268d2af7454e8e45d9b75ed2659004a5c041c1ea2fd530b42
-   korat_shr_fast.lib           254170  fd28528dfaba6d85e52cf5a1acab11deaea4628cdddd21ed08baeb29e4e62aaa
-   korat_shr_fast.spef       107033776  85f2257163e1b6cb7875c7b3a9a00961addd3bc03aa7b7152545cfd5ed33fe7a
-   korat_shr_func.sdc           140230  3620c4d9a2b2a601e93cf712ce660f835d5e857570ce83755f78ee21a784664f
-   korat_shr_shift.sdc          138951  50d662f40794168167c1bb4827ce5fd5f6a926c8e670785c23ef5200556859b9
-   korat_shr_shift_fast.lib       130573  868696fbdf107933a343d29a5238641d24cdc67a56e853e9d7eac3b4f69a2026
-   korat_shr_shift_slow.lib       130830  03ca77c1a23a5670a7b5eda9b04384bf51a3ea2f5fa3f16e3231ae31a58ad23c
-   korat_shr_slow.lib           254740  cfe6bcc8999d6b4704a832645bd52619b6e75322fca9e1610e70ca52a69cc7a9
-   korat_shr_slow.spef       107033776  7a1a7c3c488aafc57c8e1744473d527fdd8b9dff26a4b0458880b1ffd9656abc
+   korat_shr.v                 9302988  996e684202ae9315e12750185c7e821a3ddac8d6bff98c7038b9a72227c39580
+   korat_shr_fast.lib           254160  e887a3e102991a2e1041cd814d34b234cfeaa0d01b609852dbe838afb02a9d34
+   korat_shr_fast.spef        99621393  6ea57d6939d606b43485b0352caa6489b902037936c2a549547b744b6890a2f8
+   korat_shr_func.sdc           140950  d8184e4c8e95dc818b6e1be5761c0eaf0f06fda308fd67e0aafd2878d693ee53
+   korat_shr_shift.sdc          145527  ecc4a5bb28b7358fe977ffdb28869634e1088a5a86adea0f8403e8552ebaa9e2
+   korat_shr_shift_fast.lib       131559  7eb8e3094235f513a14964db71578b91bee914b513991b283641dd3a6a5bd3b5
+   korat_shr_shift_slow.lib       131814  0d0f1ec1f0d73af24cae57e44de8a24e497626a7b06a956d2a6d7ef8e804e2d7
+   korat_shr_slow.lib           254721  c86c229c009ef1f5b5337aefcf5c9b094beb7dd6d2024076ef486bca6da95b4c
+   korat_shr_slow.spef        99621393  d65ed66eddc88e5f4d81947cacce84dc72d5c2702250d95a1bccbbd7da293442
    make_platform.py               6779  ca3bf5745a5c93d2a0a4508966b048c3aed4ac2aa2991a24d26e3ebabecc4bd8
    pins.csv                      11779  e4bf00083c4d19642b92edb9ab30fcf24e8de962fbbacb990a103f4b480a79fd
-   pins.rst                       2540  f6acce8236a9ec73ff458be736fef52cf3c652ea6cf3c80033d1a5d81a1d4468
+   pins.rst                       2544  a0d2a64283200c55bc22b9b060ccb274479ea76d69454a6987423f88868360d6
    strap_tracks.txt               1321  97054d8a5419f5f1c9ea2daa88f64ff74ad684472ddf86a7a8f6f93fdd2f32f8
 
-The abstract equals release 1.1's and the one committed in ``views/``. The SDC files are
+The abstract equals release 1.2's and the one committed in ``views/``. The GDS of a second build
+of the same commit differs only in the dates of its library and cell records. The SDC files are
 written by ``write_sdc`` and hold every resolved port delay, so they are far larger than the
 source constraints.
 
@@ -198,8 +199,8 @@ The port budgets count from the mean arrival of the clock at the block's registe
 tree must therefore deliver ``clk`` to the registers of the block and of its two neighbours at
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
 delays, from the port to the clock pins of its registers on the routed layout, are given below
-(the means and port-register figures from the clocks check of run 23's sign-off, the ranges
-from ``scripts/check_targets.tcl`` in run 23). The timing models carry them in their arcs. The
+(the means and port-register figures from the clocks check of run 25's sign-off, the ranges
+from ``scripts/check_targets.tcl`` in run 25). The timing models carry them in their arcs. The
 specification sets no limit on the insertion delay or its range, so the range lines of
 ``scripts/check_targets.tcl`` are a report, which fails only where it cannot read a figure. The
 port-register offset is a limit, which the sign-off command checks.
@@ -215,32 +216,33 @@ port-register offset is a limit, which the sign-off command checks.
      - Port registers from the mean
    * - ``clk``
      - SS
-     - 465 ps
-     - 392 to 540 ps
-     - at most 36.3 ps, none of 217 over 50 ps
+     - 467 ps
+     - 388 to 547 ps
+     - at most 42.4 ps, none of 217 over 50 ps
    * - ``clk``
      - FF
-     - 290 ps
-     - 243 to 339 ps
-     - at most 26.0 ps, none of 217 over 50 ps
+     - 292 ps
+     - 242 to 349 ps
+     - at most 33.7 ps, none of 217 over 50 ps
    * - ``rng_clk``
      - SS
-     - 108 ps
-     - 97 to 119 ps
-     - at most 2.9 ps
+     - 106 ps
+     - 97 to 117 ps
+     - at most 1.5 ps
    * - ``rng_clk``
      - FF
-     - 60 ps
-     - 52 to 66 ps
-     - at most 3.3 ps
+     - 59 ps
+     - 53 to 65 ps
+     - at most 1.9 ps
 
 Every ``clk`` port register lies within the specification's 50 ps of the mean in ``func``
-at SS, TT and FF. The farthest at SS is ``u_input.s1_pair[7]``, at 502 ps against the mean of 465 ps, and at TT and FF it is
-``u_input.s1_pair[7]`` (26.0 ps at FF). The ``clk`` tree of release 1.2 is an H-tree from the core centre with four
-stages below each tap (the specification, section Tree structure), and its mean arrival lies
-70 ps later than release 1.1's. The clock-pin slew is at most 25.6 ps at TT and
-31.1 ps at SS, and no pin of the clock networks, buffers and gates included, reads more
-than 42.9 ps at TT (``scripts/check_targets.tcl``), within the limit of 60 ps.
+at SS, TT and FF. The farthest at SS is ``u_input.s1_y[1]``, at 510 ps against the mean of
+467 ps, and it is also the farthest at TT and FF (33.7 ps at FF). The ``clk`` tree is an H-tree
+from the core centre with four stages below each tap (the specification, section Tree
+structure). In release 1.3 it also clocks the 124 spare flip-flops from ungated leaves, so it
+has 1,582 buffers against release 1.2's 1,479. The clock-pin slew is at most 21.9 ps at TT and
+30.4 ps at SS, and no pin of the clock networks, buffers and gates included, reads more than
+48.4 ps at TT (``scripts/check_targets.tcl``), within the limit of 60 ps.
 
 Rules the chip must keep
 ------------------------
@@ -332,9 +334,9 @@ path and the wire to the pin. Every input is assumed to be driven by a BUFx2_ASA
 every port to be loaded with 5 fF. If your drivers are weaker or your loads heavier, the block
 must be timed again with your figures. ``rng_node_id`` must be tied to a constant, and
 ``scan_en`` must be held at 0 in functional operation. No mode or corner has negative slack on
-the layout of run 23:
+the layout of run 25:
 
-.. list-table:: Worst slack on the final layout (run 23's sign-off)
+.. list-table:: Worst slack on the final layout (run 25's sign-off)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -344,28 +346,28 @@ the layout of run 23:
      - Hold
    * - ``func``
      - SS
-     - +14.0 ps
-     - +23.9 ps
+     - +21.7 ps
+     - +30.4 ps
    * - ``func``
      - TT
-     - +225.0 ps
-     - +14.6 ps
+     - +239.4 ps
+     - +17.8 ps
    * - ``func``
      - FF
-     - +324.4 ps
-     - +3.9 ps
+     - +334.3 ps
+     - +9.9 ps
    * - ``shift``
      - SS
-     - +144.7 ps
-     - +23.9 ps
+     - +125.9 ps
+     - +30.4 ps
    * - ``shift``
      - TT
-     - +407.7 ps
-     - +14.6 ps
+     - +384.0 ps
+     - +17.8 ps
    * - ``shift``
      - FF
-     - +547.8 ps
-     - +3.9 ps
+     - +523.4 ps
+     - +9.9 ps
 
 Pins
 ----
@@ -584,7 +586,7 @@ west to east, and chain 15 holds the ``rng_clk`` flops. Each chain runs south th
 half of its column and back north through the east half, so both its ends lie near the north
 edge. The SRAMs are not on the chains.
 
-.. list-table:: Scan chains of the final netlist of run 20 (``scripts/scan_chains.py``)
+.. list-table:: Scan chains of the final netlist of run 25 (``scripts/scan_chains.py``)
    :header-rows: 1
    :widths: 26 14 18 18 24
 
@@ -609,7 +611,8 @@ edge. The SRAMs are not on the chains.
      - 149
      - Inverted
 
-The chains hold 9,528 flops in all. In ``shift`` mode you hold ``scan_en`` at 1 and run both
+The chains hold 9,528 flops in all. The 124 spare flip-flops of release 1.3 are not on the
+chains (section Spare cells and decap). In ``shift`` mode you hold ``scan_en`` at 1 and run both
 clocks at 100 MHz. ``scan_en`` is also the test enable of every clock gate, so every flop
 shifts. The ASAP7 scan flops have only an inverted output, and each flop passes its scan input
 on inverted, so a chain inverts once for every flop on it and once more for every inverter that
@@ -630,11 +633,11 @@ points 38.016 um apart from y = 21.168 um, as ``make power_sources`` prints them
 analysed again with your points.
 
 The power is the sign-off command's, on the final netlist with extracted parasitics at TT,
-with the activity of the testbench's sustained workload run at 1.0 GHz. Run 23's sign-off gave
-64.86 mW. Of that, 45.4 mW is macro power, which the sign-off power adds up from two sources for
+with the activity of the testbench's sustained workload run at 1.0 GHz. Run 25's sign-off gave
+65.62 mW. Of that, 45.4 mW is macro power, which the sign-off power adds up from two sources for
 each of the nine macros:
 
-.. list-table:: Macro power in the sign-off power run (run 23)
+.. list-table:: Macro power in the sign-off power run (run 25)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -657,21 +660,70 @@ each of the nine macros:
 
 The specification's figure is meant as each macro's whole power, and the SRAM view adds its own
 on top, so the analysis charges every macro 1.9 to 2.4 times the specification's figure. The
-standard cells draw the other 19.5 mW, of which the clock network takes 7.33 mW against
-11.54 mW in release 1.1, whose tree the tool's builder made with 2,085 buffers and 191 delay
-buffers. ``make signoff`` writes the clock network's power by kind of cell to
+standard cells draw the other 20.2 mW, of which the clock network takes 7.95 mW, against
+7.33 mW in release 1.2 and 11.54 mW in release 1.1. The ungated leaves that the spare
+flip-flops brought, and the tree levels above them, draw 0.65 mW more than in release 1.2, and
+the gated branches 0.03 mW less. The spare cells' own power is in the register and logic
+groups, and the decap's leakage is not counted, since the kit's Liberty has no decap cell. ``make signoff`` writes the clock network's power by kind of cell to
 ``build/make_signoff/clock_power.txt``. At the specification's macro power the block would draw
 about 39.5 mW.
 
 The static IR drop must stay within 3% per rail inside the block. That is the block's share of
 the chip's budget, because the drop in your grid up to the feed points adds to it. On the
-routed layout of run 23, at 64.86 mW, the worst static drop is 2.57% (18 mV) on VDD, at ``u_gain0.u_highlight_table.u_ram`` (35.476, 152.928 um), and
-2.33% (16.3 mV) on VSS, at ``clktree_5_11`` (28.566, 153.36 um). Release 1.1 gave 2.77% and 2.53% at 69.2 mW, with its VSS hot
-spot at the latency balancer's delay buffer ``delaybuf_46_clk``, which the new tree does not
-have. The analysis charges the curve tables 4.82 mW each against the specification's 2 mW, so
+routed layout of run 25, at 65.62 mW, the worst static drop is 2.59% (18.1 mV) on VDD, at
+``u_gain0.u_highlight_table.u_ram`` (35.476, 152.928 um), and 2.27% (15.9 mV) on VSS, at
+``u_gain0.u_shadow_table.u_ram`` (63.844, 152.544 um). Release 1.2 gave 2.57% and 2.33% at
+64.86 mW, with its VSS hot spot at the clock tap ``clktree_5_11``. The static analysis does not
+see the decap's charge, which only damps dynamic drop. The analysis charges the curve tables 4.82 mW each against the specification's 2 mW, so
 the figures are conservative for the specification's power, but a run at the specification's
 macro power alone has not been made. The fakeram views are typical only, so every power and
 IR-drop figure here is an estimate.
+
+Spare cells and decap
+---------------------
+
+From release 1.3 the base layers hold spare cell groups and decap, so that a late functional fix
+can be made in the metal layers alone. The specification's section Spare cells and decoupling
+gives the plan, and ``scripts/check_spares.tcl`` measures the final database in ``make signoff``.
+In run 25:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release 1.3
+   * - Spare groups
+     - 62 groups of 21 LVT cells in two abutting rows, FIRM at fixed sites
+   * - One group
+     - 2 SDFHx1, 2 INVx2, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO21x1,
+       OA21x2, AO22x1 (the mux), XOR2x2, XNOR2x2, BUFx2, BUFx4f and 2 TIELOx1
+   * - Reach
+     - Every site of the rows within 21.60 um of a full group (target 25 um)
+   * - Area
+     - 1,302 cells, 163.6 um2, 1.53% of the 10,691 um2 of logic cells (target 1% to 3%)
+   * - Names
+     - ``spare_gNN_KIND_RC``, ties ``spare_gNN_TIELOx1_*`` on nets ``spare_gNN_tie0`` and ``_tie1``
+   * - Decap
+     - 62,886 cells (12,619 um2, 93.0% of the filled area) in every gap of four sites or more, and
+       45,825 plain fillers in runs of one to three sites
+
+Every spare input except the flip-flops' clocks is tied low through a tie cell of its group,
+and every output is open. The spare flip-flops are clocked from ungated leaves of ``clk``, so
+they are part of the tree's figures in the clock section, and they stay off the scan chains.
+The tie cells, their nets and the logic spares carry a do-not-touch mark, which a metal-only
+change must clear before it rewires them. The decap cells join VDD and VSS by abutment and are
+left out of the netlists; the kit's Liberty has no decap cell, so the power figures do not
+count their leakage.
+
+A metal-only change starts from ``build/korat_shr/7_eco.odb`` of the release commit, which
+``make`` rebuilds byte for byte (two builds of release 1.3 compared equal, run record *Run 25:
+release 1.3*). Its steps are given in the specification, section Spare cells and decoupling:
+the RTL patch in ``eco/``, the patched synthesis, spares chosen within reach, a scripted stage
+that rewires them and reroutes the touched nets without moving a cell, and a sign-off
+configuration of its own with a ``[frozen]`` table that keeps the base layers. A fix needs
+about 100 ps of setup slack at SS on its path (50 ps with a group within 10 um); the worst slack
+of each unit is listed in the specification.
 
 Power-grid tracks
 -----------------
@@ -742,14 +794,14 @@ routed over the block on M1 to M7.
 What is still open
 ------------------
 
-Run 23's ``make signoff`` passes its own checks of SLVT share, strap share, starting
+Run 25's ``make signoff`` passes its own checks of SLVT share, strap share, starting
 utilization, GDS layers, scan shift, four-state reset, log2 widths, floorplan, slew at every
-pin of the clock networks, clock network power and the release targets, and it builds the
-hand-off set. SLVT takes 9.2% of the 76,544 logic cells, the straps 14.3% of the M6 and 6.7% of
-the M7 tracks, and the cells, taps and macros fill 55.3% of the core, after 50.8% at the start.
-On the same layout every item that the sign-off command measures is within its limit, in
-timing, clock skew and slew, power, IR drop, routing, DRC, LVS, equivalence, benches, coverage
-and mutants, and it gives SIGNOFF PASS. These items stay open.
+pin of the clock networks, clock network power, spare cells and fill, and the release targets,
+and it builds the hand-off set. SLVT takes 9.0% of the 78,066 logic cells, the straps 14.3% of
+the M6 and 6.7% of the M7 tracks, and the cells, taps and macros fill 55.8% of the core, after
+50.8% at the start. On the same layout every item that the sign-off command measures is within
+its limit, in timing, clock skew and slew, power, IR drop, routing, DRC, LVS, equivalence,
+benches, coverage and mutants, and it gives SIGNOFF PASS. These items stay open.
 
 .. list-table::
    :header-rows: 1
@@ -763,17 +815,26 @@ and mutants, and it gives SIGNOFF PASS. These items stay open.
        and the GDS holds them as empty cells, which you replace with the SRAM layouts of your
        chip. Power, IR drop and timing through them are estimates.
    * - Mutants
-     - Three mutants of the RTL survive the benches (28 of 30 and 19 of 20 caught in run 23's
+     - Three mutants of the RTL survive the benches (28 of 30 and 19 of 20 caught in run 25's
        sign-off). No legal stimulus reaches the first two while the rules above hold, and the
        third changes a flag only outside a frame, where it is masked (the specification,
        section Surviving mutants).
    * - Hold margin
-     - Hold at FF is +3.9 ps inside the block, less than the 4 to 6 ps by which flat timing at
-       the chip has read a block's hold worse than the block alone. Time hold flat at the chip
-       with the block's netlist and parasitics.
+     - Hold at FF is +9.9 ps inside the block, above the 4 to 6 ps by which flat timing at the
+       chip has read a block's hold worse than the block alone. Time hold flat at the chip with
+       the block's netlist and parasitics.
+   * - Clock network power
+     - 7.95 mW, 0.05 mW below the limit of 8.0 mW, after the spare flip-flops' own leaves.
    * - Clock tree
-     - The ``clk`` tree has one buffer for every 6.4 registers and a mean insertion of 465 ps at
-       SS, 70 ps more than release 1.1's. Its trunk and upper levels have no non-default rule.
+     - The ``clk`` tree has one buffer for every 6.1 registers and a mean insertion of 467 ps at
+       SS. Its trunk and upper levels have no non-default rule.
+   * - Metal-only changes
+     - A fix from spares needs about 100 ps of setup slack at SS on its path (50 ps with a group
+       within 10 um), which the lanes, the fetch unit and the gain limiter lack at their worst
+       registers. No spare flip-flop is on ``rng_clk``. No metal-only change has been made yet,
+       so its steps and the frozen-layer check are untested on a change.
+   * - Decap
+     - Neither the decap's leakage nor its capacitance is in the power or timing views.
    * - Instance count
-     - The block places 76,544 cells in run 23, above the estimate of about 50,000, at the
-       narrowest log-luma width.
+     - The block places 78,066 cells in run 25, 1,302 of them spares, above the estimate of
+       about 50,000, at the narrowest log-luma width.

@@ -1022,7 +1022,8 @@ the two lanes share the rest of the core equally.
        where this zone meets lane 0.
    * - Ring
      - 10 um
-     - Ring node, register file, reset synchronizers
+     - Ring node, reset synchronizers. The register file's registers are placed near the units
+       that they set.
 
 The grid zone holds the 166.6 um level-1 banks with about 1.7 um above and below them. Side by side,
 the two banks take 40.66 um of the 95.04 um width, which leaves a channel of 54.38 um, or
@@ -1230,6 +1231,253 @@ on M5 before routing. No non-default rule is applied. The router still takes par
 clock net on M2 and M3, so on the routed layout the ECO stage gives every group of
 clock-network pins that reads over 50 ps of slew at SS a BUFx12f repeater halfway from the
 net's driver, before it repairs hold.
+
+Spare cells and decoupling
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the base layers hold spare cell groups and decap, so that a late functional fix
+can be made in the metal layers alone. ``flow/3_spares.tcl`` places the groups at fixed sites
+after scan replacement and before global placement (``flow/spares.tcl`` holds the group and
+the placement), and ``flow/fill.tcl`` gives the fill of ``flow/5_route.tcl`` and
+``flow/7_eco.tcl``. ``scripts/check_spares.tcl`` measures both on the final database in
+``make signoff``.
+
+**Survey.** ``scripts/spare_survey.tcl`` on release 1.2's final database (the layout of run
+record *Run 23: release 1.2*) gave the free row area and the filler gaps below. Free area is
+the row area without standard cells; fillers count as free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region
+     - Rows (um2)
+     - Cells (um2)
+     - Free (%)
+   * - Ring zone
+     - 925
+     - 60
+     - 93.6
+   * - Grid channel, between and around the level-2 banks and the accumulator
+     - 6,808
+     - 2,868
+     - 57.9
+   * - Lane 0, level with the tables
+     - 3,222
+     - 1,969
+     - 38.9
+   * - Lane 0, rest of the lane
+     - 5,127
+     - 2,977
+     - 41.9
+   * - Lane 1, level with the tables
+     - 3,241
+     - 1,341
+     - 58.6
+   * - Lane 1, rest of the lane
+     - 5,126
+     - 1,470
+     - 71.3
+   * - Core
+     - 24,449
+     - 10,684
+     - 56.3
+
+The 49,418 filler gaps hold 13,765 um2: 13,423 gaps of one to three sites (368 um2), which no
+decap fits, and 35,995 gaps of four sites or more (13,397 um2). The logic is 70% RVT, 20% LVT
+and 9% SLVT by count. Every register is an LVT SDFHx1 and every clock gate an RVT ICGx2. The
+kinds that synthesis and repair use most are BUFx2, XNOR2x2, INVx1, AO21x1, NOR2x1, MAJx2,
+AND2x2, OA21x2, NAND2x1 and XOR2x2. The gain limiter adds AO221x1 and AO32x1, and the register
+file is mostly NAND2x1, OA211x2 and AND3x1.
+
+**Typical late fixes.** They come from the RTL of the units that a change of the tuning or of
+the register map touches:
+
+- a changed compare or clamp in the gain limiter: a few XOR or XNOR gates for an equality
+  term, or one AOI or OAI and an inverter for a changed bound, and an AO22 with an inverter as
+  a two-way select;
+- one more qualifying term on a register-file write: a NAND2 or NOR2 and an inverter on the
+  write enable;
+- a changed reset value: the synchronous reset of a bit turns from an AND into an OR (a NAND2
+  or NOR2 with an inverter);
+- one more register stage on a status bit: one flip-flop and a buffer.
+
+**One group.** Two abutting rows, 4.968 um wide (9.774 um of cells, 2.64 um2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Cell
+     - Count
+     - Use
+   * - SDFHx1
+     - 2
+     - The only flip-flop of the design: a pipeline stage, a status or a changed register bit
+   * - INVx2
+     - 2
+     - Polarity, and the select's inverse for the mux
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - Qualifying terms, reset values
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - Compares and bounds, two-level logic in one stage
+   * - AO21x1, OA21x2
+     - 1 each
+     - The design's most used complex gates, non-inverting
+   * - AO22x1
+     - 1
+     - A two-way mux with one inverter; the kit has no mux cell
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - Equality and parity terms
+   * - BUFx2, BUFx4f
+     - 1 each
+     - A longer wire, or hold delay on a new short path
+   * - TIELOx1
+     - 2
+     - Drive every other input of the group, at most 23 each
+
+Every cell is LVT, the flavour of every register and faster than the RVT of most of the logic.
+SLVT is left to timing repair, so the groups lower the SLVT share by count rather than raise
+it. The threshold implant is a base layer, so a metal-only change cannot swap a spare's flavour.
+
+**Spread.** The groups lie on a lattice of five columns 19.0 um apart and 16 lines 23.8 um
+apart over the core, each point moved to the nearest two free rows within 4 um. Points inside
+a macro or its halo have no such rows and are left out. A group is then added at the worst row
+site, sampled every 1 um, until every sampled site lies within 23 um of a group, which leaves
+room for the distance between samples within the target of 25 um. On the placed design of
+release 1.3 this gives 62 groups, 61 on the lattice and one added for reach: 21 in lane 0 (7
+level with the tables), 19 in lane 1 (9 level with the tables), 20 in the grid channel around
+the level-2 banks and the accumulator, and 2 in the ring zone (``scripts/spare_survey.tcl``).
+No row site is without a group within reach, and no group stands where there is no row. The
+groups are placed FIRM before global placement, so the placer and the detailed placer work
+around them.
+
+**Timing of a fix.** A fix made from spares adds the detour to a group and back, up to 50 um
+of wire, and the delay of x1 spare cells. Worked through with the kit's tables (design review
+row S1), a changed bound with a select, made from an AOI21, an INVx2 and an AO22 in a group
+25 um away, adds about 130 ps at SS, or 74 to 96 ps net of the gate that it replaces, and about
+40 to 60 ps net with the group within 10 um (estimated). A fix therefore needs about 100 ps of
+setup slack at SS on its path, or about 50 ps with a group within 10 um. A fix on a path with
+less, or a change to every bit of a datapath word, such as 16 selects on the gain word where
+about 4 AO22 and 8 XOR or XNOR lie within reach of one point, needs a base-layer change. The
+worst setup slack at SS of each unit's registers on the layout of release 1.3
+(``scripts/unit_slack.tcl`` with the flow's extraction, run record *Run 24: spare cells and
+decap*) is below. The last column holds the unit's worst register to those needs, and paths of
+a unit with more slack than its worst can take a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Unit
+     - Registers
+     - Worst slack (ps)
+     - A fix from spares
+   * - Input
+     - 247
+     - +94.0
+     - with a group within 10 um
+   * - Grid builder
+     - 727
+     - +56.8
+     - with a group within 10 um
+   * - Fetch
+     - 1,777
+     - +37.1
+     - only off its worst paths
+   * - Lane 0
+     - 2,043
+     - +21.7
+     - only off its worst paths
+   * - Lane 1
+     - 2,030
+     - +32.9
+     - only off its worst paths
+   * - Gain limiter
+     - 44
+     - +31.8
+     - only off its worst paths
+   * - Pixel delay lines
+     - 1,990
+     - +247.2
+     - on any path
+   * - Output
+     - 155
+     - +303.0
+     - on any path
+   * - Register file
+     - 364
+     - +106.9
+     - on any path
+   * - Ring and resets
+     - 151
+     - +579.0
+     - on any path
+
+**Ties and outputs.** Each input but the flip-flops' clocks is tied through one of the group's
+two TIELOx1, never to a rail, so that a metal-only change cuts one wire to free it. Outputs are
+left open. The tie cells, their nets and the logic spares are marked do-not-touch, so that
+repair neither buffers nor removes them.
+
+**Spare flip-flops.** Their clock pins are on ``clk`` before the tree is built, so the tree
+builder (section Tree structure) takes them with the ungated registers around them into leaves
+of at most 24 registers within 36 um. A metal-only change therefore needs no clock cell. They
+are counted in the tree's slew, insertion, port-register and power figures like any register.
+Most groups lie far from other ungated registers, so on the layout of run 24b the tree has 116
+ungated leaves against release 1.2's 60, and 28 stand-ins against 15. The clock network draws
+0.62 mW more, 7.95 mW against its limit of 8.0 mW, and the registers' clock pins 0.13 mW more.
+
+The spare flip-flops stay off the scan chains: D, SI and SE are tied low and QN is open, so no timed path
+starts or ends at them in ``func`` or ``shift``, and the chains keep their lengths and order.
+A fix that uses one and must be testable joins it to the nearest chain in metal: SE to
+``scan_en``, SI to the QN of a neighbour on the chain and its QN to that neighbour's successor,
+with the group's BUFx2 as hold delay on the short scan hop if shift hold needs it.
+
+**How sign-off sees them.** On a netlist with 80 spare groups added to release 1.2's final
+database (trial t13), ``signoff run --only structure,equiv,rtl`` passed structure (6 of 6) and
+equiv (6 of 6) with no ``[[allow]]`` entry. The structure check reported 0 unlisted constant
+outputs and 0 unlisted unread inputs with the spares in place, so the configuration gives no
+entry for them. The rtl check passed as well, with the same 410 of 29,816 compare points (the
+multipliers' products) resting on random cycles as in release 1.2. Both counted the registers
+of the design alone (equiv 9,528 of 9,528 registers), so the 160 spare flip-flops of that trial,
+which feed nothing, were not compared and raised no item.
+
+**Decap.** ``flow/fill.tcl`` lists DECAPx10, DECAPx6, DECAPx4, DECAPx2 and DECAPx1 before
+FILLER and FILLERxp5, each in the three flavours. The filler placer fills each gap with the
+widest cells that fit and with the flavour of its neighbours, so every gap of four sites or
+more takes decap and the plain fillers take what is left, one to three sites in each run.
+On release 1.3's layout this gives 62,886 decap cells (12,619 um2, 93.0% of the filled area)
+and 45,825 fillers, where release 1.2 had 485,142 fillers. The decap cells join VDD and VSS by
+abutment only. They have no signal pin and are left out of the netlists. The sign-off DRC and
+LVS of run 24b passed with them. The kit's Liberty has no decap cell, so ``power_mw`` counts
+neither their leakage nor their capacitance, and the static IR drop analysis does not see their
+charge. Both are listed as open in the README.
+
+**A metal-only change.** It starts from ``build/korat_shr/7_eco.odb`` of the release that
+holds the groups, rebuilt by ``make`` from the release commit:
+
+1. Write the RTL change as a patch in ``eco/`` that ``make`` applies to a copy of the RTL, so
+   that the release database still rebuilds, and run the bench and the formal checks on it.
+2. Synthesise the patched RTL (``make synth``) and compare its registers' fan-in cones with
+   the release netlist; registers keep their names, gates and nets do not. No tool computes
+   the patch: write it as a list of spare cells with their new connections, and of cells whose
+   outputs are cut from their loads.
+3. Choose spares within reach of the patched logic, from the groups nearest to it. Use a spare
+   buffer where a new net is long or a new short path needs hold delay.
+4. In a scripted stage after ``7_eco``: read the release database and the signed-off
+   parasitics, clear the do-not-touch mark of the chosen spares and their tie nets, move each
+   chosen spare input from its tie net to its new net, connect the spare outputs and cut the
+   replaced drivers. Then run ``global_route -start_incremental``, ``odb::dbWire_destroy`` on
+   every net whose pins changed, ``global_route -end_incremental`` and ``detailed_route``. No
+   cell is created, moved, resized or removed, and the fill stays.
+5. Sign off with a configuration of its own, with the same limits, ``files.synth`` set to the
+   patched synthesis and a ``[frozen]`` table whose start is the release database, with
+   ``keep = ["base_layers", "pins", "outline"]``. The used spares keep their places, so
+   base_layers needs no ``except`` entry for them. ``equiv`` then compares the patched layout
+   with the patched synthesis, and ``rtl`` with the patched RTL.
 
 Reference model
 ---------------

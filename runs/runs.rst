@@ -234,3 +234,30 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 19,974
+   * - 24a
+     - ``7886d77``
+     - 62 spare groups before placement and decap in the fill, routed and through the ECO (flow's extraction); sign-off stopped on the grid check, 2,356 spare supply pins on no net
+     - +21.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 20,164
+   * - 24b
+     - ``07b677e``
+     - the same with every spare on VDD and VSS, ``make signoff`` on that build and ``signoff run --record``: SIGNOFF PASS, every own check passed
+     - +21.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 20,164
+   * - 25
+     - ``e957600``
+     - release 1.3: ``make signoff`` from an empty build folder with spare groups and decap, SIGNOFF PASS, ``--release`` passes, and a second build of the commit equal byte for byte
+     - +21.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 20,164

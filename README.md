@@ -9,10 +9,10 @@ reduction on its east edge. It is programmed over the chip's register ring. The 
 flat level, `korat_shr`, on ASAP7 with the metal stack cut to M7, closed at 1.0 GHz at the slow
 corner, with nine SRAM macros.
 
-![Routed layout of release 1.2 (make image on the GDS of run 23)](runs/korat_shr_routed.png)
+![Routed layout of release 1.3 (make image on the GDS of run 25)](runs/korat_shr_routed.png)
 
-**Release 1.2 is signed off at commit `31c4c22`.** `make signoff` in a fresh clone of that
-commit with an empty build folder (run 23, 8 threads, 1 h 45 min 53 s, peak 13.3 GB) gives `SIGNOFF PASS
+**Release 1.3 is signed off at commit `e957600`.** `make signoff` in a fresh clone of that
+commit with an empty build folder (run 25, 8 threads, 1 h 39 min 47 s, peak 13.5 GB) gives `SIGNOFF PASS
 korat_shr: 30 passed; not applicable: frozen, antenna, levels, faults` and `make_signoff:
 PASS signed off, and every own check passed`, and `signoff run signoff/korat_shr.toml --release`
 gives the same verdict with nothing pending. Every figure in the table below comes from that
@@ -20,27 +20,101 @@ run.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 23 (`31c4c22`) | met |
-| Pixel latency | at most 32 cycles | 29, exact in every run | 23 (`31c4c22`) | met |
-| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +14.0 ps (func), +144.7 ps (shift), TNS 0 | 23 (`31c4c22`) | met |
-| Hold, every mode and corner | slack at least 0 | +3.9 ps (FF), +14.6 ps (TT), +23.9 ps (SS) | 23 (`31c4c22`) | met |
-| Clock-pin slew at TT | at most 60 ps | 25.6 ps (31.1 ps at SS); every pin of the tree at most 42.9 ps at TT | 23 (`31c4c22`) | met |
-| Port registers from the mean clock arrival | at most 50 ps | 36.3 ps at SS, 29.6 ps at TT, 26.0 ps at FF, none of 217 over | 23 (`31c4c22`) | met |
-| Port buffers | a buffer at every port | every port, placed before global placement | 23 (`31c4c22`) | met |
-| SLVT share | at most 25% of instances | 9.2% | 23 (`31c4c22`) | met |
-| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.57% VDD (18 mV), 2.33% VSS at 64.9 mW, an estimate | 23 (`31c4c22`) | met |
-| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 23 (`31c4c22`) | met |
-| Routing layers | M1 to M7, no shape above M7 | none above M7 in the GDS | 23 (`31c4c22`) | met |
-| DRC and LVS | no class beyond a stock block's | pass | 23 (`31c4c22`) | met |
-| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um (38,202 um2), 50.8% at the start | 23 (`31c4c22`) | met |
-| Placed instances | about 50,000 | 76,544 logic cells at LOG_BITS 10, the narrowest width | 23 (`31c4c22`) | above the estimate |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.3% | 23 (`31c4c22`) | met |
-| log2 of luma | monotonic at every LOG_BITS from 10 to 13 | monotonic and equal to the model at 10 to 13 (`tests/log2_widths.py`) | 23 (`31c4c22`) | met |
+| Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 25 (`e957600`) | met |
+| Pixel latency | at most 32 cycles | 29, exact in every run | 25 (`e957600`) | met |
+| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +21.7 ps (func), +125.9 ps (shift), TNS 0 | 25 (`e957600`) | met |
+| Hold, every mode and corner | slack at least 0 | +9.9 ps (FF), +17.8 ps (TT), +30.4 ps (SS) | 25 (`e957600`) | met |
+| Clock-pin slew at TT | at most 60 ps | 21.9 ps (30.4 ps at SS); every pin of the tree at most 48.4 ps at TT | 25 (`e957600`) | met |
+| Port registers from the mean clock arrival | at most 50 ps | 42.4 ps at SS, 36.7 ps at TT, 33.7 ps at FF, none of 217 over | 25 (`e957600`) | met |
+| Port buffers | a buffer at every port | every port, placed before global placement | 25 (`e957600`) | met |
+| SLVT share | at most 25% of instances | 9.0% | 25 (`e957600`) | met |
+| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.59% VDD (18.1 mV), 2.27% VSS at 65.6 mW, an estimate | 25 (`e957600`) | met |
+| Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 25 (`e957600`) | met |
+| Routing layers | M1 to M7, no shape above M7 | none above M7 in the GDS | 25 (`e957600`) | met |
+| DRC and LVS | no class beyond a stock block's | pass, with the decap cells | 25 (`e957600`) | met |
+| Outline | 4:1, long edges west and east, 52% start | core 95.04 x 380.16 um, die 99.36 x 384.48 um (38,202 um2), 50.8% at the start | 25 (`e957600`) | met |
+| Placed instances | about 50,000 | 78,066 logic cells at LOG_BITS 10, the narrowest width, 1,302 of them spares | 25 (`e957600`) | above the estimate |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 28 of 30, 19 of 20; 99.8% and 98.3% | 25 (`e957600`) | met |
+| log2 of luma | monotonic at every LOG_BITS from 10 to 13 | monotonic and equal to the model at 10 to 13 (`tests/log2_widths.py`) | 25 (`e957600`) | met |
 
 Where the sign-off command is not the judge (SLVT share, strap share, starting utilization, GDS
 layers, scan shift, four-state reset, log2 at every LOG_BITS, slew at every pin of the clock
-networks, the release targets below), the project's own scripts in `scripts/` and `tests/`
-measure the figure, and `make signoff` runs them after the command.
+networks, the spare cells and fill, the release targets below), the project's own scripts in
+`scripts/` and `tests/` measure the figure, and `make signoff` runs them after the command.
+
+## Release 1.3
+
+Release 1.3 is commit `e957600`. It adds spare cell groups and decap to the base layers, so
+that the next functional fix to this block can be made in the metal layers alone. The RTL is
+release 1.2's, and the synthesized, floorplanned and scan-replaced databases equal release 1.2's
+byte for byte. `flow/3_spares.tcl` places the spare groups at fixed sites before global placement,
+and `flow/fill.tcl` fills every row gap of four sites or more with decap and the rest with plain
+fillers. The specification gives the plan in section Spare cells and decoupling, and the design
+review its findings (rows S1 to S9). Run records: `runs/24_spare_cells_decap.rst` (the builds
+that decided the flow) and `runs/25_release_1_3.rst` (the release run).
+
+These are the release's own targets. `scripts/check_spares.tcl` measures the spares and the fill
+on the final database in `make signoff`, and `scripts/check_release.py` holds its lines with
+release 1.2's targets.
+
+| Target of release 1.3 | Release 1.2 (run 23) | Release 1.3 (run 25) | Status |
+|---|---|---|---|
+| Every site of the rows within 25 um (Manhattan) of a full spare group | no spares | 21.60 um | met |
+| Spare cells 1% to 3% of the logic cell area | no spares | 1.53% (163.6 of 10,691.0 um2) | met |
+| Decap in every gap where one fits, fillers only in the rest | fillers only | 62,886 decap cells, 93.0% of the filled area; no filler run as wide as a DECAPx1 | met |
+| Clock-network power at most 8.0 mW | 7.33 mW | 7.95 mW | met, 0.05 mW below the limit |
+| `power_mw` at most 66.0 mW | 64.86 mW | 65.62 mW | met |
+| Setup at SS in `func` at least +11.6 ps | +14.0 ps | +21.7 ps | met |
+| Hold at least 0 in every mode and corner | +3.9 ps (FF) | +9.9 ps (FF) | met |
+
+| Figure | Release 1.2 (run 23) | Release 1.3 (run 25) |
+|---|---|---|
+| Placed logic cells (sign-off count) | 76,544 | 78,066 |
+| Spare groups and cells | none | 62 groups, 1,302 cells (124 each of SDFHx1, INVx2, NAND2x1, NOR2x1 and TIELOx1, 62 of each other kind) |
+| Decap cells and plain fillers | 0 and 485,142 | 62,886 (12,619 um2) and 45,825 |
+| Cell area and utilization of the core (sign-off) | 10,501 um2, 55.3% | 10,691 um2, 55.8% |
+| Power: total, clock network, registers, other logic, macros | 64.86, 7.33, 8.15, 4.01 and 45.37 mW | 65.62, 7.95, 8.31, 4.00 and 45.37 mW |
+| Clock buffers | 1,479 | 1,582 (658 BUFx12f, 597 BUFx6f, 95 BUFx24, 157 BUFx4f, 47 BUFx16f, 28 BUFx2) |
+| Static IR drop, VDD and VSS | 2.57% and 2.33% | 2.59% and 2.27% |
+| Setup at SS, `func` and `shift` | +14.0 and +144.7 ps | +21.7 and +125.9 ps |
+| Hold at FF, TT and SS | +3.9, +14.6 and +23.9 ps | +9.9, +17.8 and +30.4 ps |
+| Clock-pin slew at TT and SS; every pin of the clock networks at TT | 25.6 and 31.1 ps; 42.9 ps | 21.9 and 30.4 ps; 48.4 ps (at the ECO clock repeater eco_clock_13486/A) |
+| Worst port register from the mean at SS | 36.3 ps | 42.4 ps |
+| Hold cells added by the ECO, and hold buffers in the netlist | 51 (and 3 clock repeaters), 6,519 | 75 (and 4 clock repeaters), 6,625 |
+| SLVT share | 9.2% | 9.0% |
+
+![Spare groups (red, grown by 2 um to show) and macros of release 1.3 (make spare_image on run 25's database)](runs/korat_shr_spares.png)
+
+Run 25:
+
+- Build and sign-off: `make signoff` in a fresh clone of `e957600` with an empty build folder,
+  8 threads, from 19:07 to 20:47 UTC. Every stage and own check passed, the new `spares`
+  check (`scripts/check_spares.tcl`) among them.
+- Release bars: `signoff run signoff/korat_shr.toml --release` on that build at `e957600`,
+  with nothing pending and an `--out` folder of its own, gave the same verdict line, and its
+  report held `"release": true`.
+- Two builds: a second fresh clone of `e957600` built to the views with `make eco views`
+  (8 threads) beside run 25. The synthesized to ECO databases (`1_synth` to `7_eco`), the ECO netlist and
+  DEF, and the abstract, Liberty, netlist and SDC views equal run 25's byte for byte (`cmp`). The
+  SPEF views and the GDS differ only in their date stamps, and the synthesized Verilog in the
+  checkout's folder name in its source attributes.
+- CI: a dry run of `.ci/run` in a fresh clone of `07b677e`, whose scripts and settings are
+  `e957600`'s, with `env -i`, an empty home folder and 6 threads, passed in 27 min 28 s.
+- Faults: `make faults` on run 24b's build, whose layout and netlist are run 25's: 22 caught, 0 missed.
+- Not checked: a metal-only change (none has been made), the sign-off command's fault cases
+  (the configuration lists none), antenna rules (the kit has none) and the frozen check
+  (nothing is frozen).
+
+The next change to this block is to be made in metal only, on this base. It starts from
+`build/korat_shr/7_eco.odb` as `make eco` rebuilds it from `e957600` (SHA-256 `a4119612f991...`), and
+follows the steps of the specification, section Spare cells and decoupling: the RTL patch in
+`eco/`, the patched synthesis, spares within reach, a scripted stage that rewires them and
+reroutes only the touched nets, and a sign-off configuration of its own with a `[frozen]`
+table that keeps `base_layers`, `pins` and `outline`.
+
+To rebuild release 1.2, check out commit `31c4c22` in a fresh clone and run `make signoff` with
+an empty build folder; run 23 did so in 1 h 45 min 53 s with 8 threads. Release 1.1 is commit
+`e845939` in the same way (run 21, 1 h 59 min).
 
 ## Release 1.2
 
@@ -204,8 +278,9 @@ mutants, the four-state reset simulation, the log2 simulation at every LOG_BITS,
 ring at the edges of the clock-ratio window, the proofs of the two integration rules
 (specification, section Integration rules), synthesis and the flow through global placement
 and scan stitching, the early sign-off run on the placed database, and the floorplan and scan
-check. A dry run of `.ci/run` in a fresh clone of commit `31c4c22` with an empty home folder and
-6 threads passed in 30 min 53 s, beside run 23's build.
+check. A dry run of `.ci/run` in a fresh clone of commit `07b677e`, whose scripts and settings
+are those of release 1.3, with an empty home folder and 6 threads passed in 27 min 28 s, beside
+run 24b's build.
 
 To build every view for chip integration, run `make handoff`. It builds whatever is out of date
 and gathers the set in `build/korat_shr/handoff/` with a manifest. The integration notes
@@ -214,9 +289,9 @@ describe each file.
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist `build/korat_shr/1_synth.odb` |
-| `make place` | port buffers, placement and scan stitching, `build/korat_shr/3_stitch.odb` |
+| `make place` | spare cell groups at fixed sites, port buffers, placement and scan stitching, `build/korat_shr/3_stitch.odb` |
 | `make cts` | clock tree (an H-tree to 32 taps, four stages below each tap) and timing repair, `build/korat_shr/4_cts.odb` |
-| `make final` | routing, fill, extraction and the GDS `build/korat_shr/6_final.gds` |
+| `make final` | routing, decap and fill, extraction and the GDS `build/korat_shr/6_final.gds` |
 | `make eco` | repeaters for slow clock-network pins, hold repair and a last setup repair on the routed database, `build/korat_shr/7_eco.gds` |
 | `make views` | LEF, Liberty of both modes at SS and FF, SPEF, netlist and SDC of both modes (the LEF and Liberty of the signed-off layout are also committed in `views/`) |
 | `make handoff` | the whole hand-off set in one folder, with the stack script, strap report and pin list |
@@ -225,7 +300,7 @@ describe each file.
 | `make image`, `make congestion` | layout picture of the ECO layout, global-route congestion picture |
 | `make clock_ratio` | the ring, table and reset runs of the bench at four ratios inside the clock-ratio window, a sweep of both resets at both ends, and one run beyond each end that must fail (`build/clock_ratio/`) |
 | `make formal` | proofs of the line-write spacing and clock ratio rules on the grid builder and the register file (SymbiYosys, `build/formal/`) |
-| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (20 caught, 0 missed (run 22b's build, whose layout equals run 23's)) |
+| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (22 caught, 0 missed on run 24b's build) |
 | `make signoff` | every result that is out of date, the full sign-off, the own checks and the hand-off set |
 
 A stage is redone when the content of its scripts, settings or RTL changes, or of those of an
@@ -275,26 +350,38 @@ Every figure here comes from runs with 8 threads.
   so they are estimates. The sign-off power adds the specification's per-macro power to the
   macro models' own (45.4 mW for the macros against the specification's 20 mW), so the IR drop
   is conservative by that difference.
-- The placed count, 76,544, lies above the estimate of 50,000 at every legal LOG_BITS.
+- The placed count, 78,066 with 1,302 spare cells, lies above the estimate of 50,000 at every
+  legal LOG_BITS.
 - The fakeram macros are empty cells in the GDS.
 - Antenna rules are not checked, because the kit has none.
 - The clock insertion lines of `scripts/check_targets.tcl` are a report with no limit, because
   the specification sets none.
-- The `clk` tree of release 1.2 has one buffer for every 6.4 registers, not 15 to 30. Every
-  register sees four stages below the top tree, so a small gate still has a buffer beside it, a
-  driver and a leaf: the 442 BUFx6f of those branches draw 0.91 mW. The insertion is longer
-  than release 1.1's (465 ps against 395 ps at SS), because the H-tree from the centre
-  and the four stages below it are deeper than the old gated trees; it costs no setup, which
-  rose to +14.0 ps.
+- The clock network draws 7.95 mW, 0.05 mW below its limit of 8.0 mW. The spare flip-flops lie
+  far from the other ungated registers, so the tree gave most groups a leaf of its own below a
+  stand-in (116 ungated leaves against 60 in release 1.2, 28 stand-ins against 15). That costs
+  0.62 mW in the clock network, and the registers' clock pins draw 0.13 mW more. Sharing leaves between
+  neighbouring groups, or hanging the spares on existing ungated leaves, was not tried.
+- A fix made from spares needs about 100 ps of setup slack at SS on its path, or 50 ps with a
+  group within 10 um (design review, row S1). The lanes, the fetch unit and the gain limiter
+  have less at their worst registers (+21.7 to +37.1 ps), so a fix on those paths needs a
+  base-layer change, as does a change to every bit of a datapath word (row S2).
+- No spare flip-flop is on `rng_clk`, so a fix in the ring node that needs a register is beyond
+  a metal-only change (row S5). The spare flip-flops are off the scan chains, and a fix that
+  joins one to a chain must time its two new scan hops in `shift` (row S4).
+- No metal-only change has been made, so the steps of the specification, the `[frozen]` table
+  with `base_layers` and the clearing of the do-not-touch marks are untested on a change (row
+  S8).
+- The kit's Liberty has no decap cell, so `power_mw` counts neither the decap's leakage nor its
+  capacitance, and the static IR drop does not see its charge.
+- The `clk` tree has one buffer for every 6.1 registers, not 15 to 30. Every register sees four
+  stages below the top tree, so a small gate still has a buffer beside it, a driver and a leaf:
+  the 441 BUFx6f of those branches draw 0.94 mW. The insertion is 467 ps at SS, against 395 ps
+  in release 1.1.
 - The register file's 364 ungated registers hold their value at every clock edge of the
-  workload. Gating them would save about 0.7 mW; the RTL was not changed, because the tree alone
-  meets the targets.
+  workload. Gating them would save about 0.7 mW; the RTL was not changed.
 - The trunk and the upper levels of the H-tree have no non-default rule, so coupling on them is
   not guarded (design review, row C9).
-- Hold at FF is +3.9 ps after the ECO, less than release 1.1's +8.8 ps. The integration
-  notes ask for 4 to 6 ps of hold margin inside a block for flat chip timing.
-- `make faults` on the release 1.2 build: 20 caught, 0 missed (run 22b's build, whose layout equals run 23's). It covers `make clock_ratio` (ring node
-  fields reloaded while an access is outstanding), `make formal` (cell span closed every 32
-  pairs, line-write spacing proof at LOG_BITS 10 only), the slew at every pin of the clock
-  networks (a weakened tap) and the release targets (a raised clock power in a copy of the
-  sign-off report).
+- `make faults` on run 24b's build, whose layout is release 1.3's: 22 caught, 0 missed. It covers
+  the spare check (a spare input moved to VSS, and the group in the south-west corner removed),
+  `make clock_ratio`, `make formal`, the slew at every pin of the clock networks and the release
+  targets.
