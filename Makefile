@@ -36,14 +36,15 @@ STAGE_ENV = PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$
 # rewritten only when that hash changes, so a stage is redone when the content of an input
 # changes and not when only its date does. A new stamp is dated 1970 so that results built
 # before it existed are kept. Paths in a stamp count from the checkout and the build folder, so
-# that a build folder serves a checkout at another path.
+# that a build folder serves a checkout at another path. Each run writes its own temporary file,
+# so that two makes on one build folder can check a stamp at the same time.
 STAMP_DIR := $(BUILD_DIR)/stamps
 
 define stamp
-	@set -o pipefail; mkdir -p $(dir $@); { echo '$(2)'; sha256sum $(1) | sed 's|  $(BUILD_DIR)/|  build/|; s|  $(PROJECT_DIR)/|  |'; } | sha256sum > $@.new
-	@if [ ! -e $@ ]; then mv $@.new $@; touch -d @0 $@; \
-	elif cmp -s $@.new $@; then rm $@.new; \
-	else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+	@set -o pipefail; mkdir -p $(dir $@); { echo '$(2)'; sha256sum $(1) | sed 's|  $(BUILD_DIR)/|  build/|; s|  $(PROJECT_DIR)/|  |'; } | sha256sum > $@.new.$$$$; \
+	if [ ! -e $@ ]; then touch -d @0 $@.new.$$$$; mv $@.new.$$$$ $@; \
+	elif cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; \
+	else mv $@.new.$$$$ $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 FORCE:
@@ -249,10 +250,15 @@ clean_backend:
 
 # Continuous integration: function checks, reset simulation, log2 widths, clock ratio, proofs, flow through placement, early sign-off
 .PHONY: ci function x_reset log2_widths clock_ratio formal early
-ci: function x_reset log2_widths clock_ratio formal place early check_floorplan
+ci: function rev1_function x_reset log2_widths clock_ratio formal place early check_floorplan
 
 function:
 	signoff run signoff/korat_shr.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
+
+# The change's patched sources: its bench, against the patched RTL and model
+.PHONY: rev1_function
+rev1_function: rev1_src
+	signoff run signoff/korat_shr_rev1.toml --only lock,design,bench --out $(BUILD_DIR)/ci/rev1_function
 
 x_reset:
 	tests/x_reset.sh
@@ -271,3 +277,145 @@ formal:
 
 early: $(DESIGN_DIR)/3_stitch.odb
 	signoff run signoff/korat_shr.toml --early $(DESIGN_DIR)/3_stitch.odb
+
+# Release 1.4: register map revision 1, a change in metal only on release 1.3's base layers
+# eco/rev1.patch changes the RTL, the model and the bench. It is applied to a copy of the
+# sources in the build folder, so that the frozen design stays as it is, and a patch that does
+# not apply stops the build.
+REV1_PATCH  := eco/rev1.patch
+REV1_DIR    := $(BUILD_DIR)/rev1
+REV1_SRC    := $(REV1_DIR)/src
+REV1_DESIGN := $(REV1_DIR)/korat_shr
+REV1_TREES  := rtl model tb tests sim
+REV1_RTL    := $(patsubst rtl/%,$(REV1_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: rev1_src rev1_synth
+rev1_src: $(REV1_SRC)/applied
+
+$(STAMP_DIR)/rev1_src: FORCE
+	$(call stamp,$(REV1_PATCH) $(sort $(shell find $(REV1_TREES) -type f)),)
+
+$(REV1_SRC)/applied: $(STAMP_DIR)/rev1_src
+	rm -rf $(REV1_SRC)
+	mkdir -p $(REV1_SRC)
+	cp -a $(REV1_TREES) $(REV1_SRC)/
+	patch -d $(REV1_SRC) -p1 -s --no-backup-if-mismatch -r - < $(REV1_PATCH)
+	sha256sum $(REV1_PATCH) > $@
+
+# Synthesis of the patched RTL with the release's script and settings
+REV1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	PROJECT_DIR=$(PROJECT_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	VERILOG_FILES="$(REV1_RTL)" \
+	WORK_HOME=$(REV1_DESIGN)/orfs \
+	RESULTS_DIR=$(REV1_DESIGN) \
+	LOG_DIR=$(REV1_DESIGN)/logs \
+	REPORTS_DIR=$(REV1_DESIGN)/reports \
+	OBJECTS_DIR=$(REV1_DESIGN)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+rev1_synth: $(REV1_DESIGN)/1_synth.odb
+
+$(STAMP_DIR)/rev1_synth: $(STAMP_DIR)/platform $(REV1_SRC)/applied FORCE
+	$(call stamp,$(STAMP_DIR)/platform flow/config.mk flow/korat_shr_func.sdc $(REV1_RTL),$(DONT_USE_CELLS))
+
+$(REV1_DESIGN)/1_synth.odb: $(STAMP_DIR)/rev1_synth | $(PLATFORM_LEF)
+	$(REV1_ORFS) clean_synth
+	$(REV1_ORFS) synth
+
+# Patch list: spares from eco/rev1_gates.txt on release 1.3's netlist, checked against the
+# patched synthesis by simulation
+REV1_START_SHA256 := $(word 1,$(file < eco/start.sha256))
+REV1_PATCH_LIST := $(REV1_DESIGN)/rev1_patch.tsv
+REV1_ENV = $(STAGE_ENV) START_DB=$(DESIGN_DIR)/7_eco.odb START_SHA256=$(REV1_START_SHA256) \
+	ECO_DIR=$(REV1_DESIGN) PATCH_LIST=$(REV1_PATCH_LIST)
+
+.PHONY: rev1_patch rev1_eco rev1_final rev1_views rev1_gds
+rev1_patch: $(REV1_PATCH_LIST)
+
+$(STAMP_DIR)/rev1_patch: FORCE | $(DESIGN_DIR)/7_eco.odb $(REV1_DESIGN)/1_synth.odb
+	$(call stamp,eco/rev1_gates.txt scripts/eco_patch.py $(DESIGN_DIR)/7_eco.v $(REV1_DESIGN)/1_2_yosys.v,)
+
+$(REV1_PATCH_LIST): $(STAMP_DIR)/rev1_patch
+	mkdir -p $(REV1_DESIGN)/logs
+	set -o pipefail; python3 scripts/eco_patch.py eco/rev1_gates.txt $(DESIGN_DIR)/7_eco.v $(REV1_DESIGN)/1_2_yosys.v \
+		--lib-dir $(PLATFORM_DIR)/lib/NLDM --ignore-port scan_out --out $@.new 2>&1 | tee $(REV1_DESIGN)/logs/rev1_patch.log
+	mv $@.new $@
+
+# Metal-only change on release 1.3's database: rewire the spares, route the changed nets on M1
+# to M4 with every other wire held, splice them into the patched layout and read it back
+rev1_eco: $(REV1_DESIGN)/8_metal.odb
+
+$(STAMP_DIR)/rev1_eco: FORCE | $(DESIGN_DIR)/7_eco.odb $(REV1_PATCH_LIST)
+	$(call stamp,$(DESIGN_DIR)/7_eco.odb $(REV1_PATCH_LIST) eco/start.sha256 flow/8_patch.tcl flow/8_route.py flow/splice_def.py flow/8_db.tcl,)
+
+$(REV1_DESIGN)/8_metal.odb: $(STAMP_DIR)/rev1_eco
+	mkdir -p $(REV1_DESIGN)/logs $(REV1_DESIGN)/reports
+	$(REV1_ENV) $(OPENROAD) -log $(REV1_DESIGN)/logs/8_patch.log flow/8_patch.tcl
+	$(REV1_ENV) /usr/bin/time -v -o $(REV1_DESIGN)/logs/8_route.time \
+		openroad -python -no_init -no_splash -exit -threads $(NUM_CORES) -log $(REV1_DESIGN)/logs/8_route.log flow/8_route.py
+	python3 flow/splice_def.py $(REV1_DESIGN)/8_patch.def $(REV1_DESIGN)/8_route_scratch.def \
+		$(REV1_DESIGN)/8_route_nets.txt $(REV1_DESIGN)/8_spliced.def
+	$(REV1_ENV) $(OPENROAD) -log $(REV1_DESIGN)/logs/8_db.log flow/8_db.tcl
+
+# Netlist, DEF, parasitics and timing of the change
+rev1_final: $(REV1_DESIGN)/8_metal.def
+
+$(STAMP_DIR)/rev1_final: FORCE | $(REV1_DESIGN)/8_metal.odb
+	$(call stamp,$(REV1_DESIGN)/8_metal.odb flow/8_final.tcl flow/load.tcl flow/corners.tcl flow/measure.tcl flow/fill.tcl flow/korat_shr_func.sdc,)
+
+$(REV1_DESIGN)/8_metal.def: $(STAMP_DIR)/rev1_final
+	$(STAGE_ENV) DESIGN_DIR=$(REV1_DESIGN) PATCH_LIST=$(REV1_PATCH_LIST) /usr/bin/time -v -o $(REV1_DESIGN)/logs/8_final.time \
+		$(OPENROAD) -log $(REV1_DESIGN)/logs/8_final.log flow/8_final.tcl
+	set -o pipefail; python3 scripts/check_held_wires.py $(DESIGN_DIR)/7_eco.def $@ $(REV1_PATCH_LIST) | tee $(REV1_DESIGN)/logs/held_wires.log
+
+# GDS of the change
+rev1_gds: $(REV1_DESIGN)/8_metal.gds
+
+$(STAMP_DIR)/rev1_gds: FORCE | $(REV1_DESIGN)/8_metal.def
+	$(call stamp,$(REV1_DESIGN)/8_metal.def flow/stream_gds.py,)
+
+$(REV1_DESIGN)/8_metal.gds: $(STAMP_DIR)/rev1_gds
+	klayout -zz -rd platform_dir=$(PLATFORM_DIR) -rd in_def=$(REV1_DESIGN)/8_metal.def -rd out_gds=$@ \
+		-rd top=korat_shr -r flow/stream_gds.py 2>&1 | tee $(REV1_DESIGN)/logs/8_gds.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/check_gds_layers.py $@ $(PLATFORM_DIR)
+
+# Hand-off views of the change
+REV1_VIEWS_DIR := $(REV1_DESIGN)/views
+REV1_VIEW_ENV = $(STAGE_ENV) DESIGN_DIR=$(REV1_DESIGN) VIEW_DB=$(REV1_DESIGN)/8_metal.odb
+REV1_VIEW_FILES = $(addprefix $(REV1_VIEWS_DIR)/,korat_shr.lef korat_shr_slow.spef korat_shr_fast.spef \
+	korat_shr_slow.lib korat_shr_fast.lib korat_shr_shift_slow.lib korat_shr_shift_fast.lib \
+	korat_shr.v korat_shr_func.sdc korat_shr_shift.sdc)
+rev1_views: $(REV1_VIEW_FILES)
+
+$(STAMP_DIR)/rev1_views: FORCE | $(REV1_DESIGN)/8_metal.def
+	$(call stamp,$(REV1_DESIGN)/8_metal.odb $(REV1_DESIGN)/8_metal.v flow/views.tcl flow/korat_shr_func.sdc flow/korat_shr_shift.sdc,)
+
+$(REV1_VIEWS_DIR)/korat_shr.lef: $(STAMP_DIR)/rev1_views
+	$(REV1_VIEW_ENV) VIEW=lef $(OPENROAD) -log $(REV1_DESIGN)/logs/view_lef.log flow/views.tcl
+
+$(REV1_VIEWS_DIR)/korat_shr_slow.spef $(REV1_VIEWS_DIR)/korat_shr_fast.spef &: $(STAMP_DIR)/rev1_views
+	$(REV1_VIEW_ENV) VIEW=spef $(OPENROAD) -log $(REV1_DESIGN)/logs/view_spef.log flow/views.tcl
+
+$(REV1_VIEWS_DIR)/korat_shr_%.lib: $(REV1_VIEWS_DIR)/korat_shr_%.spef
+	$(REV1_VIEW_ENV) VIEW=lib CORNER=$* $(OPENROAD) -log $(REV1_DESIGN)/logs/view_lib_$*.log flow/views.tcl
+
+$(REV1_VIEWS_DIR)/korat_shr_shift_%.lib: $(REV1_VIEWS_DIR)/korat_shr_%.spef
+	$(REV1_VIEW_ENV) VIEW=lib MODE=shift CORNER=$* $(OPENROAD) -log $(REV1_DESIGN)/logs/view_lib_shift_$*.log flow/views.tcl
+
+$(REV1_VIEWS_DIR)/korat_shr.v: $(STAMP_DIR)/rev1_views
+	mkdir -p $(REV1_VIEWS_DIR)
+	cp $(REV1_DESIGN)/8_metal.v $@
+
+$(REV1_VIEWS_DIR)/korat_shr_%.sdc: $(REV1_VIEWS_DIR)/korat_shr_slow.spef
+	$(REV1_VIEW_ENV) VIEW=sdc MODE=$* $(OPENROAD) -log $(REV1_DESIGN)/logs/view_sdc_$*.log flow/views.tcl
+
+# Hand-off set of the change
+.PHONY: rev1_handoff rev1_build
+rev1_handoff: $(REV1_VIEW_FILES) $(REV1_DESIGN)/8_metal.gds
+	DESIGN_DIR=$(REV1_DESIGN) HANDOFF_STAGE=8_metal NUM_CORES=$(NUM_CORES) scripts/handoff.sh
+
+# Every build step of the change, from the patched sources to its views
+rev1_build: rev1_src rev1_synth rev1_patch rev1_eco rev1_final rev1_gds rev1_views

@@ -237,7 +237,8 @@ changes nothing. A read of an unmapped address is answered with error and data 0
    * - 0x0000
      - ID
      - RO
-     - [31:8] 0x4B5300, [7:0] LOG_BITS (0x4B53000A as built, with LOG_BITS = 10)
+     - [31:16] 0x4B53, [15:8] register map revision, [7:0] LOG_BITS (0x4B53000A in revision 0
+       and 0x4B53010A in revision 1, as built with LOG_BITS = 10)
    * - 0x0001
      - CONTROL
      - RW
@@ -333,14 +334,44 @@ Field details:
   0) gives 2 columns, and a HEIGHT above 8191 is taken modulo 8192 before saturation.
 * Every write to CONTROL also writes the pause bit, so a commit written while paused must keep
   bit 0 set.
-* The counters saturate at 0xFFFF. Any write to LINE_ERRORS or FRAME_ERRORS clears both of its
-  counters, whatever the data.
+* The counters saturate at 0xFFFF. How a write to LINE_ERRORS or FRAME_ERRORS clears them
+  depends on the register map revision (below).
 * Reads of the staging registers return the staging copy, not the active one.
 * The table entries have no reset. They hold their contents through a core reset and are
   undefined after power-up, so software loads both curves before it streams the first frames.
 * A table read returns lane 0's copy. A table write writes both lanes' copies in one cycle.
 * STATUS changes with the stream, and a read shows the state in the cycle in which the core
   carried it out.
+
+Register map revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+ID bits 15:8 give the revision of the register map, so that software can tell the clear rules of
+the error counters apart. Every other register and field is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Revision
+     - ID
+     - Clear of the error counters
+   * - 0 (release 1.3 and earlier)
+     - 0x4B53000A
+     - Any write to LINE_ERRORS or FRAME_ERRORS clears both of its counters, whatever the data.
+   * - 1 (release 1.4, a change in the metal layers)
+     - 0x4B53010A
+     - A write to LINE_ERRORS clears the short-line counter when data bit 0 is 1 and the
+       long-line counter when data bit 16 is 1. A write to FRAME_ERRORS clears the early-start
+       counter on bit 0 and the long-frame counter on bit 16. A counter whose bit is 0 keeps its
+       count and goes on counting, so a write of 0 clears nothing. Other data bits are ignored.
+       The write is answered done in every case.
+
+In both revisions an event in the same cycle as a clear of its counter leaves that counter at 1,
+and a counter that is not cleared counts an event in that cycle as usual. A write of 0x00010001
+clears both counters in either revision, so software that writes it works on both. A clear that
+the ring carries out twice (a retry of the same write) clears again, which loses only the events
+between the two.
 
 Commit and table window
 ~~~~~~~~~~~~~~~~~~~~~~~

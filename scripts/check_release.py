@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Release targets from a sign-off report and the spare cell check's log."""
+"""Release targets from a sign-off report and the spare cell check's log.
+
+With --change HELD_LOG, the targets of a metal-only change: frozen, equiv and rtl passed, the
+spares in use named, the reach of the full groups left given, and the held wires unchanged.
+"""
 import json
 import sys
 
@@ -17,7 +21,7 @@ SPARE_LINES = ["spare_groups", "spare_ties", "spare_outputs", "spare_clock", "sp
                "decap_fill"]
 
 
-def spare_targets(path):
+def spare_targets(path, keys):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -25,7 +29,7 @@ def spare_targets(path):
         print("check_release: FAIL cannot read the spare check's log %s: %s" % (path, error))
         return 1
     failures = 0
-    for key in SPARE_LINES:
+    for key in keys:
         found = [line for line in lines if line.startswith("check_spares: PASS %s: " % key)
                  or line.startswith("check_spares: FAIL %s: " % key)]
         if not found:
@@ -39,12 +43,61 @@ def spare_targets(path):
     return failures
 
 
+# A metal-only change: these checks must pass, not stand as not applicable
+CHANGE_CHECKS = ["frozen", "equiv", "rtl"]
+CHANGE_SPARE_LINES = ["spare_groups", "spare_ties", "spare_outputs", "spare_clock", "spare_used", "spare_share",
+                      "decap_fill"]
+
+
+def change_targets(report, spare_log, held_log):
+    failures = 0
+    checks = report.get("checks", {})
+    for name in CHANGE_CHECKS:
+        status = checks.get(name, {}).get("status", "missing")
+        print("check_release: %s %s: %s" % ("PASS" if status == "pass" else "FAIL", name, status))
+        failures += 0 if status == "pass" else 1
+    try:
+        with open(spare_log) as handle:
+            notes = [line for line in handle.read().splitlines() if line.startswith("check_spares: NOTE spare_reach: ")]
+    except OSError as error:
+        notes = []
+        print("check_release: FAIL cannot read %s: %s" % (spare_log, error))
+    if notes:
+        print("check_release: NOTE %s" % notes[-1][len("check_spares: NOTE "):])
+    else:
+        print("check_release: FAIL spare_reach: no reach of the full groups left in %s" % spare_log)
+        failures += 1
+    try:
+        with open(held_log) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        lines = []
+        print("check_release: FAIL cannot read %s: %s" % (held_log, error))
+    passed = [line for line in lines if line.startswith("check_held_wires: PASS")]
+    if passed and not any(": FAIL" in line for line in lines):
+        print("check_release: PASS held_wires: %s" % passed[-1][len("check_held_wires: PASS "):])
+    else:
+        print("check_release: FAIL held_wires: no passing line in %s" % held_log)
+        failures += 1
+    return failures
+
+
 def main():
-    path = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/korat_shr/report.json"
-    spare_log = sys.argv[2] if len(sys.argv) > 2 else "build/make_signoff/spares.log"
+    args = sys.argv[1:]
+    held_log = None
+    if "--change" in args:
+        index = args.index("--change")
+        if index + 1 >= len(args):
+            print("check_release: FAIL --change needs the held-wire check's log")
+            return 1
+        held_log = args[index + 1]
+        del args[index:index + 2]
+    path = args[0] if len(args) > 0 else "build/signoff/korat_shr/report.json"
+    spare_log = args[1] if len(args) > 1 else "build/make_signoff/spares.log"
     try:
         with open(path) as handle:
-            figures = json.load(handle)["figures"]
+            report = json.load(handle)
+        figures = report["figures"]
     except (OSError, ValueError, KeyError) as error:
         print("check_release: FAIL cannot read the figures of %s: %s" % (path, error))
         return 1
@@ -69,7 +122,11 @@ def main():
                                                             unit, word, limit * scale, unit))
         failures += 0 if met else 1
 
-    failures += spare_targets(spare_log)
+    if held_log is None:
+        failures += spare_targets(spare_log, SPARE_LINES)
+    else:
+        failures += spare_targets(spare_log, CHANGE_SPARE_LINES)
+        failures += change_targets(report, spare_log, held_log)
     if failures:
         print("check_release: FAIL %d target(s) missed" % failures)
         return 1

@@ -5,6 +5,23 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$project
 source $project_dir/flow/spares.tcl
 set failures 0
 
+# Spares that a metal-only change uses, from its patch list
+set used_spares {}
+if {[info exists ::env(SPARES_USED)]} {
+    set handle [open $::env(SPARES_USED)]
+    foreach line [split [read $handle] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "spare"} {
+            lappend used_spares [lindex $fields 1]
+        }
+    }
+    close $handle
+    if {![llength $used_spares]} {
+        puts "check_spares: FAIL no spare in $::env(SPARES_USED)"
+        exit 1
+    }
+}
+
 # Targets of release 1.3
 set reach_limit_um 25.0
 set share_min_pct 1.0
@@ -98,8 +115,20 @@ if {[catch {
     set open_misses 0
     set clock_misses 0
     set short_groups 0
+    set used_groups {}
+    set used_misses 0
+    set used_found 0
     dict for {group insts} $groups {
         set kinds [dict create]
+        set used_here 0
+        foreach inst $insts {
+            if {[$inst getName] in $used_spares} {
+                incr used_here
+            }
+        }
+        if {$used_here} {
+            lappend used_groups [format g%02d $group]
+        }
         set ties {}
         set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
         foreach inst $insts {
@@ -129,6 +158,24 @@ if {[catch {
         foreach inst $insts {
             set master [$inst getMaster]
             if {[string match TIE* [$master getName]]} {
+                continue
+            }
+
+            # A used spare drives a net with loads, and its inputs are judged by the change's proofs
+            if {[$inst getName] in $used_spares} {
+                incr used_found
+                set driven 0
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                        set driven 1
+                    }
+                }
+                if {!$driven} {
+                    puts "check_spares: used spare [$inst getName] drives nothing"
+                    incr used_misses
+                }
+                puts "check_spares: used [$inst getName] ([$master getName]) in group [format g%02d $group]"
                 continue
             }
             foreach iterm [$inst getITerms] {
@@ -162,14 +209,18 @@ if {[catch {
                 }
             }
         }
-        if {$full} {
+        if {$full && !$used_here} {
             lappend full_boxes [list $x0 $y0 $x1 $y1]
-        } else {
+        } elseif {!$used_here} {
             incr short_groups
         }
     }
     verdict spare_groups [expr {[llength $full_boxes] > 0 && $short_groups == 0}] \
-        "[llength $full_boxes] full groups, $short_groups not full"
+        "[llength $full_boxes] full groups, [llength $used_groups] with spares in use, $short_groups not full otherwise"
+    if {[llength $used_spares]} {
+        verdict spare_used [expr {$used_found == [llength $used_spares] && $used_misses == 0}] \
+            "[llength $used_spares] spares in use in groups [join $used_groups {, }], $used_found found, $used_misses driving nothing"
+    }
     verdict spare_ties [expr {$tie_misses == 0}] "$tie_misses spare inputs off their group's tie cells"
     verdict spare_outputs [expr {$open_misses == 0}] "$open_misses spare outputs that drive a net"
     verdict spare_clock [expr {$clock_misses == 0}] "$clock_misses spare flip-flops not clocked from clk through buffers"
@@ -224,9 +275,14 @@ if {[catch {
         }
     }
     set worst_um [expr {$worst / double($dbu)}]
-    verdict spare_reach [expr {$worst_um <= $reach_limit_um}] [format \
-        "every site of the rows within %.2f um of a full group (limit %.1f), farthest at (%.2f, %.2f)" \
+    set reach_text [format "every site of the rows within %.2f um of a full group (limit %.1f), farthest at (%.2f, %.2f)" \
         $worst_um $reach_limit_um {*}$worst_at]
+    if {[llength $used_spares]} {
+        # After a change the groups it used are no longer full, so the reach is given, not judged
+        puts "check_spares: NOTE spare_reach: $reach_text, over the [llength $full_boxes] full groups left"
+    } else {
+        verdict spare_reach [expr {$worst_um <= $reach_limit_um}] $reach_text
+    }
 
     # Spares' share of the logic cell area (every placed cell but taps, decap and fillers)
     set share [expr {100.0 * $spare_area / $logic_area}]

@@ -4,6 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 DESIGN_DIR=${DESIGN_DIR:-build/korat_shr}
+STAGE=${HANDOFF_STAGE:-7_eco}
 VIEWS_DIR=$DESIGN_DIR/views
 HANDOFF_DIR=$DESIGN_DIR/handoff
 THREADS=${NUM_CORES:-8}
@@ -28,7 +29,7 @@ sources=(
     "$VIEWS_DIR/korat_shr_shift_fast.lib korat_shr_shift_fast.lib"
     "$VIEWS_DIR/korat_shr_slow.spef korat_shr_slow.spef"
     "$VIEWS_DIR/korat_shr_fast.spef korat_shr_fast.spef"
-    "$DESIGN_DIR/7_eco.gds korat_shr.gds"
+    "$DESIGN_DIR/$STAGE.gds korat_shr.gds"
 )
 for entry in "${sources[@]}"; do
     read -r source name <<< "$entry"
@@ -38,11 +39,11 @@ for entry in "${sources[@]}"; do
 done
 
 # Check that the netlist is the signed-off one
-cmp -s "$DESIGN_DIR/7_eco.v" "$HANDOFF_DIR/korat_shr.v" || fail "$VIEWS_DIR/korat_shr.v differs from $DESIGN_DIR/7_eco.v"
+cmp -s "$DESIGN_DIR/$STAGE.v" "$HANDOFF_DIR/korat_shr.v" || fail "$VIEWS_DIR/korat_shr.v differs from $DESIGN_DIR/$STAGE.v"
 
 # Measure the power-grid track share on the final layout
-echo "handoff: measuring the strap track share on $DESIGN_DIR/7_eco.odb"
-STRAP_DB=$DESIGN_DIR/7_eco.odb STRAP_REPORT=$HANDOFF_DIR/strap_tracks.txt \
+echo "handoff: measuring the strap track share on $DESIGN_DIR/$STAGE.odb"
+STRAP_DB=$DESIGN_DIR/$STAGE.odb STRAP_REPORT=$HANDOFF_DIR/strap_tracks.txt \
     openroad -no_init -no_splash -exit -threads "$THREADS" scripts/strap_tracks.tcl > "$HANDOFF_DIR/strap_tracks.log" 2>&1 \
     || { tail -n 3 "$HANDOFF_DIR/strap_tracks.log"; fail "strap_tracks failed"; }
 grep "_strap_share" "$HANDOFF_DIR/strap_tracks.log"
@@ -61,7 +62,7 @@ manifest=$HANDOFF_DIR/MANIFEST
 {
     echo "Korat-SHR hand-off set"
     echo "commit: $commit"
-    echo "database: $(realpath -s --relative-to=. "$DESIGN_DIR/7_eco.odb"), sha256 $(sha256sum "$DESIGN_DIR/7_eco.odb" | cut -d ' ' -f 1)"
+    echo "database: $(realpath -s --relative-to=. "$DESIGN_DIR/$STAGE.odb"), sha256 $(sha256sum "$DESIGN_DIR/$STAGE.odb" | cut -d ' ' -f 1)"
     echo
     printf "%-22s %12s  %s\n" file bytes sha256
     for path in "$HANDOFF_DIR"/*; do

@@ -8,6 +8,7 @@ command -v make >/dev/null || packages+=(make)
 command -v rsync >/dev/null || packages+=(rsync)
 command -v gzip >/dev/null || packages+=(gzip)
 command -v z3 >/dev/null || packages+=(z3)
+command -v patch >/dev/null || packages+=(patch)
 if [ ${#packages[@]} -gt 0 ]; then
     echo "install: ${packages[*]}"
     apt-get update -q

@@ -172,6 +172,49 @@ expect_fail scan_cut "reaches no scan flop" env SCAN_SHIFT_DIR="$OUT/scan_cut" s
 python3 tests/faults/scan_break.py clock "$NETLIST" "$OUT/scan_clock.v"
 expect_fail scan_clock "SCAN SHIFT FAIL" env SCAN_SHIFT_DIR="$OUT/scan_clock" scripts/scan_shift.sh "$OUT/scan_clock.v"
 
+# Release 1.4, the metal-only change
+REV1_DIR=build/rev1/korat_shr
+REV1_PATCH_LIST=$REV1_DIR/rev1_patch.tsv
+
+# Start the change from a database whose bytes differ from the release's
+mkdir -p "$OUT/start_sha"
+cp "$DATABASE" "$OUT/start_sha/7_eco.odb"
+printf 'x' >> "$OUT/start_sha/7_eco.odb"
+expect_fail start_sha "not the release's" env START_DB="$OUT/start_sha/7_eco.odb" \
+    START_SHA256="$(cut -d ' ' -f 1 eco/start.sha256)" ECO_DIR="$OUT/start_sha" PATCH_LIST="$REV1_PATCH_LIST" \
+    openroad -no_init -no_splash -exit -threads 3 flow/8_patch.tcl
+
+# Join a spare gate's input to the wrong data bit, so that the patch no longer matches the patched synthesis
+sed 's/^gate cls \(.*\) B=eco_wd0 /gate cls \1 B=eco_wd16 /' eco/rev1_gates.txt > "$OUT/wrong_bit_gates.txt"
+if cmp -s eco/rev1_gates.txt "$OUT/wrong_bit_gates.txt"; then
+    echo "faults: patch_function not run, because the gate cls was not found in eco/rev1_gates.txt"
+    missed=$((missed + 1))
+else
+    expect_fail patch_function "FAIL next state differs or is missing: u_regs.short_lines" \
+        python3 scripts/eco_patch.py "$OUT/wrong_bit_gates.txt" "$NETLIST" "$REV1_DIR/1_2_yosys.v" \
+        --lib-dir build/platform/asap7_m7/lib/NLDM --ignore-port scan_out --out "$OUT/wrong_bit_patch.tsv"
+fi
+
+# Change one untouched net's wire in a copy of the changed DEF
+python3 - "$REV1_DIR/8_metal.def" "$OUT/held_wire.def" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+match = re.search(r"\n    - (net\d+) [^;]*?\+ ROUTED M2 \( (\d+) ", text)
+start = match.start(2)
+text = text[:start] + str(int(match.group(2)) + 36) + text[match.end(2):]
+open(sys.argv[2], "w").write(text)
+PYTHON
+expect_fail held_wire "FAIL net net" python3 scripts/check_held_wires.py build/korat_shr/7_eco.def \
+    "$OUT/held_wire.def" "$REV1_PATCH_LIST"
+
+# Leave a used spare's output open in a copy of the changed database
+FAULT_IN=$REV1_DIR/8_metal.odb FAULT_OUT=$OUT/spare_used.odb FAULT_PATCH_LIST=$REV1_PATCH_LIST \
+    openroad -no_init -no_splash -exit -threads 3 tests/faults/spare_used.tcl
+expect_fail spare_used "FAIL spare_used" env CHECK_DB="$OUT/spare_used.odb" SPARES_USED="$REV1_PATCH_LIST" \
+    openroad -no_init -no_splash -exit -threads 3 scripts/check_spares.tcl
+
 echo "faults: $caught caught, $missed missed"
 if [ "$missed" -ne 0 ]; then
     echo "faults: FAIL"
