@@ -248,7 +248,7 @@ power_sources: $(DESIGN_DIR)/6_final.odb
 clean_backend:
 	rm -f $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb) $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/7_eco.gds
 
-# Continuous integration: function checks, reset simulation, log2 widths, clock ratio, proofs, flow through placement, early sign-off
+# Continuous integration: function checks of both releases, reset simulation, log2 widths, clock ratio, proofs, flow through placement, early sign-off
 .PHONY: ci function x_reset log2_widths clock_ratio formal early
 ci: function rev1_function x_reset log2_widths clock_ratio formal place early check_floorplan
 
@@ -349,16 +349,11 @@ $(REV1_PATCH_LIST): $(STAMP_DIR)/rev1_patch
 rev1_eco: $(REV1_DESIGN)/8_metal.odb
 
 $(STAMP_DIR)/rev1_eco: FORCE | $(DESIGN_DIR)/7_eco.odb $(REV1_PATCH_LIST)
-	$(call stamp,$(DESIGN_DIR)/7_eco.odb $(REV1_PATCH_LIST) eco/start.sha256 flow/8_patch.tcl flow/8_route.py flow/splice_def.py flow/8_db.tcl,)
+	$(call stamp,$(DESIGN_DIR)/7_eco.odb $(REV1_PATCH_LIST) eco/start.sha256 flow/8_eco.sh flow/8_patch.tcl flow/8_route.py flow/splice_def.py flow/8_db.tcl flow/8_check.tcl,)
 
 $(REV1_DESIGN)/8_metal.odb: $(STAMP_DIR)/rev1_eco
 	mkdir -p $(REV1_DESIGN)/logs $(REV1_DESIGN)/reports
-	$(REV1_ENV) $(OPENROAD) -log $(REV1_DESIGN)/logs/8_patch.log flow/8_patch.tcl
-	$(REV1_ENV) /usr/bin/time -v -o $(REV1_DESIGN)/logs/8_route.time \
-		openroad -python -no_init -no_splash -exit -threads $(NUM_CORES) -log $(REV1_DESIGN)/logs/8_route.log flow/8_route.py
-	python3 flow/splice_def.py $(REV1_DESIGN)/8_patch.def $(REV1_DESIGN)/8_route_scratch.def \
-		$(REV1_DESIGN)/8_route_nets.txt $(REV1_DESIGN)/8_spliced.def
-	$(REV1_ENV) $(OPENROAD) -log $(REV1_DESIGN)/logs/8_db.log flow/8_db.tcl
+	$(REV1_ENV) flow/8_eco.sh
 
 # Netlist, DEF, parasitics and timing of the change
 rev1_final: $(REV1_DESIGN)/8_metal.def
@@ -419,3 +414,17 @@ rev1_handoff: $(REV1_VIEW_FILES) $(REV1_DESIGN)/8_metal.gds
 
 # Every build step of the change, from the patched sources to its views
 rev1_build: rev1_src rev1_synth rev1_patch rev1_eco rev1_final rev1_gds rev1_views
+
+# Pictures of the change: its layout, and the spare groups with the spares it uses
+.PHONY: rev1_image rev1_spare_image
+rev1_image: $(BUILD_DIR)/korat_shr_rev1_layout.png
+
+$(BUILD_DIR)/korat_shr_rev1_layout.png: $(REV1_DESIGN)/8_metal.gds flow/layout_image.py
+	klayout -zz -rd platform_dir=$(PLATFORM_DIR) -rd in_gds=$< -rd out_png=$@ -r flow/layout_image.py
+
+rev1_spare_image: $(REV1_DESIGN)/8_metal.odb
+	mkdir -p $(REV1_DESIGN)/reports
+	BOX_DB=$(REV1_DESIGN)/8_metal.odb BOX_FILE=$(REV1_DESIGN)/reports/spare_boxes.txt SPARES_USED=$(REV1_PATCH_LIST) \
+		openroad -no_init -no_splash -exit scripts/spare_boxes.tcl
+	klayout -zz -rd in_boxes=$(REV1_DESIGN)/reports/spare_boxes.txt -rd out_png=$(BUILD_DIR)/korat_shr_rev1_spares.png \
+		-r scripts/spare_image.py

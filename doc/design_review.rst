@@ -413,6 +413,100 @@ done with each:
      - Corrected in the specification.
      - Not applicable.
 
+The gate-level patch of release 1.4 (the specification, section Metal-only change: register map
+revision 1) was reviewed before the final routing. The review worked the cases below through
+the resolved patch list, the release 1.3 netlist with the kit's Liberty functions, and the
+slack of an earlier routing of the patch, and simulated the patched netlist with saturated
+counters and every register address. The findings, and what was done with each:
+
+.. list-table:: Metal-only patch findings for release 1.4
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Disposition
+     - Test or run
+   * - E1
+     - The ID gate (``spare_g24_OA21x2_10``) had the least setup slack, +96.0 ps against the
+       1,000 ps maximum delay from the ring's request address, before the ID fix added
+       ``spare_g29_AO22x1_10`` and a 45 um net in series (40 to 60 ps more, estimated).
+     - Medium
+     - Measured on the final routing: the path through both gates has +97.7 ps. It is the only
+       changed path under the specification's 100 ps allowance for a fix from spares.
+     - Run 26c: ``scripts/eco_slack.tcl`` on the routed change; the sign-off ``slack`` check
+       passed in both modes.
+   * - E2
+     - The final patch had been simulated, not proved, and the simulation reached a saturated
+       counter in about one pattern in 65,536, while the moved pins feed the saturation gates
+       (``_114679_/C``, ``_114525_/C``).
+     - Medium
+     - The sign-off proof settles it, and ``scripts/eco_patch.py`` now holds the counters at
+       0xFFFF and at 0 in a fifth of the patterns each.
+     - Runs 26b and 26c: ``equiv`` 6 of 6 and ``rtl`` passed. Run 26a's ``equiv`` had failed on
+       ``u_regs.rsp_rdata[8]``, the first ID gate, which the simulation had passed.
+   * - E3
+     - Four release cells drive nothing after the patch: ``_122370_``, ``_122377_``,
+       ``_122374_`` and ``_122392_``. They still load their input nets, and their faults are
+       untestable by scan.
+     - Low
+     - Kept: removing a cell is a base-layer change. Listed as open for test coverage.
+     - Runs 26b and 26c: ``structure`` passed 6 of 6 with no ``[[allow]]`` entry.
+   * - E4
+     - ``spare_g25_OAI21x1_10`` (rce) is not needed: once ``_114523_`` carries the early-start
+       clear, the release's ``_063071_`` already equals ``eco_reset_early``.
+     - Low
+     - Kept, since the patch is proved as it stands; a later change can take the spare back.
+     - Not tested.
+   * - E5
+     - ``spare_g29_AOI21x1_10`` (x1) drives 10 inputs directly, six of which release 1.3 drove
+       through ``place4011``, and the data-bit nets run 70 to 113 um on M1 to M4.
+     - Low
+     - Measured.
+     - Runs 26b and 26c: the sign-off ``electrical`` check (slew, capacitance, fanout) passed 13
+       of 13.
+   * - E6
+     - No CLK, SE, SI or QN connection of a flip-flop moves, but four QN nets that are also
+       scan hops gain a load: ``_000964_``, ``_001463_``, ``_000313_`` and ``_000329_``.
+     - Low
+     - Shift mode timed, and the chains flushed on the changed netlist.
+     - Runs 26b and 26c: ``slack`` passed in ``shift``. ``scripts/scan_shift.sh`` on run 26b's
+       ``8_metal.v``: all chains shift; it runs again in ``make signoff``.
+   * - E7
+     - Every tie cell of a used group is TIELOx1. Each used spare input is either moved or
+       left tied on purpose (OA21 A2, NOR2 B twice, XNOR2 B, OAI22 B2), and the tie loads
+       after the patch match the pins moved.
+     - Low
+     - No fault found.
+     - ``scripts/check_spares.tcl`` on the changed layout: every unused spare input on its
+       group's tie cells, every used spare driving a net.
+   * - E8
+     - Bit 0 of each frame counter takes its clear inside an AO21 whose inputs are routed on
+       M5, so there is no net to cut.
+     - Medium
+     - Each AO21's output is made again from a NOR2 and an OAI21 or OAI22, and its two loads
+       move over; the old AO21 then drives nothing (E3).
+     - Runs 26b and 26c: ``equiv`` passed; ``eco_patch.py`` with the counters at 0 and 0xFFFF.
+   * - E9
+     - Hold on the new short paths: the shortest is the early-start bit 0 loop through
+       ``spare_g29_NOR2x1_10`` and ``spare_g29_OAI21x1_10``, 8 um from the register.
+     - Low
+     - Measured.
+     - Run 26c: +71.0 ps at FF and +153.0 ps at SS on that path, and ``slack`` passed in every
+       mode and corner.
+   * - E10
+     - Found after the review, in run 26b's sign-off: the scratch routing reported no violation,
+       but two rerouted nets broke M3 corner spacing against held ones
+       (``eco_frames0_hold`` against ``_002036_``, ``_056661_`` against ``clkleaf_1300_net``),
+       since the router does not apply that rule against a special wire.
+     - Medium
+     - The ECO stage checks the changed region with the router's rule check, every net
+       regular, and routes again with a keep-out box over each marker on a touched net.
+     - Run 26b: ``routing`` and ``drc`` failed on the two markers. Run 26c: the second routing
+       left none on a touched net; the sign-off ``routing`` and ``drc`` checks on it are in the
+       run record.
+
 Margins
 -------
 

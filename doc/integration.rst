@@ -5,7 +5,8 @@ Korat-SHR is delivered as one flat hard block, ``korat_shr``, on ASAP7 with the 
 back to M7. Its die is 99.36 x 384.48 um with the long edges west and east. Pixels enter on the
 west edge from color correction and leave on the east edge to noise reduction. The register
 ring, clocks, resets and scan use the north edge, and the south edge has no pins. The block is
-built with LOG_BITS = 10, so its ID register reads 0x4B53000A. What each port and register does
+built with LOG_BITS = 10, so its ID register reads 0x4B53000A in release 1.3 and 0x4B53010A in
+release 1.4, whose register map is revision 1 (section Release 1.4). What each port and register does
 is given in the Korat-SHR interface document. This document gives what the chip must provide at
 the boundary and what you receive.
 
@@ -725,6 +726,61 @@ configuration of its own with a ``[frozen]`` table that keeps the base layers. A
 about 100 ps of setup slack at SS on its path (50 ps with a group within 10 um); the worst slack
 of each unit is listed in the specification.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with revision 1 of the register map, made in the metal layers alone.
+A write to LINE_ERRORS or FRAME_ERRORS clears the counter in bits 15:0 when data bit 0 is 1 and
+the one in bits 31:16 when data bit 16 is 1, and ID reads 0x4B53010A (the Korat-SHR interface
+document, section Register map revisions). Software that clears with 0x00010001 works on both
+releases, and it tells them apart by ID bits 15:8. Nothing else at the boundary changes: the
+pins, the LEF abstract, the clocks, the port budgets, the scan chains and the power grid are
+release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Commit and build
+     - ``e957600``, ``make eco``
+     - the release commit in the README, ``make rev1_build``
+   * - Final database
+     - ``build/korat_shr/7_eco.odb``
+     - ``build/rev1/korat_shr/8_metal.odb``, made from release 1.3's ``7_eco.odb``
+   * - Views
+     - ``views/``
+     - ``views/rev1/``, with the same names
+   * - Sign-off configuration
+     - ``signoff/korat_shr.toml``
+     - ``signoff/korat_shr_rev1.toml``
+   * - Spares in use
+     - none
+     - 27 in groups g24, g25, g29, g34, g39, g50 and g58
+   * - Full spare groups left
+     - 62, reach 21.60 um
+     - 55, reach 39.39 um (at 42.12, 144.85 in the register file)
+
+**Masks.** The base layers and M5, M6 and M7 with the vias V4, V5 and V6 are release 1.3's:
+the sign-off ``frozen`` check compares them with release 1.3's database, and
+``scripts/check_held_wires.py`` finds every cell, place, fill cell, pin, power-grid shape and
+the wires of every untouched signal net equal. The masks that change are M1, V1, M2, V2, M3,
+V3 and M4, where the 61 nets of the patch are routed again (27 new nets, 21 nets of the design
+and 13 tie nets of the spare groups). The specification, section Metal-only change: register map
+revision 1, lists every spare with its connections.
+
+**Spares left.** 55 groups are full. Every row site lies within 39.39 um of one; the farthest,
+at (42.12, 144.85), is in the register file, where groups g24, g25 and g29 gave up cells. A
+further change there can use the cells those three groups still hold, tied low as before, or
+full groups up to 39.39 um away. The run 26b check lists the used spares by name.
+
+**Rebuilding each release.** Release 1.3: check out ``e957600`` and run ``make signoff`` with an
+empty build folder. Release 1.4: check out its commit and run ``make signoff``; it rebuilds
+release 1.3's database from the same sources (the stage scripts that build it did not change),
+checks that its SHA-256 is release 1.3's, applies the change and signs off both.
+
 Power-grid tracks
 -----------------
 
@@ -831,8 +887,10 @@ benches, coverage and mutants, and it gives SIGNOFF PASS. These items stay open.
    * - Metal-only changes
      - A fix from spares needs about 100 ps of setup slack at SS on its path (50 ps with a group
        within 10 um), which the lanes, the fetch unit and the gain limiter lack at their worst
-       registers. No spare flip-flop is on ``rng_clk``. No metal-only change has been made yet,
-       so its steps and the frozen-layer check are untested on a change.
+       registers. No spare flip-flop is on ``rng_clk``. Release 1.4 is the first metal-only
+       change: after it, 55 groups are full and the register file's farthest row site lies
+       39.39 um from one, and four release cells drive nothing, so their faults are untestable
+       by scan.
    * - Decap
      - Neither the decap's leakage nor its capacitance is in the power or timing views.
    * - Instance count

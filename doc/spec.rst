@@ -1479,6 +1479,289 @@ holds the groups, rebuilt by ``make`` from the release commit:
    base_layers needs no ``except`` entry for them. ``equiv`` then compares the patched layout
    with the patched synthesis, and ``rtl`` with the patched RTL.
 
+Release 1.4 took these steps, except that step 4 routes the touched nets with every other wire
+held, because an incremental ``detailed_route`` also moves neighbours and the clock trunks
+(section Metal-only change: register map revision 1).
+
+Metal-only change: register map revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 gives each error counter a clear of its own and puts the register map revision in
+ID bits 15:8 (Korat-SHR interface document, section Register map revisions). It is made in the
+metal layers alone, on release 1.3's base layers. ``eco/rev1.patch`` changes the RTL
+(``shr_regs``), the reference model and the bench, and ``make rev1_src`` applies it to a copy in
+``build/rev1/src``, so that ``rtl/``, ``tb/``, ``tests/`` and the stage scripts still build
+release 1.3. ``make rev1_synth`` synthesizes the copy with release 1.3's script and settings.
+
+**The clears in release 1.3's netlist.** The fan-in cones of the 64 counter bits and of
+``rsp_rdata[8]`` in ``build/korat_shr/7_eco.v`` were read against the patched synthesis. Register
+names match; gate and net names do not.
+
+* LINE_ERRORS: one net, ``_056735_``, is the clear (a register write to address 3). Bits 1 to
+  15 of both counters take NOR2 ``_114626_`` of the clear and the core reset, partly through the
+  buffers ``place4011`` (both counters) and ``place4012`` (short lines). Bit 0 of each takes the
+  clear directly, and the long-line bit 0 also through OR3 ``_122384_``.
+* FRAME_ERRORS: bits 1 to 15 of both counters take OA21 ``_114523_`` (not address 4, or not a
+  register write, and not reset), the long-frame bits partly through ``place4055``. Bit 0 of each
+  takes its clear inside AO21 ``_122377_`` and ``_122370_`` (address 4 and register write, or the
+  bit itself). Both inputs of those gates also feed other logic and are routed on M5, so there
+  is no net to cut: each gate's output is made again from spares and its two loads move over.
+* ID: bit 8 is constant 0 in release 1.3, so its select is missing from the cone of
+  ``rsp_rdata[8]``. Its D input comes from AOI21 ``_114297_``, whose B input carries the other
+  registers' bit 8. No net is the ID decode alone: ``_056528_``, the nearest, also decodes
+  STATUS, so address bit 1 (``_056253_``) is ORed in.
+* Data bits 0 and 16 reach the register file only on nets routed on M5. They are taken from the
+  request flip-flops' outputs (``_000964_`` and ``_001463_``, near the ring node at y = 367 to
+  370 um) and brought about 210 um south through three spare repeaters each.
+
+**Rules of the patch.** Every net that gains or loses a pin is routed again on M1 to M4 alone,
+while every other wire is held. A tap is therefore taken only from a net with no wire above M4,
+and every existing net the patch touches meets this in ``7_eco.def``. A spare input that the
+patch does not name stays on its group's tie-low cell, which makes a NOR2 or XNOR2 an inverter,
+an OA21 an AND2 and an OAI22 an OAI21; an AO21 with A1 and A2 joined, or an AO22 with each pair
+joined, is an OR2. No flip-flop's CLK, SE, SI or QN connection changes, so every changed register
+keeps its place on its scan chain; four QN nets that are also scan hops gain a load.
+
+**The patch.** ``eco/rev1_gates.txt`` lists the gates by function and group, and
+``scripts/eco_patch.py`` (``make rev1_patch``) takes the spares from the groups, applies the
+patch to the release netlist and compares the next state of every register with the patched
+synthesis over 4,096 random patterns. The patterns favour the register addresses, the
+addresses one bit away from the changed ones and saturated and empty counters. It writes the
+resolved patch list, ``build/rev1/korat_shr/rev1_patch.tsv`` (a copy is ``eco/rev1_patch.tsv``):
+each spare by name, each pin with its old and new net, and each net touched. The patch uses 27
+spares from 7 groups (g24, g25, g29, g34, g39, g50, g58), moves 107 pins, adds 27 nets and routes
+34 existing nets again, 13 of them tie nets. The table gives each spare with the worst slack
+through it in ``func``. The estimate is taken before routing, on the patched database with the
+release's extracted parasitics for every net they cover and placement estimates for the new
+nets (``scripts/eco_slack.tcl``). The routed figures come from the flow's extraction of the
+changed layout. Both are from run 26c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 21 34 8 16 12
+
+   * - Gate
+     - Spare
+     - Inputs and output net
+     - Pins moved to it
+     - Setup at SS, estimate / routed (ps)
+     - Hold at FF, routed (ps)
+   * - wd0_a
+     - ``spare_g58_BUFx4f_10``
+     - A ``_000964_``; Y ``eco_wd0_n_a``
+     - 0
+     - 609.7 / 429.3
+     - no hold path
+   * - wd0_b
+     - ``spare_g50_BUFx4f_10``
+     - A ``eco_wd0_n_a``; Y ``eco_wd0_n_b``
+     - 0
+     - 609.7 / 429.3
+     - no hold path
+   * - wd0_c
+     - ``spare_g39_BUFx4f_10``
+     - A ``eco_wd0_n_b``; Y ``eco_wd0_n``
+     - 0
+     - 609.7 / 429.3
+     - no hold path
+   * - wd16_a
+     - ``spare_g58_INVx2_00``
+     - A ``_001463_``; Y ``eco_wd16_a``
+     - 0
+     - 632.3 / 419.4
+     - no hold path
+   * - wd16_b
+     - ``spare_g50_INVx2_00``
+     - A ``eco_wd16_a``; Y ``eco_wd16_b``
+     - 0
+     - 632.3 / 419.4
+     - no hold path
+   * - wd16_c
+     - ``spare_g39_INVx2_00``
+     - A ``eco_wd16_b``; Y ``eco_wd16``
+     - 0
+     - 632.3 / 419.4
+     - no hold path
+   * - wd0
+     - ``spare_g29_INVx2_00``
+     - A ``eco_wd0_n``; Y ``eco_wd0``
+     - 0
+     - 715.3 / 536.0
+     - no hold path
+   * - cls
+     - ``spare_g29_OA21x2_10``
+     - A1 ``_056735_``, B ``eco_wd0``; Y ``eco_clear_short``
+     - 2
+     - 314.6 / 302.5
+     - 147.1
+   * - ns
+     - ``spare_g29_AOI21x1_10``
+     - A1 ``_056735_``, A2 ``eco_wd0``, B ``net6198``; Y ``eco_keep_short``
+     - 10
+     - 300.5 / 252.8
+     - 149.6
+   * - rcs
+     - ``spare_g29_AO21x1_10``
+     - A1 ``_056735_``, A2 ``eco_wd0``, B ``net6198``; Y ``eco_reset_short``
+     - 1
+     - 376.1 / 342.4
+     - 137.0
+   * - ncll
+     - ``spare_g29_NAND2x1_00``
+     - A ``_056735_``, B ``eco_wd16``; Y ``eco_clear_long_n``
+     - 1
+     - 186.9 / 180.5
+     - 152.1
+   * - cll
+     - ``spare_g29_INVx2_01``
+     - A ``eco_clear_long_n``; Y ``eco_clear_long``
+     - 2
+     - 186.9 / 180.5
+     - 152.1
+   * - rwe
+     - ``spare_g25_NOR2x1_10``
+     - A ``_056660_``, B ``eco_wd0_n``; Y ``eco_write_low``
+     - 0
+     - 313.0 / 218.2
+     - 118.5
+   * - nrwe
+     - ``spare_g25_INVx2_00``
+     - A ``eco_write_low``; Y ``eco_write_low_n``
+     - 0
+     - 313.0 / 218.2
+     - 118.5
+   * - rce
+     - ``spare_g25_OAI21x1_10``
+     - A1 ``net4080``, A2 ``eco_write_low_n``, B ``net5825``; Y ``eco_reset_early``
+     - 1
+     - 367.9 / 311.3
+     - 118.5
+   * - nce
+     - ``spare_g25_AO21x1_10``
+     - A1 ``net4080``, A2 ``net4080``, B ``eco_write_low_n``; Y ``eco_clear_early_n``
+     - 1
+     - 200.3 / 150.7
+     - 168.2
+   * - q0e
+     - ``spare_g29_NOR2x1_10``
+     - A ``_000329_``; Y ``eco_early0``
+     - 0
+     - 737.7 / 709.3
+     - 71.0
+   * - e0
+     - ``spare_g29_OAI21x1_10``
+     - A1 ``net4080``, A2 ``eco_write_low_n``, B ``eco_early0``; Y ``eco_early0_hold``
+     - 2
+     - 310.4 / 278.4
+     - 71.0
+   * - wd16n
+     - ``spare_g34_INVx2_00``
+     - A ``eco_wd16``; Y ``eco_wd16_n``
+     - 0
+     - 694.5 / 419.4
+     - no hold path
+   * - rwl
+     - ``spare_g25_NOR2x1_11``
+     - A ``_056660_``, B ``eco_wd16_n``; Y ``eco_write_high``
+     - 0
+     - 377.9 / 293.5
+     - 138.1
+   * - nrwl
+     - ``spare_g25_INVx2_01``
+     - A ``eco_write_high``; Y ``eco_write_high_n``
+     - 0
+     - 377.9 / 293.5
+     - 138.1
+   * - nlf
+     - ``spare_g25_OA21x2_10``
+     - A1 ``net4080``, A2 ``eco_write_high_n``, B ``net5825``; Y ``eco_keep_frames``
+     - 6
+     - 265.9 / 213.5
+     - 142.2
+   * - rcl
+     - ``spare_g25_XNOR2x2_10``
+     - A ``eco_keep_frames``; Y ``eco_reset_frames``
+     - 1
+     - 319.6 / 255.2
+     - 156.9
+   * - q0l
+     - ``spare_g29_NOR2x1_11``
+     - A ``_000313_``; Y ``eco_frames0``
+     - 0
+     - 743.0 / 644.9
+     - 97.3
+   * - l0
+     - ``spare_g25_OAI22x1_10``
+     - A1 ``net4080``, A2 ``eco_write_high_n``, B1 ``eco_frames0``; Y ``eco_frames0_hold``
+     - 2
+     - 316.3 / 254.9
+     - 97.3
+   * - nsid
+     - ``spare_g29_AO22x1_10``
+     - A1 ``_056528_``, A2 ``_056528_``, B1 ``_056253_``, B2 ``_056253_``; Y ``eco_id_select_n``
+     - 0
+     - 430.3 / 355.4
+     - no hold path
+   * - id8
+     - ``spare_g24_OA21x2_10``
+     - A1 ``net6024``, A2 ``eco_id_select_n``, B ``_056474_``; Y ``eco_id_bit8``
+     - 1
+     - 117.4 / 97.7
+     - 73.8
+
+The worst setup slack through the changed logic is +97.7 ps in both modes, on the ID path from
+the ring's request address under its 1,000 ps maximum delay. That path uses up the allowance of
+about 100 ps for a fix from spares, and the other changed paths keep +150.7 ps or more. From
+``execute`` to the counters the worst is +344.6 ps. The smallest hold slack on a new path is
++71.0 ps at FF (+153.0 ps at SS), at bit 0 of the early-start counter, whose new NOR2 and OAI21
+lie 8 um from it. The data-bit paths cross from ``rng_clk`` to ``clk``, where
+hold is not timed. The routed slacks are lower than the estimates by up to 180 ps on the long
+data-bit nets, which the placement estimate does not see as routed on M2 to M4.
+
+A first version of the ID gate took ``_056528_`` as the ID decode. It passed the simulation,
+whose address mix then held only addresses 0, 3 and 4 and random ones, and failed the sign-off
+equivalence proof on ``u_regs.rsp_rdata[8]`` (run 26a). The mix now covers every register
+address, and the patch ORs address bit 1 in. The simulation also holds the counters at 0xFFFF
+and at 0 in a fifth of the patterns each, so that saturation is reached.
+
+**Routing the change.** ``make rev1_eco`` and ``make rev1_final`` run five steps on the database that ``make eco``
+rebuilds from release 1.3's commit:
+
+1. ``flow/8_patch.tcl`` stops unless the start database's SHA-256 is release 1.3's
+   (``eco/start.sha256``), clears the do-not-touch marks of the used spares and their tie nets,
+   moves every pin of the patch list and takes the wires off every touched net.
+2. ``flow/8_route.py`` reads the patched layout from its DEF into a scratch database, makes
+   every other signal net special with its wires as fixed special shapes, and routes the touched
+   nets on M2 to M4 with ``global_route`` and ``detailed_route``. The router never rips up a
+   special net, so neither neighbours nor the clock trunks move.
+3. ``flow/splice_def.py`` puts the routed nets into the patched DEF, and ``flow/8_db.tcl`` reads
+   it back into ``build/rev1/korat_shr/8_metal.odb``.
+4. ``flow/8_check.tcl`` runs the router's rule check on the box around the touched nets, with
+   every net regular as in sign-off. The router does not apply corner spacing between a routed
+   wire and a special one, so a routing can break it against a held wire. For each such marker
+   on a touched net, steps 2 to 4 run again with a keep-out box over the marker, up to three
+   routings (``flow/8_eco.sh``). In run 26c the first routing left two M3 corner-spacing
+   markers (``eco_frames0_hold`` against ``_002036_``, and ``_056661_`` against
+   ``clkleaf_1300_net``) and the second none; each routing of the 61 nets took 2 min 12 s to
+   2 min 18 s and 3.1 GB.
+5. ``flow/8_final.tcl`` writes the DEF, netlist and parasitics and reports timing.
+   ``scripts/check_held_wires.py`` then compares the DEF with release 1.3's: cells and places,
+   fill, pins, the power grid, every via definition and the wires of the 77,350 untouched signal
+   nets are equal, and the 61 touched nets stay on M1 to M4.
+
+The touched nets' wires change on M1 to M4 and their vias on V1 to V3, so those masks change;
+M5 to M7 and V4 to V6 do not (the sign-off ``frozen`` check holds them). The new wires are
+1,422 um long against 430 um for the touched nets before, most of it the two data-bit lines.
+The sign-off configuration ``signoff/korat_shr_rev1.toml`` has the same locked limits, the
+patched synthesis and sources, and a ``[frozen]`` table on release 1.3's database that keeps
+``ports``, ``clock_tree``, ``base_layers``, ``pins``, ``pin_order`` and ``outline`` and the
+layers M5 to M7 and V4 to V6. Its goals hold ``cells_added``, ``cells_removed``, ``cells_moved``
+and ``cells_resized`` at 0 and ``power_mw`` at 66.0.
+
+After the change, 55 of the 62 groups are still full. The spare check names the 27 spares in use
+and gives the reach of the full groups left, 39.39 um at worst, at (42.12, 144.85) in the
+register file, where groups g24, g25 and g29 gave up cells.
+
 Reference model
 ---------------
 

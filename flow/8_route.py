@@ -72,6 +72,25 @@ if missing:
     sys.exit("route: FAIL nets of the patch list missing from the layout: %s" % sorted(missing)[:5])
 print("route: %d nets held as %d fixed shapes" % (held, shapes))
 
+# Keep the changed nets out of the places where an earlier routing broke a rule against a held net
+keepout_file = os.environ.get("KEEPOUT_FILE", "")
+keepouts = 0
+if keepout_file and os.path.exists(keepout_file):
+    dbu = block.getDbUnitsPerMicron()
+    tech_db = block.getDataBase().getTech()
+    with open(keepout_file) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) < 5:
+                continue
+            layer = tech_db.findLayer(fields[0])
+            x0, y0, x1, y1 = (float(value) for value in fields[1:5])
+            margin = 0.1
+            odb.dbObstruction.create(block, layer, int((x0 - margin) * dbu), int((y0 - margin) * dbu),
+                                     int((x1 + margin) * dbu), int((y1 + margin) * dbu))
+            keepouts += 1
+print("route: %d keep-out boxes" % keepouts)
+
 # Route the changed nets on M2 to the top layer only, so that M5 and above stay as they are
 design.evalTclString("set_thread_count %d" % threads)
 design.evalTclString("set_routing_layers -signal M2-%s" % top_layer)

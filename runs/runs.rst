@@ -261,3 +261,30 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 20,164
+   * - 26a
+     - ``8e9e28a``
+     - release 1.4's first patch (26 spares) routed on M1 to M4 with every other wire held; sign-off failed ``equiv`` and ``rtl`` on ``u_regs.rsp_rdata[8]``
+     - +21.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 20,164
+   * - 26b
+     - ``8e9e28a``
+     - the corrected patch (27 spares); ``equiv`` and ``rtl`` passed, ``signoff run --record``; ``routing`` and ``drc`` failed on two M3 corner-spacing markers against held wires
+     - +21.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 2
+     - 20,164
+   * - 26c
+     - release 1.4 commit
+     - the ECO stage's rule check and a second routing around the markers; sign-off of the change in the run record
+     - +21.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 20,164

@@ -16,3 +16,20 @@ korat_shr,setup_slack_ns,0.021734
 korat_shr,synth_cells,69524
 korat_shr,timed_endpoints,39560
 korat_shr,wire_length_um,333907
+korat_shr_rev1,bench_gate_hold_cycles,71
+korat_shr_rev1,bench_latency_cycles,29
+korat_shr_rev1,bench_pixels_per_cycle,2
+korat_shr_rev1,cell_area_um2,10691
+korat_shr_rev1,core_area_um2,36130.4
+korat_shr_rev1,core_aspect,4
+korat_shr_rev1,die_area_um2,38201.9
+korat_shr_rev1,excepted_endpoints,1088
+korat_shr_rev1,exceptions,18
+korat_shr_rev1,hold_slack_ns,0.009941
+korat_shr_rev1,max_delays_ns,1
+korat_shr_rev1,period_ns,1
+korat_shr_rev1,power_mw,65.6224
+korat_shr_rev1,setup_slack_ns,0.021734
+korat_shr_rev1,synth_cells,70096
+korat_shr_rev1,timed_endpoints,39560
+korat_shr_rev1,wire_length_um,334898

@@ -138,6 +138,14 @@ def state_bits(register):
         return random_bits(register) | random_bits(register + "#2")
     if register == "u_core_reset.stage2":
         return random_bits(register) | random_bits(register + "#2") | random_bits(register + "#3")
+
+    # Hold the error counters at 0xFFFF in a fifth of the patterns and at 0 in another, so that
+    # saturation and the first count are reached
+    counter = re.match(r'u_regs\.(short_lines|long_lines|early_starts|long_frames)\[\d+\]$', register)
+    if counter:
+        full = random_bits(counter.group(1) + "#full") & random_bits(counter.group(1) + "#full2")
+        empty = random_bits(counter.group(1) + "#empty") & random_bits(counter.group(1) + "#empty2") & ~full
+        return (random_bits(register + ".Q") | full) & ~empty & MASK
     return random_bits(register + ".Q")
 
 

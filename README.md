@@ -9,9 +9,73 @@ reduction on its east edge. It is programmed over the chip's register ring. The 
 flat level, `korat_shr`, on ASAP7 with the metal stack cut to M7, closed at 1.0 GHz at the slow
 corner, with nine SRAM macros.
 
+![Routed layout of release 1.4 (make rev1_image on the GDS of run 26c)](runs/korat_shr_rev1_routed.png)
+
+Release 1.4 is release 1.3 with revision 1 of the register map (separate clears of the error
+counters, and the map revision in ID bits 15:8), made in the metal layers alone on release
+1.3's base layers. Its figures below come from run 26c, the build in which the change was
+closed; the release run of its commit is to follow. Release 1.3 (commit `e957600`) is the
+signed-off release.
+
+## Release 1.4
+
+Release 1.4 starts from `build/korat_shr/7_eco.odb` as `make eco` rebuilds it from the sources
+of release 1.3 (SHA-256 `a4119612f991...`, checked by the ECO stage against `eco/start.sha256`),
+and ends in `build/rev1/korat_shr/8_metal.odb`. The RTL, model and bench changes are
+`eco/rev1.patch`, which `make rev1_src` applies to a copy in `build/rev1/src`; `rtl/`, `tb/`,
+`tests/` and the stage scripts that build release 1.3 are unchanged, and the locked bench still
+passes on them. The specification, section Metal-only change: register map revision 1, gives
+the gate-level patch, every spare with its connections and slack, and the five steps of the ECO
+stage; the design review gives its findings (rows E1 to E10); the integration notes give
+revision 1 and the masks that change. Run records: `runs/26_metal_change.rst` (the builds that
+decided the patch and the flow) and `runs/27_release_1_4.rst` (the release run).
+
+| Target of release 1.4 | Release 1.3 (run 25) | Release 1.4 (run 26c) | Status |
+|---|---|---|---|
+| SIGNOFF PASS of `signoff/korat_shr_rev1.toml` with `frozen`, `equiv` and `rtl` passed | not applicable (nothing frozen) | frozen 12 of 12, equiv 6 of 6, rtl passed | met |
+| Metal only: no cell added, removed, moved or resized, fill included | - | 0, 0, 0, 0 (`[[goal]]`s), `base_layers` unchanged | met |
+| M5 to M7 and V4 to V6 unchanged, and the wires of every untouched net | - | `frozen` layers 0 changes; 77,350 untouched nets equal (`scripts/check_held_wires.py`) | met |
+| Setup and hold at least 0 in every mode and corner | +21.7 / +9.9 ps | +21.7 / +9.9 ps | met |
+| Clock network at most 8.0 mW | 7.95 mW | 7.95 mW | met |
+| `power_mw` at most 66.0 mW | 65.62 mW | 65.62 mW | met |
+| Setup at SS in `func` at least +11.6 ps | +21.7 ps | +21.7 ps | met |
+| Every own check of release 1.3 on the changed layout, the spare reach aside | all passed | all passed; the spare check names 27 spares in use | met |
+| Reach of the full spare groups (given, not judged on a changed layout) | 21.60 um (62 groups) | 39.39 um (55 groups) | given |
+
+| Figure | Release 1.3 (run 25) | Release 1.4 (run 26c) |
+|---|---|---|
+| Placed logic cells, cell area | 78,066, 10,691 um2 | 78,066, 10,691 um2 |
+| Spares used and left | none; 62 full groups, 1,302 cells | 27 in groups g24, g25, g29, g34, g39, g50, g58; 55 full groups, 1,275 spare cells unused |
+| Nets rerouted (sign-off `nets_rerouted`) | - | 61: 27 new, 21 of the design, 13 tie nets |
+| Masks changed | - | M1, V1, M2, V2, M3, V3, M4 |
+| Signal wire length | 333,907 um | 334,898 um (+991 um) |
+| Setup at SS, TT, FF in `func` | +21.7, +239.4, +334.3 ps | +21.7, +239.4, +334.0 ps |
+| Setup at SS, TT, FF in `shift` | +125.9, +384.0, +523.4 ps | +97.7, +364.4, +507.6 ps |
+| Hold at FF, TT, SS (both modes) | +9.9, +17.8, +30.4 ps | +9.9, +17.8, +30.3 ps |
+| Worst slack through the changed logic at SS, `func` and `shift` | - | +97.7 ps (ID bit 8 from the request address, 1,000 ps maximum delay); +344.6 ps from `execute` |
+| Worst hold through the changed logic | - | +71.0 ps at FF, +153.0 ps at SS |
+| Power: total, clock network, registers, other logic, macros | 65.62, 7.95, 8.31, 4.00, 45.37 mW | 65.62, 7.95, 8.31, 4.00, 45.37 mW |
+| Static IR drop, VDD and VSS | 2.59% and 2.27% | 2.59% and 2.27% |
+
+The worst `shift` setup falls from +125.9 to +97.7 ps because the ID path from the ring's
+request address is also timed in `shift`, under the same 1,000 ps maximum delay; the worst
+`func` setup path is release 1.3's.
+
+
+To rebuild release 1.3, check out commit `e957600` in a fresh clone and run `make signoff` with
+an empty build folder (run 25, 1 h 39 min 47 s with 8 threads). `make signoff` at release 1.4
+rebuilds release 1.3's database from the same sources, signs it off with
+`signoff/korat_shr.toml`, and then builds and signs off the change.
+
+## Targets of the specification
+
+The table gives the specification's targets as release 1.3 (commit `e957600`) met them. Release
+1.4 changes none of these figures but the setup in `shift`, as the tables above show. `views/`
+holds release 1.3's abstract and Liberty, and `views/rev1/` release 1.4's.
+
 ![Routed layout of release 1.3 (make image on the GDS of run 25)](runs/korat_shr_routed.png)
 
-**Release 1.3 is signed off at commit `e957600`.** `make signoff` in a fresh clone of that
+Release 1.3 was signed off at commit `e957600`. `make signoff` in a fresh clone of that
 commit with an empty build folder (run 25, 8 threads, 1 h 39 min 47 s, peak 13.5 GB) gives `SIGNOFF PASS
 korat_shr: 30 passed; not applicable: frozen, antenna, levels, faults` and `make_signoff:
 PASS signed off, and every own check passed`, and `signoff run signoff/korat_shr.toml --release`
@@ -274,7 +338,8 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the testbench, coverage and
-mutants, the four-state reset simulation, the log2 simulation at every LOG_BITS, the register
+mutants, the same command's lock, design and bench checks on release 1.4's patched sources
+(`make rev1_function`), the four-state reset simulation, the log2 simulation at every LOG_BITS, the register
 ring at the edges of the clock-ratio window, the proofs of the two integration rules
 (specification, section Integration rules), synthesis and the flow through global placement
 and scan stitching, the early sign-off run on the placed database, and the floorplan and scan
@@ -301,7 +366,9 @@ describe each file.
 | `make clock_ratio` | the ring, table and reset runs of the bench at four ratios inside the clock-ratio window, a sweep of both resets at both ends, and one run beyond each end that must fail (`build/clock_ratio/`) |
 | `make formal` | proofs of the line-write spacing and clock ratio rules on the grid builder and the register file (SymbiYosys, `build/formal/`) |
 | `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (22 caught, 0 missed on run 24b's build) |
-| `make signoff` | every result that is out of date, the full sign-off, the own checks and the hand-off set |
+| `make rev1_build` | release 1.4: the patched sources and their synthesis, the patch list, the metal-only ECO (`build/rev1/korat_shr/8_metal.odb`), its GDS and views (the LEF and Liberty also committed in `views/rev1/`) |
+| `make rev1_handoff`, `make rev1_image`, `make rev1_spare_image` | release 1.4's hand-off set, layout picture, and picture of the spare groups with the spares in use |
+| `make signoff` | every result that is out of date, the full sign-off of release 1.3 and of release 1.4, the own checks and the hand-off sets |
 
 A stage is redone when the content of its scripts, settings or RTL changes, or of those of an
 earlier stage, not their dates, so a fresh checkout reuses the results under `build/`. Make
@@ -320,7 +387,8 @@ Every figure here comes from runs with 8 threads.
 | `scripts/` | own checks and reports that the sign-off command does not make, hand-off |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
-| `views/` | abstract and timing models of the signed-off layout, generated by `make views` |
+| `eco/` | release 1.4's patch of the RTL, model and bench, its gate-level patch and the start database's SHA-256 |
+| `views/` | abstract and timing models of release 1.3's layout (`make views`), and of release 1.4's in `views/rev1/` (`make rev1_views`) |
 
 ## Open items
 
@@ -368,9 +436,26 @@ Every figure here comes from runs with 8 threads.
 - No spare flip-flop is on `rng_clk`, so a fix in the ring node that needs a register is beyond
   a metal-only change (row S5). The spare flip-flops are off the scan chains, and a fix that
   joins one to a chain must time its two new scan hops in `shift` (row S4).
-- No metal-only change has been made, so the steps of the specification, the `[frozen]` table
-  with `base_layers` and the clearing of the do-not-touch marks are untested on a change (row
-  S8).
+- Release 1.4 is the first metal-only change. The router does not apply corner spacing between
+  a routed wire and a held (special) one, so the ECO stage checks the changed region with the
+  router's own rule check and routes again around each marker on a touched net (run 26b failed
+  sign-off on two such markers). That local check also lists markers on untouched nets near the
+  edges of its box (88 in run 26c), which it leaves to the sign-off `routing` and `drc` checks.
+- After release 1.4, 55 spare groups are full and the farthest row site lies 39.39 um from one,
+  in the register file, where groups g24, g25 and g29 gave up cells.
+- The ID path of release 1.4 has +97.7 ps at SS under the 1,000 ps maximum delay of the ring
+  crossing, the least of the changed paths, and it sets the worst `shift` setup.
+- Four cells of release 1.3 drive nothing after the change (`_122370_`, `_122377_`, `_122374_`,
+  `_122392_`), so their faults cannot be tested by scan, and one used spare
+  (`spare_g25_OAI21x1_10`) is not needed (design review, rows E3 and E4).
+- The sign-off draws no mutant in the new clear logic or the ID field. Hand-made changes to
+  them in a scratch copy (24, each a select, data bit or clear stuck or inverted) were each
+  caught by the patched `errors` run, but that set is not part of the project. The patched
+  bench dates a clear from the ring edge at which the node raises its request, which the
+  interface document does not state, and it cannot tell a delay of every clear by one cycle
+  from one more cycle of access latency.
+- The locked bench reads its vectors with `$readmemh`, which only warns when a file is missing,
+  so a run from the wrong folder can pass without its vectors.
 - The kit's Liberty has no decap cell, so `power_mw` counts neither the decap's leakage nor its
   capacitance, and the static IR drop does not see its charge.
 - The `clk` tree has one buffer for every 6.1 registers, not 15 to 30. Every register sees four
@@ -381,7 +466,8 @@ Every figure here comes from runs with 8 threads.
   workload. Gating them would save about 0.7 mW; the RTL was not changed.
 - The trunk and the upper levels of the H-tree have no non-default rule, so coupling on them is
   not guarded (design review, row C9).
-- `make faults` on run 24b's build, whose layout is release 1.3's: 22 caught, 0 missed. It covers
-  the spare check (a spare input moved to VSS, and the group in the south-west corner removed),
-  `make clock_ratio`, `make formal`, the slew at every pin of the clock networks and the release
-  targets.
+- `make faults` on run 26's build: 26 caught, 0 missed. It covers the spare check (a spare
+  input moved to VSS, the group in the south-west corner removed, and a used spare driving
+  nothing), the ECO stage's start check, the patch's simulation against the patched synthesis,
+  the held-wire check, `make clock_ratio`, `make formal`, the slew at every pin of the clock
+  networks and the release targets. It ran across the second routing of run 26c.
