@@ -9,4 +9,8 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t
     read_lef $platform_dir/lef/$lef.lef
 }
 read_def $eco_dir/8_spliced.def
+
+# Give the block the start's properties again
+set block [ord::get_db_block]
+source $eco_dir/8_properties.tcl
 write_db $eco_dir/8_metal.odb

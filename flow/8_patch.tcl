@@ -93,3 +93,14 @@ puts "patch: wires taken off $unrouted of [llength $touched] nets"
 
 write_db $eco_dir/8_patch.odb
 write_def $eco_dir/8_patch.def
+
+# Keep the block's own properties, which a DEF does not carry
+set handle [open $eco_dir/8_properties.tcl w]
+foreach name {synth_cell_area_um2 synth_macro_area_um2} {
+    set property [odb::dbDoubleProperty_find $block $name]
+    if {$property eq "NULL"} {
+        error "patch: $start has no $name property"
+    }
+    puts $handle "odb::dbDoubleProperty_create \$block $name [$property getValue]"
+}
+close $handle
