@@ -281,7 +281,9 @@ early: $(DESIGN_DIR)/3_stitch.odb
 # Release 1.4: register map revision 1, a change in metal only on release 1.3's base layers
 # eco/rev1.patch changes the RTL, the model and the bench. It is applied to a copy of the
 # sources in the build folder, so that the frozen design stays as it is, and a patch that does
-# not apply stops the build.
+# not apply stops the build. The patched bench reads its vectors from build/rev1/src, as the
+# sign-off runs it from the project; a link inside the copy gives the same path to the own
+# simulations, which run from the copy.
 REV1_PATCH  := eco/rev1.patch
 REV1_DIR    := $(BUILD_DIR)/rev1
 REV1_SRC    := $(REV1_DIR)/src
@@ -298,8 +300,10 @@ $(STAMP_DIR)/rev1_src: FORCE
 $(REV1_SRC)/applied: $(STAMP_DIR)/rev1_src
 	rm -rf $(REV1_SRC)
 	mkdir -p $(REV1_SRC)
-	cp -a $(REV1_TREES) $(REV1_SRC)/
+	cp -a $(REV1_TREES) design.json $(REV1_SRC)/
 	patch -d $(REV1_SRC) -p1 -s --no-backup-if-mismatch -r - < $(REV1_PATCH)
+	mkdir -p $(REV1_SRC)/build/rev1
+	ln -s ../.. $(REV1_SRC)/build/rev1/src
 	sha256sum $(REV1_PATCH) > $@
 
 # Synthesis of the patched RTL with the release's script and settings

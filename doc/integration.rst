@@ -763,6 +763,9 @@ release 1.3's.
      - 62, reach 21.60 um
      - 55, reach 39.39 um (at 42.12, 144.85 in the register file)
 
+``make rev1_handoff`` gathers release 1.4's set into ``build/rev1/korat_shr/handoff/`` with the
+same files and manifest as release 1.3's, taken from ``8_metal.odb``.
+
 **Masks.** The base layers and M5, M6 and M7 with the vias V4, V5 and V6 are release 1.3's:
 the sign-off ``frozen`` check compares them with release 1.3's database, and
 ``scripts/check_held_wires.py`` finds every cell, place, fill cell, pin, power-grid shape and
