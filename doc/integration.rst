@@ -777,7 +777,7 @@ revision 1, lists every spare with its connections.
 **Spares left.** 55 groups are full. Every row site lies within 39.39 um of one; the farthest,
 at (42.12, 144.85), is in the register file, where groups g24, g25 and g29 gave up cells. A
 further change there can use the cells those three groups still hold, tied low as before, or
-full groups up to 39.39 um away. The run 26b check lists the used spares by name.
+full groups up to 39.39 um away. The spare check of run 27 lists the used spares by name.
 
 **Rebuilding each release.** Release 1.3: check out ``e957600`` and run ``make signoff`` with an
 empty build folder. Release 1.4: check out its commit and run ``make signoff``; it rebuilds

@@ -94,7 +94,21 @@ it leaves to the sign-off check). Each routing took 2 min 12 s to 2 min 18 s and
      - 430 um
      - 1,422 um
 
-The sign-off run of run 26c is listed below with the release run's. ``make faults`` ran on this
+``signoff run signoff/korat_shr_rev1.toml`` on this build gave ``SIGNOFF PASS korat_shr_rev1:
+31 passed; not applicable: antenna, levels, faults``, with ``routing`` 7 of 7, ``drc``, ``frozen``
+12 of 12, ``equiv`` 6 of 6, ``rtl``, ``gatesim`` 24 of 24 and ``record`` 19 of 19 among them.
+
+The own checks of ``make signoff`` were run on the same build by hand: GDS layers, targets,
+clock-network power, spares, held wires, release targets, log2 widths and the hand-off set
+passed, and so did the four-state reset and the proofs on the patched copy and the scan shift
+on run 26b's changed netlist, whose connections are run 26c's.
+Targets first failed ``start_utilization``, because the DEF read had dropped the block's
+synthesized-area properties; ``flow/8_patch.tcl`` and ``flow/8_db.tcl`` now carry them over, and
+the check passed on the database built again (commit ``28c02bb``, with 4 threads; its views
+equal those of 8 threads). The copy's ``tests/clock_ratio.sh`` first failed to build its bench,
+because the copy held no ``design.json``, and the patched bench could not find its vectors from
+the copy; with both added to ``make rev1_src`` (commit ``a5e2f75``) it gave "PASS all 28 runs as
+expected". ``make faults`` ran on this
 build from 23:21 to 23:40 UTC, across the second routing of run 26c, and caught 26 faults and
 missed none, four of them new: a start database with one byte changed ("not the release's"), a
 spare input joined to the wrong data bit ("FAIL next state differs ... u_regs.short_lines[0]"),

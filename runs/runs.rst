@@ -280,8 +280,17 @@ Area is the cell and macro area of the database.
      - 2
      - 20,164
    * - 26c
-     - release 1.4 commit
-     - the ECO stage's rule check and a second routing around the markers; sign-off of the change in the run record
+     - ``e329245``
+     - the ECO stage's rule check and a second routing around the markers: SIGNOFF PASS of ``signoff/korat_shr_rev1.toml``, 31 passed
+     - +21.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 20,164
+   * - 27
+     - ``a5e2f75``
+     - release 1.4: ``make signoff`` from an empty build folder builds and signs off release 1.3 and the metal-only change, SIGNOFF PASS for both, ``--release`` passes on both, and the change's database equals run 26c's byte for byte
      - +21.7
      - 0
      - +9.9 (FF)

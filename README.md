@@ -9,13 +9,19 @@ reduction on its east edge. It is programmed over the chip's register ring. The 
 flat level, `korat_shr`, on ASAP7 with the metal stack cut to M7, closed at 1.0 GHz at the slow
 corner, with nine SRAM macros.
 
-![Routed layout of release 1.4 (make rev1_image on the GDS of run 26c)](runs/korat_shr_rev1_routed.png)
+![Routed layout of release 1.4 (make rev1_image on the GDS of run 26c, equal to run 27's)](runs/korat_shr_rev1_routed.png)
 
-Release 1.4 is release 1.3 with revision 1 of the register map (separate clears of the error
-counters, and the map revision in ID bits 15:8), made in the metal layers alone on release
-1.3's base layers. Its figures below come from run 26c, the build in which the change was
-closed; the release run of its commit is to follow. Release 1.3 (commit `e957600`) is the
-signed-off release.
+**Release 1.4 is signed off at commit `a5e2f75`.** It is release 1.3 with revision 1 of the
+register map (separate clears of the error counters, and the map revision in ID bits 15:8), made
+in the metal layers alone on release 1.3's base layers. `make signoff` in a fresh clone of that
+commit with an empty build folder (run 27, 8 threads, 2 h 6 min 49 s, peak 14.1 GB) gives `SIGNOFF PASS
+korat_shr: 30 passed; not applicable: frozen, antenna, levels, faults` for release 1.3's
+configuration, `SIGNOFF PASS korat_shr_rev1: 31 passed; not applicable: antenna, levels, faults`
+for the change's, and `make_signoff: PASS signed off, and every own check passed`. `signoff run
+--release` on each configuration, each with an `--out` folder of its own and nothing pending,
+gives the same verdict line. Every figure of release 1.4 below comes from that run; run 26c, the
+build in which the change was closed, gave the same figures and the same ECO database byte for
+byte.
 
 ## Release 1.4
 
@@ -30,7 +36,7 @@ stage; the design review gives its findings (rows E1 to E10); the integration no
 revision 1 and the masks that change. Run records: `runs/26_metal_change.rst` (the builds that
 decided the patch and the flow) and `runs/27_release_1_4.rst` (the release run).
 
-| Target of release 1.4 | Release 1.3 (run 25) | Release 1.4 (run 26c) | Status |
+| Target of release 1.4 | Release 1.3 (run 25) | Release 1.4 (run 27) | Status |
 |---|---|---|---|
 | SIGNOFF PASS of `signoff/korat_shr_rev1.toml` with `frozen`, `equiv` and `rtl` passed | not applicable (nothing frozen) | frozen 12 of 12, equiv 6 of 6, rtl passed | met |
 | Metal only: no cell added, removed, moved or resized, fill included | - | 0, 0, 0, 0 (`[[goal]]`s), `base_layers` unchanged | met |
@@ -42,7 +48,7 @@ decided the patch and the flow) and `runs/27_release_1_4.rst` (the release run).
 | Every own check of release 1.3 on the changed layout, the spare reach aside | all passed | all passed; the spare check names 27 spares in use | met |
 | Reach of the full spare groups (given, not judged on a changed layout) | 21.60 um (62 groups) | 39.39 um (55 groups) | given |
 
-| Figure | Release 1.3 (run 25) | Release 1.4 (run 26c) |
+| Figure | Release 1.3 (run 25) | Release 1.4 (run 27) |
 |---|---|---|
 | Placed logic cells, cell area | 78,066, 10,691 um2 | 78,066, 10,691 um2 |
 | Spares used and left | none; 62 full groups, 1,302 cells | 27 in groups g24, g25, g29, g34, g39, g50, g58; 55 full groups, 1,275 spare cells unused |
@@ -50,7 +56,7 @@ decided the patch and the flow) and `runs/27_release_1_4.rst` (the release run).
 | Masks changed | - | M1, V1, M2, V2, M3, V3, M4 |
 | Signal wire length | 333,907 um | 334,898 um (+991 um) |
 | Setup at SS, TT, FF in `func` | +21.7, +239.4, +334.3 ps | +21.7, +239.4, +334.0 ps |
-| Setup at SS, TT, FF in `shift` | +125.9, +384.0, +523.4 ps | +97.7, +364.4, +507.6 ps |
+| Setup at SS, TT, FF in `shift` | +125.9, +384.0, +523.4 ps | +97.7, +364.3, +507.6 ps |
 | Hold at FF, TT, SS (both modes) | +9.9, +17.8, +30.4 ps | +9.9, +17.8, +30.3 ps |
 | Worst slack through the changed logic at SS, `func` and `shift` | - | +97.7 ps (ID bit 8 from the request address, 1,000 ps maximum delay); +344.6 ps from `execute` |
 | Worst hold through the changed logic | - | +71.0 ps at FF, +153.0 ps at SS |
@@ -61,6 +67,24 @@ The worst `shift` setup falls from +125.9 to +97.7 ps because the ID path from t
 request address is also timed in `shift`, under the same 1,000 ps maximum delay; the worst
 `func` setup path is release 1.3's.
 
+Run 27:
+
+- Build and sign-off: `make signoff` in a fresh clone of `a5e2f75` with an empty build folder,
+  8 threads, from 00:19 to 02:26 UTC. It rebuilt release 1.3's database, whose `7_eco.odb` has
+  release 1.3's SHA-256 (the ECO stage checked it), signed it off, built the change beside that
+  sign-off and signed it off. Every own check of both passed, among them the change's held-wire
+  check ("77350 nets held unchanged, 61 of 61 touched nets rerouted on M1 to M4") and its
+  release targets (`scripts/check_release.py --change`).
+- Release bars: `signoff run signoff/korat_shr.toml --release` beside `make signoff` (14 min) and
+  `signoff run signoff/korat_shr_rev1.toml --release` after it (12 min 31 s), each with an
+  `--out` folder of its own, gave the verdict lines above, with `"release": true` in each report.
+- Two builds: run 27's `8_metal.odb` and `8_metal.def` equal those of the run 26c build folder
+  (rebuilt at `28c02bb` with 4 threads) byte for byte, and its release 1.3 `7_eco.odb` equals
+  release 1.3's (SHA-256 `a4119612f991...`).
+- CI: a dry run of `.ci/run` in a fresh clone of `a5e2f75`, as below, passed in 28 min 25 s.
+- Faults: `make faults` on run 26's build: 26 caught, 0 missed.
+- Not checked: antenna rules (the kit has none), and the sign-off command's fault cases (the
+  configurations list none).
 
 To rebuild release 1.3, check out commit `e957600` in a fresh clone and run `make signoff` with
 an empty build folder (run 25, 1 h 39 min 47 s with 8 threads). `make signoff` at release 1.4
@@ -343,9 +367,8 @@ mutants, the same command's lock, design and bench checks on release 1.4's patch
 ring at the edges of the clock-ratio window, the proofs of the two integration rules
 (specification, section Integration rules), synthesis and the flow through global placement
 and scan stitching, the early sign-off run on the placed database, and the floorplan and scan
-check. A dry run of `.ci/run` in a fresh clone of commit `07b677e`, whose scripts and settings
-are those of release 1.3, with an empty home folder and 6 threads passed in 27 min 28 s, beside
-run 24b's build.
+check. A dry run of `.ci/run` in a fresh clone of commit `a5e2f75`, the release 1.4 commit,
+with `env -i`, an empty home folder and 4 threads passed in 28 min 25 s, beside the release run.
 
 To build every view for chip integration, run `make handoff`. It builds whatever is out of date
 and gathers the set in `build/korat_shr/handoff/` with a manifest. The integration notes
@@ -365,7 +388,7 @@ describe each file.
 | `make image`, `make congestion` | layout picture of the ECO layout, global-route congestion picture |
 | `make clock_ratio` | the ring, table and reset runs of the bench at four ratios inside the clock-ratio window, a sweep of both resets at both ends, and one run beyond each end that must fail (`build/clock_ratio/`) |
 | `make formal` | proofs of the line-write spacing and clock ratio rules on the grid builder and the register file (SymbiYosys, `build/formal/`) |
-| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (22 caught, 0 missed on run 24b's build) |
+| `make faults` | each own check on a deliberately broken copy of the layout, netlist or RTL, where it must fail (26 caught, 0 missed on run 26's build) |
 | `make rev1_build` | release 1.4: the patched sources and their synthesis, the patch list, the metal-only ECO (`build/rev1/korat_shr/8_metal.odb`), its GDS and views (the LEF and Liberty also committed in `views/rev1/`) |
 | `make rev1_handoff`, `make rev1_image`, `make rev1_spare_image` | release 1.4's hand-off set, layout picture, and picture of the spare groups with the spares in use |
 | `make signoff` | every result that is out of date, the full sign-off of release 1.3 and of release 1.4, the own checks and the hand-off sets |
