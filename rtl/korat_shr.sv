@@ -72,6 +72,7 @@ module korat_shr #(
     logic        frame_in_progress;
     logic        sof_held;
     logic        sof_wait;
+    logic        sof_in_stage1;
     logic        s23_empty;
     logic        commit_apply;
     logic        geometry_changed;
@@ -132,6 +133,7 @@ module korat_shr #(
         .pipe_enter        (pipe_enter),
         .sof_held          (sof_held),
         .sof_wait          (sof_wait),
+        .sof_in_stage1     (sof_in_stage1),
         .s23_empty         (s23_empty),
         .frame_in_progress (frame_in_progress),
         .s3_valid          (s3_valid),
@@ -523,6 +525,8 @@ module korat_shr #(
         .rsp_rdata           (core_rsp_rdata),
         .frame_in_progress   (frame_in_progress),
         .sof_held            (sof_held),
+        .sof_wait            (sof_wait),
+        .sof_in_stage1       (sof_in_stage1),
         .pipe_empty          (pipe_empty),
         .grid_idle           (grid_idle),
         .fetch_ready         (fetch_ready),

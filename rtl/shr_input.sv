@@ -29,6 +29,7 @@ module shr_input #(
     output logic                pipe_enter,
     output logic                sof_held,
     output logic                sof_wait,
+    output logic                sof_in_stage1,
     output logic                s23_empty,
     output logic                frame_in_progress,
 
@@ -86,21 +87,48 @@ module shr_input #(
     logic        s1_last_row;
 
     // Frame gate and handshake
-    assign sof_wait = v1 & s1_tuser;
-    assign sof_held = v1 & s1_tuser & !gate_open;
-    assign s1_go    = v1 & !(s1_tuser & !gate_open);
+    // The gate acts at the port: a TUSER pair is refused until the gate is open, so that a
+    // start of frame waits before its transfer and every transferred pair leaves after the
+    // pipeline's fixed latency. A TUSER pair taken at the port goes on into stage 2 as soon as
+    // the pipe advances. gate_open is registered from the grid's state, which changes only one
+    // cycle after a TUSER pair enters stage 2, so a TUSER pair in stage 1 or one that entered
+    // stage 2 in the last cycle also refuses the next one.
+    logic sof_entered;
+    logic sof_go;
+    logic sof_port;
+
+    assign sof_in_stage1 = v1 & s1_tuser;
+    assign sof_go        = gate_open & !sof_in_stage1 & !sof_entered;
+    assign s1_go         = v1;
 
     // Apply advance last, because the stall flop's path to this port crosses the block
     logic ready_base;
     logic accept;
 
-    assign ready_base    = !rst & !sof_held;
+    assign ready_base    = !rst & (sof_go | !s_axis_tuser);
     assign s_axis_tready = advance & ready_base;
     assign accept        = s_axis_tvalid & s_axis_tready;
     assign pipe_enter    = s1_go & advance;
 
+    // A TUSER pair refused in the last cycle is still presented, since the source holds a pair
+    // until its transfer. sof_held marks one that the gate refused, and sof_wait one that waits
+    // with stage 1 empty, which lets the grid end an unfinished frame and the table window open.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sof_entered <= 1'b0;
+            sof_port    <= 1'b0;
+            sof_held    <= 1'b0;
+        end else begin
+            sof_entered <= pipe_enter & s1_tuser;
+            sof_port    <= s_axis_tvalid & s_axis_tuser & !s_axis_tready;
+            sof_held    <= s_axis_tvalid & s_axis_tuser & !sof_go;
+        end
+    end
+
+    assign sof_wait = sof_port & !v1;
+
     // Frame limits, loaded every cycle
-    // A copy lags the active settings by one cycle. The frame gate holds every
+    // A copy lags the active settings by one cycle. The frame gate refuses every
     // start of frame for at least two cycles after a commit, so only a pair
     // outside a frame can be placed with the previous limits.
     logic [11:0] last_pair;

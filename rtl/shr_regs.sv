@@ -17,6 +17,8 @@ module shr_regs #(
 
     input  logic        frame_in_progress,
     input  logic        sof_held,
+    input  logic        sof_wait,
+    input  logic        sof_in_stage1,
     input  logic        pipe_empty,
     input  logic        grid_idle,
     input  logic        fetch_ready,
@@ -293,8 +295,8 @@ module shr_regs #(
             commit_window <= 1'b0;
             gate_open     <= 1'b0;
         end else begin
-            window        <= pipe_empty && (!frame_in_progress || sof_held);
-            commit_window <= pipe_empty && (!frame_in_progress || sof_held) && grid_idle && !gate_open;
+            window        <= pipe_empty && !sof_in_stage1 && (!frame_in_progress || sof_wait);
+            commit_window <= pipe_empty && !sof_in_stage1 && (!frame_in_progress || sof_wait) && grid_idle && !gate_open;
             gate_open     <= grid_idle && fetch_ready && !commit_pending && !pause;
         end
     end

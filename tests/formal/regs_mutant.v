@@ -11,6 +11,8 @@ module regs_mutant #(
     input wire [31:0] req_wdata,
     input wire        frame_in_progress,
     input wire        sof_held,
+    input wire        sof_wait,
+    input wire        sof_in_stage1,
     input wire        pipe_empty,
     input wire        grid_idle,
     input wire        fetch_ready,
@@ -97,7 +99,8 @@ module regs_mutant #(
     shr_regs u_regs (
         .clk (clk), .rst (rst), .req (req), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
         .ack (ack), .busy (busy), .rsp_status (rsp_status), .rsp_rdata (rsp_rdata),
-        .frame_in_progress (frame_in_progress), .sof_held (sof_held), .pipe_empty (pipe_empty),
+        .frame_in_progress (frame_in_progress), .sof_held (sof_held), .sof_wait (sof_wait),
+        .sof_in_stage1 (sof_in_stage1), .pipe_empty (pipe_empty),
         .grid_idle (grid_idle), .fetch_ready (fetch_ready), .rd_bank_valid (rd_bank_valid), .rd_bank (rd_bank),
         .ev_short_line (ev_short_line), .ev_long_line (ev_long_line), .ev_early_sof (ev_early_sof),
         .ev_long_frame (ev_long_frame), .ev_frame_good (ev_frame_good),
@@ -113,7 +116,8 @@ module regs_mutant #(
     shr_regs_mutant u_mutant (
         .clk (clk), .rst (rst), .req (req), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
         .ack (ack_m), .busy (busy_m), .rsp_status (rsp_status_m), .rsp_rdata (rsp_rdata_m),
-        .frame_in_progress (frame_in_progress), .sof_held (sof_held), .pipe_empty (pipe_empty),
+        .frame_in_progress (frame_in_progress), .sof_held (sof_held), .sof_wait (sof_wait),
+        .sof_in_stage1 (sof_in_stage1), .pipe_empty (pipe_empty),
         .grid_idle (grid_idle), .fetch_ready (fetch_ready), .rd_bank_valid (rd_bank_valid), .rd_bank (rd_bank),
         .ev_short_line (ev_short_line), .ev_long_line (ev_long_line), .ev_early_sof (ev_early_sof),
         .ev_long_frame (ev_long_frame), .ev_frame_good (ev_frame_good),
