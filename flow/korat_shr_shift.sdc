@@ -6,8 +6,11 @@ create_clock -name rng_clk -period 10000 [get_ports rng_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold scan_en high, because this mode times the shift paths through the scan inputs
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode. Held at 1, it would stop the clock at every clock gate,
+# whose test enable it drives, and leave the registers behind the gates unclocked. Free, it
+# is timed to every scan-enable and test-enable pin under its 4.5 ns budget below, and the
+# functional paths into the scan flip-flops are timed at the shift period beside the scan
+# paths.
 
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -55,6 +58,8 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set_input_delay {*}$core_edge -max 4500 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_edge -max 4500 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core_edge -max 4500 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set_output_delay {*}$core_edge -max 4500 $core_scan_outputs
@@ -73,6 +78,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks rng_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rng_clk]
 # Drop hold from rng_clk to clk, because the clocks are asynchronous and the data is held through the handshake
 set_false_path -hold -from [get_clocks rng_clk] -to [get_clocks clk]
+
+# scan_en, one port for both shift clocks
+# Time scan_en against clk only at the registers and clock gates on clk, because chains 0 to 14 shift on clk and the enable is budgeted against its edge there
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks rng_clk]
+# Time scan_en against rng_clk only at the registers and clock gates on rng_clk, because chain 15 shifts on rng_clk and the enable is budgeted against its edge there
+set_false_path -from [get_clocks rng_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Asynchronous resets
 # Bound rst_n to one core period up to its two-flop synchronizer, which accepts any arrival
