@@ -194,13 +194,15 @@ final: $(DESIGN_DIR)/6_final.gds
 eco: $(DESIGN_DIR)/7_eco.gds
 
 # GDS streamed from the final DEF with the derived platform's layers and cell layouts
+# The stream script's status is tested, since the log's tee would otherwise give make its own,
+# and a GDS that a failed stream wrote is removed
 $(STAMP_DIR)/6_gds: FORCE | $(DESIGN_DIR)/6_final.odb
 	$(call stamp,$(DESIGN_DIR)/6_final.def flow/stream_gds.py,)
 
 $(DESIGN_DIR)/6_final.gds: $(STAMP_DIR)/6_gds
 	/usr/bin/time -v -o $(DESIGN_DIR)/logs/6_gds.time klayout -zz -rd platform_dir=$(PLATFORM_DIR) \
 		-rd in_def=$(DESIGN_DIR)/6_final.def -rd out_gds=$@ -rd top=korat_shr \
-		-r flow/stream_gds.py 2>&1 | tee $(DESIGN_DIR)/logs/6_gds.log
+		-r flow/stream_gds.py 2>&1 | tee $(DESIGN_DIR)/logs/6_gds.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; false; }
 	python3 scripts/check_gds_layers.py $@ $(PLATFORM_DIR)
 
 # GDS of the timing ECO, streamed the same way
@@ -210,7 +212,7 @@ $(STAMP_DIR)/7_gds: FORCE | $(DESIGN_DIR)/7_eco.odb
 $(DESIGN_DIR)/7_eco.gds: $(STAMP_DIR)/7_gds
 	/usr/bin/time -v -o $(DESIGN_DIR)/logs/7_gds.time klayout -zz -rd platform_dir=$(PLATFORM_DIR) \
 		-rd in_def=$(DESIGN_DIR)/7_eco.def -rd out_gds=$@ -rd top=korat_shr \
-		-r flow/stream_gds.py 2>&1 | tee $(DESIGN_DIR)/logs/7_gds.log
+		-r flow/stream_gds.py 2>&1 | tee $(DESIGN_DIR)/logs/7_gds.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; false; }
 	python3 scripts/check_gds_layers.py $@ $(PLATFORM_DIR)
 
 # Layout picture of the signed-off design
@@ -248,14 +250,14 @@ power_sources: $(DESIGN_DIR)/6_final.odb
 clean_backend:
 	rm -f $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb) $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/7_eco.gds
 
-# Continuous integration: function checks of both releases, reset simulation, log2 widths, clock ratio, proofs, flow through placement, early sign-off
+# Continuous integration: function checks of both register map revisions, reset simulation, log2 widths, clock ratio, proofs, flow through placement, early sign-off
 .PHONY: ci function x_reset log2_widths clock_ratio formal early
 ci: function rev1_function x_reset log2_widths clock_ratio formal place early check_floorplan
 
 function:
 	signoff run signoff/korat_shr.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
 
-# The change's patched sources: its bench, against the patched RTL and model
+# Register map revision 1: its bench, against the patched RTL and model
 .PHONY: rev1_function
 rev1_function: rev1_src
 	signoff run signoff/korat_shr_rev1.toml --only lock,design,bench --out $(BUILD_DIR)/ci/rev1_function
@@ -278,24 +280,28 @@ formal:
 early: $(DESIGN_DIR)/3_stitch.odb
 	signoff run signoff/korat_shr.toml --early $(DESIGN_DIR)/3_stitch.odb
 
-# Release 1.4: register map revision 1, a change in metal only on release 1.3's base layers
+# Register map revision 1 (separate clears of the error counters, and the map revision in ID
+# bits 15:8), laid out in full beside the main configuration
 # eco/rev1.patch changes the RTL, the model and the bench. It is applied to a copy of the
-# sources in the build folder, so that the frozen design stays as it is, and a patch that does
-# not apply stops the build. The patched bench reads its vectors from build/rev1/src, as the
-# sign-off runs it from the project; a link inside the copy gives the same path to the own
-# simulations, which run from the copy.
+# project's build files and sources in the build folder, so that rtl/ and tb/ stay as the locked
+# bench checks them, and a patch that does not apply stops the build. The copy is built by its
+# own Makefile into build/rev1, with the shared platform. The patched bench reads its vectors
+# from build/rev1/src, as the sign-off runs it from the project; a link inside the copy gives
+# the same path to the own simulations, which run from the copy.
 REV1_PATCH  := eco/rev1.patch
 REV1_DIR    := $(BUILD_DIR)/rev1
 REV1_SRC    := $(REV1_DIR)/src
 REV1_DESIGN := $(REV1_DIR)/korat_shr
-REV1_TREES  := rtl model tb tests sim
-REV1_RTL    := $(patsubst rtl/%,$(REV1_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+REV1_TREES  := Makefile flow scripts signoff rtl model tb tests sim
+REV1_CORES  ?= 7
+REV1_MAKE    = $(MAKE) --no-print-directory -C $(REV1_SRC) BUILD_DIR=$(REV1_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NUM_CORES=$(REV1_CORES)
 
-.PHONY: rev1_src rev1_synth
+.PHONY: rev1_src
 rev1_src: $(REV1_SRC)/applied
 
 $(STAMP_DIR)/rev1_src: FORCE
-	$(call stamp,$(REV1_PATCH) $(sort $(shell find $(REV1_TREES) -type f)),)
+	$(call stamp,$(REV1_PATCH) design.json $(sort $(shell find $(REV1_TREES) -type f)),)
 
 $(REV1_SRC)/applied: $(STAMP_DIR)/rev1_src
 	rm -rf $(REV1_SRC)
@@ -306,129 +312,12 @@ $(REV1_SRC)/applied: $(STAMP_DIR)/rev1_src
 	ln -s ../.. $(REV1_SRC)/build/rev1/src
 	sha256sum $(REV1_PATCH) > $@
 
-# Synthesis of the patched RTL with the release's script and settings
-REV1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-	PROJECT_DIR=$(PROJECT_DIR) \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
-	VERILOG_FILES="$(REV1_RTL)" \
-	WORK_HOME=$(REV1_DESIGN)/orfs \
-	RESULTS_DIR=$(REV1_DESIGN) \
-	LOG_DIR=$(REV1_DESIGN)/logs \
-	REPORTS_DIR=$(REV1_DESIGN)/reports \
-	OBJECTS_DIR=$(REV1_DESIGN)/objects \
-	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+# Build stages of the revision, each the main configuration's target in the copy
+REV1_STAGES = synth place cts route final eco views check_floorplan handoff image
+.PHONY: $(addprefix rev1_,$(REV1_STAGES)) rev1_build
+$(addprefix rev1_,$(REV1_STAGES)): rev1_%: rev1_src | $(PLATFORM_LEF)
+	$(REV1_MAKE) $*
 
-rev1_synth: $(REV1_DESIGN)/1_synth.odb
-
-$(STAMP_DIR)/rev1_synth: $(STAMP_DIR)/platform $(REV1_SRC)/applied FORCE
-	$(call stamp,$(STAMP_DIR)/platform flow/config.mk flow/korat_shr_func.sdc $(REV1_RTL),$(DONT_USE_CELLS))
-
-$(REV1_DESIGN)/1_synth.odb: $(STAMP_DIR)/rev1_synth | $(PLATFORM_LEF)
-	$(REV1_ORFS) clean_synth
-	$(REV1_ORFS) synth
-
-# Patch list: spares from eco/rev1_gates.txt on release 1.3's netlist, checked against the
-# patched synthesis by simulation
-REV1_START_SHA256 := $(word 1,$(file < eco/start.sha256))
-REV1_PATCH_LIST := $(REV1_DESIGN)/rev1_patch.tsv
-REV1_ENV = $(STAGE_ENV) START_DB=$(DESIGN_DIR)/7_eco.odb START_SHA256=$(REV1_START_SHA256) \
-	ECO_DIR=$(REV1_DESIGN) PATCH_LIST=$(REV1_PATCH_LIST)
-
-.PHONY: rev1_patch rev1_eco rev1_final rev1_views rev1_gds
-rev1_patch: $(REV1_PATCH_LIST)
-
-$(STAMP_DIR)/rev1_patch: FORCE | $(DESIGN_DIR)/7_eco.odb $(REV1_DESIGN)/1_synth.odb
-	$(call stamp,eco/rev1_gates.txt scripts/eco_patch.py $(DESIGN_DIR)/7_eco.v $(REV1_DESIGN)/1_2_yosys.v,)
-
-$(REV1_PATCH_LIST): $(STAMP_DIR)/rev1_patch
-	mkdir -p $(REV1_DESIGN)/logs
-	set -o pipefail; python3 scripts/eco_patch.py eco/rev1_gates.txt $(DESIGN_DIR)/7_eco.v $(REV1_DESIGN)/1_2_yosys.v \
-		--lib-dir $(PLATFORM_DIR)/lib/NLDM --ignore-port scan_out --out $@.new 2>&1 | tee $(REV1_DESIGN)/logs/rev1_patch.log
-	mv $@.new $@
-
-# Metal-only change on release 1.3's database: rewire the spares, route the changed nets on M1
-# to M4 with every other wire held, splice them into the patched layout and read it back
-rev1_eco: $(REV1_DESIGN)/8_metal.odb
-
-$(STAMP_DIR)/rev1_eco: FORCE | $(DESIGN_DIR)/7_eco.odb $(REV1_PATCH_LIST)
-	$(call stamp,$(DESIGN_DIR)/7_eco.odb $(REV1_PATCH_LIST) eco/start.sha256 flow/8_eco.sh flow/8_patch.tcl flow/8_route.py flow/splice_def.py flow/8_db.tcl flow/8_check.tcl,)
-
-$(REV1_DESIGN)/8_metal.odb: $(STAMP_DIR)/rev1_eco
-	mkdir -p $(REV1_DESIGN)/logs $(REV1_DESIGN)/reports
-	$(REV1_ENV) flow/8_eco.sh
-
-# Netlist, DEF, parasitics and timing of the change
-rev1_final: $(REV1_DESIGN)/8_metal.def
-
-$(STAMP_DIR)/rev1_final: FORCE | $(REV1_DESIGN)/8_metal.odb
-	$(call stamp,$(REV1_DESIGN)/8_metal.odb flow/8_final.tcl flow/load.tcl flow/corners.tcl flow/measure.tcl flow/fill.tcl flow/korat_shr_func.sdc,)
-
-$(REV1_DESIGN)/8_metal.def: $(STAMP_DIR)/rev1_final
-	$(STAGE_ENV) DESIGN_DIR=$(REV1_DESIGN) PATCH_LIST=$(REV1_PATCH_LIST) /usr/bin/time -v -o $(REV1_DESIGN)/logs/8_final.time \
-		$(OPENROAD) -log $(REV1_DESIGN)/logs/8_final.log flow/8_final.tcl
-	set -o pipefail; python3 scripts/check_held_wires.py $(DESIGN_DIR)/7_eco.def $@ $(REV1_PATCH_LIST) | tee $(REV1_DESIGN)/logs/held_wires.log
-
-# GDS of the change
-rev1_gds: $(REV1_DESIGN)/8_metal.gds
-
-$(STAMP_DIR)/rev1_gds: FORCE | $(REV1_DESIGN)/8_metal.def
-	$(call stamp,$(REV1_DESIGN)/8_metal.def flow/stream_gds.py,)
-
-$(REV1_DESIGN)/8_metal.gds: $(STAMP_DIR)/rev1_gds
-	klayout -zz -rd platform_dir=$(PLATFORM_DIR) -rd in_def=$(REV1_DESIGN)/8_metal.def -rd out_gds=$@ \
-		-rd top=korat_shr -r flow/stream_gds.py 2>&1 | tee $(REV1_DESIGN)/logs/8_gds.log; test $${PIPESTATUS[0]} -eq 0
-	python3 scripts/check_gds_layers.py $@ $(PLATFORM_DIR)
-
-# Hand-off views of the change
-REV1_VIEWS_DIR := $(REV1_DESIGN)/views
-REV1_VIEW_ENV = $(STAGE_ENV) DESIGN_DIR=$(REV1_DESIGN) VIEW_DB=$(REV1_DESIGN)/8_metal.odb
-REV1_VIEW_FILES = $(addprefix $(REV1_VIEWS_DIR)/,korat_shr.lef korat_shr_slow.spef korat_shr_fast.spef \
-	korat_shr_slow.lib korat_shr_fast.lib korat_shr_shift_slow.lib korat_shr_shift_fast.lib \
-	korat_shr.v korat_shr_func.sdc korat_shr_shift.sdc)
-rev1_views: $(REV1_VIEW_FILES)
-
-$(STAMP_DIR)/rev1_views: FORCE | $(REV1_DESIGN)/8_metal.def
-	$(call stamp,$(REV1_DESIGN)/8_metal.odb $(REV1_DESIGN)/8_metal.v flow/views.tcl flow/korat_shr_func.sdc flow/korat_shr_shift.sdc,)
-
-$(REV1_VIEWS_DIR)/korat_shr.lef: $(STAMP_DIR)/rev1_views
-	$(REV1_VIEW_ENV) VIEW=lef $(OPENROAD) -log $(REV1_DESIGN)/logs/view_lef.log flow/views.tcl
-
-$(REV1_VIEWS_DIR)/korat_shr_slow.spef $(REV1_VIEWS_DIR)/korat_shr_fast.spef &: $(STAMP_DIR)/rev1_views
-	$(REV1_VIEW_ENV) VIEW=spef $(OPENROAD) -log $(REV1_DESIGN)/logs/view_spef.log flow/views.tcl
-
-$(REV1_VIEWS_DIR)/korat_shr_%.lib: $(REV1_VIEWS_DIR)/korat_shr_%.spef
-	$(REV1_VIEW_ENV) VIEW=lib CORNER=$* $(OPENROAD) -log $(REV1_DESIGN)/logs/view_lib_$*.log flow/views.tcl
-
-$(REV1_VIEWS_DIR)/korat_shr_shift_%.lib: $(REV1_VIEWS_DIR)/korat_shr_%.spef
-	$(REV1_VIEW_ENV) VIEW=lib MODE=shift CORNER=$* $(OPENROAD) -log $(REV1_DESIGN)/logs/view_lib_shift_$*.log flow/views.tcl
-
-$(REV1_VIEWS_DIR)/korat_shr.v: $(STAMP_DIR)/rev1_views
-	mkdir -p $(REV1_VIEWS_DIR)
-	cp $(REV1_DESIGN)/8_metal.v $@
-
-$(REV1_VIEWS_DIR)/korat_shr_%.sdc: $(REV1_VIEWS_DIR)/korat_shr_slow.spef
-	$(REV1_VIEW_ENV) VIEW=sdc MODE=$* $(OPENROAD) -log $(REV1_DESIGN)/logs/view_sdc_$*.log flow/views.tcl
-
-# Hand-off set of the change
-.PHONY: rev1_handoff rev1_build
-rev1_handoff: $(REV1_VIEW_FILES) $(REV1_DESIGN)/8_metal.gds
-	DESIGN_DIR=$(REV1_DESIGN) HANDOFF_STAGE=8_metal NUM_CORES=$(NUM_CORES) scripts/handoff.sh
-
-# Every build step of the change, from the patched sources to its views
-rev1_build: rev1_src rev1_synth rev1_patch rev1_eco rev1_final rev1_gds rev1_views
-
-# Pictures of the change: its layout, and the spare groups with the spares it uses
-.PHONY: rev1_image rev1_spare_image
-rev1_image: $(BUILD_DIR)/korat_shr_rev1_layout.png
-
-$(BUILD_DIR)/korat_shr_rev1_layout.png: $(REV1_DESIGN)/8_metal.gds flow/layout_image.py
-	klayout -zz -rd platform_dir=$(PLATFORM_DIR) -rd in_gds=$< -rd out_png=$@ -r flow/layout_image.py
-
-rev1_spare_image: $(REV1_DESIGN)/8_metal.odb
-	mkdir -p $(REV1_DESIGN)/reports
-	BOX_DB=$(REV1_DESIGN)/8_metal.odb BOX_FILE=$(REV1_DESIGN)/reports/spare_boxes.txt SPARES_USED=$(REV1_PATCH_LIST) \
-		openroad -no_init -no_splash -exit scripts/spare_boxes.tcl
-	klayout -zz -rd in_boxes=$(REV1_DESIGN)/reports/spare_boxes.txt -rd out_png=$(BUILD_DIR)/korat_shr_rev1_spares.png \
-		-r scripts/spare_image.py
+# Every build step of the revision, from the patched sources to its views
+rev1_build: rev1_src | $(PLATFORM_LEF)
+	$(REV1_MAKE) eco views

@@ -32,8 +32,46 @@ run_step() {
 }
 
 # Rebuild in order, stopping at the first stage that fails
+if ! run_step platform make platform; then
+    build_ok=0
+    misses+=("platform	build stage platform failed (see $LOG_DIR/platform.log)")
+fi
+
+# Build register map revision 1 in full, from its patched copy, beside the main configuration's
+# build, and sign it off as soon as its build ends. Its steps run in order in the background
+# with REV1_CORES threads and each logs its own result.
+REV1_STATUS=$LOG_DIR/rev1_build.status
+REV1_SIGNOFF_DIR=build/signoff/korat_shr_rev1
+rev1_report=$REV1_SIGNOFF_DIR/report.json
+rm -f "$REV1_STATUS"
+rev1_pid=""
+if [ -e build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef ]; then
+    (
+        for step in \
+            "rev1_src make rev1_src" \
+            "rev1_synth make rev1_synth" \
+            "rev1_place make rev1_place" \
+            "rev1_cts make rev1_cts" \
+            "rev1_route make rev1_route" \
+            "rev1_final make rev1_final" \
+            "rev1_eco make rev1_eco" \
+            "rev1_views make rev1_views"; do
+            read -r name command <<< "$step"
+            if ! run_step "$name" $command; then
+                echo "$name" > "$REV1_STATUS"
+                tail -n 5 "$LOG_DIR/$name.log" | sed 's/^/    /'
+                exit 1
+            fi
+        done
+        echo ok > "$REV1_STATUS"
+        rm -f "$rev1_report"
+        run_step rev1_signoff signoff run signoff/korat_shr_rev1.toml
+        tail -n 1 "$LOG_DIR/rev1_signoff.log"
+    ) &
+    rev1_pid=$!
+fi
+
 for step in \
-    "platform make platform" \
     "synth make synth" \
     "place make place" \
     "cts make cts" \
@@ -53,33 +91,6 @@ for step in \
         tail -n 5 "$LOG_DIR/$name.log" | sed 's/^/    /'
     fi
 done
-
-# Build release 1.4, the metal-only change on release 1.3's database, while release 1.3 is
-# signed off. Its steps run in order in the background and each logs its own result.
-REV1_STATUS=$LOG_DIR/rev1_build.status
-rm -f "$REV1_STATUS"
-rev1_pid=""
-if [ "$build_ok" -eq 1 ]; then
-    (
-        for step in \
-            "rev1_src make rev1_src" \
-            "rev1_synth make rev1_synth" \
-            "rev1_patch make rev1_patch" \
-            "rev1_eco make rev1_eco" \
-            "rev1_final make rev1_final" \
-            "rev1_gds make rev1_gds" \
-            "rev1_views make rev1_views"; do
-            read -r name command <<< "$step"
-            if ! run_step "$name" $command; then
-                echo "$name" > "$REV1_STATUS"
-                tail -n 5 "$LOG_DIR/$name.log" | sed 's/^/    /'
-                exit 1
-            fi
-        done
-        echo ok > "$REV1_STATUS"
-    ) &
-    rev1_pid=$!
-fi
 
 # Judge a sign-off report, adding each failed item to the misses
 judge_report() {
@@ -156,6 +167,7 @@ run_check formal tests/formal/run.sh
 run_check gds_layers "$PYTHON" scripts/check_gds_layers.py "$DESIGN_DIR/7_eco.gds"
 run_check targets openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_targets.tcl
 run_check scan_shift scripts/scan_shift.sh "$DESIGN_DIR/7_eco.v"
+run_check shift_models python3 scripts/check_shift_models.py "$DESIGN_DIR/views"
 run_check floorplan make check_floorplan
 run_check handoff make handoff
 SIGNOFF_DIR=build/signoff/korat_shr
@@ -166,42 +178,36 @@ run_check clock_power env PLATFORM_DIR="$PWD/build/platform/asap7_m7" PROJECT_DI
 run_check spares openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_spares.tcl
 run_check release_targets python3 scripts/check_release.py "$report" "$LOG_DIR/spares.log"
 
-# Release 1.4: wait for the change's build, sign it off with its own configuration, and run the
-# own checks that apply to it, on the patched sources and the changed layout
+# Register map revision 1: wait for its build and sign-off, judge the report, and run the own
+# checks that apply to it, on the patched sources and its layout
 REV1_DIR=build/rev1/korat_shr
 REV1_SRC=build/rev1/src
-REV1_SIGNOFF_DIR=build/signoff/korat_shr_rev1
 if [ -n "$rev1_pid" ]; then
     wait "$rev1_pid"
 fi
 rev1_result=$(cat "$REV1_STATUS" 2>/dev/null || echo "not run")
 if [ "$rev1_result" = ok ]; then
-    rev1_report=$REV1_SIGNOFF_DIR/report.json
-    rm -f "$rev1_report"
-    run_step rev1_signoff signoff run signoff/korat_shr_rev1.toml
-    tail -n 1 "$LOG_DIR/rev1_signoff.log"
     judge_report "$rev1_report" "$LOG_DIR/rev1_signoff.log"
     run_check rev1_x_reset env X_RESET_DIR=build/x_reset sh $REV1_SRC/tests/x_reset.sh
     run_check rev1_clock_ratio env CLOCK_RATIO_DIR=build/clock_ratio bash $REV1_SRC/tests/clock_ratio.sh
     run_check rev1_log2_widths python3 $REV1_SRC/tests/log2_widths.py
     run_check rev1_formal env FORMAL_DIR=build/formal $REV1_SRC/tests/formal/run.sh
-    run_check rev1_gds_layers "$PYTHON" scripts/check_gds_layers.py "$REV1_DIR/8_metal.gds"
-    run_check rev1_targets env CHECK_DB="$PWD/$REV1_DIR/8_metal.odb" \
+    run_check rev1_gds_layers "$PYTHON" scripts/check_gds_layers.py "$REV1_DIR/7_eco.gds"
+    run_check rev1_targets env CHECK_DB="$PWD/$REV1_DIR/7_eco.odb" \
         openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_targets.tcl
-    run_check rev1_scan_shift env SCAN_SHIFT_DIR=build/rev1/scan_shift scripts/scan_shift.sh "$REV1_DIR/8_metal.v"
+    run_check rev1_scan_shift env SCAN_SHIFT_DIR=build/rev1/scan_shift scripts/scan_shift.sh "$REV1_DIR/7_eco.v"
+    run_check rev1_shift_models python3 scripts/check_shift_models.py "$REV1_DIR/views"
+    run_check rev1_floorplan make rev1_check_floorplan
     run_check rev1_handoff make rev1_handoff
     run_check rev1_clock_power env PLATFORM_DIR="$PWD/build/platform/asap7_m7" PROJECT_DIR="$PWD" \
         POWER_DB="$REV1_SIGNOFF_DIR/layout/final.odb" POWER_SPEF="$REV1_SIGNOFF_DIR/parasitics/TT.spef" \
         POWER_ACTIVITY="$REV1_SIGNOFF_DIR/activity/activity.tcl" POWER_REPORT="$LOG_DIR/rev1_clock_power.txt" \
         openroad -no_init -no_splash -exit -threads "$THREADS" scripts/clock_power.tcl
-    run_check rev1_spares env CHECK_DB="$PWD/$REV1_DIR/8_metal.odb" SPARES_USED="$REV1_DIR/rev1_patch.tsv" \
+    run_check rev1_spares env CHECK_DB="$PWD/$REV1_DIR/7_eco.odb" \
         openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_spares.tcl
-    run_check rev1_held_wires python3 scripts/check_held_wires.py build/korat_shr/7_eco.def "$REV1_DIR/8_metal.def" \
-        "$REV1_DIR/rev1_patch.tsv"
-    run_check rev1_release_targets python3 scripts/check_release.py "$rev1_report" "$LOG_DIR/rev1_spares.log" \
-        --change "$LOG_DIR/rev1_held_wires.log"
+    run_check rev1_release_targets python3 scripts/check_release.py "$rev1_report" "$LOG_DIR/rev1_spares.log"
 else
-    misses+=("rev1	the change was not built: step $rev1_result failed (see $LOG_DIR)")
+    misses+=("rev1	register map revision 1 was not built: step $rev1_result failed (see $LOG_DIR)")
 fi
 
 # List every miss, marking those that stand in signoff/pending

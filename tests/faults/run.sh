@@ -172,48 +172,36 @@ expect_fail scan_cut "reaches no scan flop" env SCAN_SHIFT_DIR="$OUT/scan_cut" s
 python3 tests/faults/scan_break.py clock "$NETLIST" "$OUT/scan_clock.v"
 expect_fail scan_clock "SCAN SHIFT FAIL" env SCAN_SHIFT_DIR="$OUT/scan_clock" scripts/scan_shift.sh "$OUT/scan_clock.v"
 
-# Release 1.4, the metal-only change
-REV1_DIR=build/rev1/korat_shr
-REV1_PATCH_LIST=$REV1_DIR/rev1_patch.tsv
-
-# Start the change from a database whose bytes differ from the release's
-mkdir -p "$OUT/start_sha"
-cp "$DATABASE" "$OUT/start_sha/7_eco.odb"
-printf 'x' >> "$OUT/start_sha/7_eco.odb"
-expect_fail start_sha "not the release's" env START_DB="$OUT/start_sha/7_eco.odb" \
-    START_SHA256="$(cut -d ' ' -f 1 eco/start.sha256)" ECO_DIR="$OUT/start_sha" PATCH_LIST="$REV1_PATCH_LIST" \
-    openroad -no_init -no_splash -exit -threads 3 flow/8_patch.tcl
-
-# Join a spare gate's input to the wrong data bit, so that the patch no longer matches the patched synthesis
-sed 's/^gate cls \(.*\) B=eco_wd0 /gate cls \1 B=eco_wd16 /' eco/rev1_gates.txt > "$OUT/wrong_bit_gates.txt"
-if cmp -s eco/rev1_gates.txt "$OUT/wrong_bit_gates.txt"; then
-    echo "faults: patch_function not run, because the gate cls was not found in eco/rev1_gates.txt"
-    missed=$((missed + 1))
-else
-    expect_fail patch_function "FAIL next state differs or is missing: u_regs.short_lines" \
-        python3 scripts/eco_patch.py "$OUT/wrong_bit_gates.txt" "$NETLIST" "$REV1_DIR/1_2_yosys.v" \
-        --lib-dir build/platform/asap7_m7/lib/NLDM --ignore-port scan_out --out "$OUT/wrong_bit_patch.tsv"
-fi
-
-# Change one untouched net's wire in a copy of the changed DEF
-python3 - "$REV1_DIR/8_metal.def" "$OUT/held_wire.def" <<'PYTHON'
-import re
-import sys
-
-text = open(sys.argv[1]).read()
-match = re.search(r"\n    - (net\d+) [^;]*?\+ ROUTED M2 \( (\d+) ", text)
-start = match.start(2)
-text = text[:start] + str(int(match.group(2)) + 36) + text[match.end(2):]
-open(sys.argv[2], "w").write(text)
-PYTHON
-expect_fail held_wire "FAIL net net" python3 scripts/check_held_wires.py build/korat_shr/7_eco.def \
-    "$OUT/held_wire.def" "$REV1_PATCH_LIST"
-
-# Leave a used spare's output open in a copy of the changed database
-FAULT_IN=$REV1_DIR/8_metal.odb FAULT_OUT=$OUT/spare_used.odb FAULT_PATCH_LIST=$REV1_PATCH_LIST \
-    openroad -no_init -no_splash -exit -threads 3 tests/faults/spare_used.tcl
-expect_fail spare_used "FAIL spare_used" env CHECK_DB="$OUT/spare_used.odb" SPARES_USED="$REV1_PATCH_LIST" \
-    openroad -no_init -no_splash -exit -threads 3 scripts/check_spares.tcl
+# Stream a DEF that places a cell with no layout through each GDS rule of the Makefile, in a build
+# folder of its own, with the stage databases taken as made (make -o). The rule must fail and
+# leave no GDS behind.
+GDS_BUILD=$PWD/$OUT/gds_stream
+rm -rf "$GDS_BUILD"
+mkdir -p "$GDS_BUILD/korat_shr/logs"
+cat > "$GDS_BUILD/no_layout.def" <<'DEF'
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN korat_shr ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+COMPONENTS 2 ;
+- u_fault NO_LAYOUT_CELL + PLACED ( 1000 1000 ) N ;
+- u_buffer BUFx2_ASAP7_75t_R + PLACED ( 3000 1080 ) N ;
+END COMPONENTS
+END DESIGN
+DEF
+for stage in 6_final 7_eco; do
+    cp "$GDS_BUILD/no_layout.def" "$GDS_BUILD/korat_shr/$stage.def"
+    touch "$GDS_BUILD/korat_shr/$stage.odb"
+    expect_fail "gds_stream_$stage" "Error 1" make --no-print-directory BUILD_DIR="$GDS_BUILD" \
+        PLATFORM_DIR="$PWD/build/platform/asap7_m7" -o "$GDS_BUILD/korat_shr/$stage.odb" "$GDS_BUILD/korat_shr/$stage.gds"
+    expect_line "gds_stream_$stage" "stream: ERROR NO_LAYOUT_CELL has no layout"
+    if [ -e "$GDS_BUILD/korat_shr/$stage.gds" ]; then
+        echo "faults: gds_stream_$stage left $stage.gds behind"
+        missed=$((missed + 1))
+    fi
+done
 
 echo "faults: $caught caught, $missed missed"
 if [ "$missed" -ne 0 ]; then
