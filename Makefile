@@ -250,9 +250,9 @@ power_sources: $(DESIGN_DIR)/6_final.odb
 clean_backend:
 	rm -f $(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb) $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/7_eco.gds
 
-# Continuous integration: function checks of both register map revisions, reset simulation, log2 widths, clock ratio, proofs, flow through placement, early sign-off
-.PHONY: ci function x_reset log2_widths clock_ratio formal early
-ci: function rev1_function x_reset log2_widths clock_ratio formal place early check_floorplan
+# Continuous integration: function checks of both register map revisions, reset simulation, start-of-frame latency, log2 widths, clock ratio, proofs, flow through placement, early sign-off
+.PHONY: ci function x_reset sof_latency log2_widths clock_ratio formal early
+ci: function rev1_function x_reset sof_latency log2_widths clock_ratio formal place early check_floorplan
 
 function:
 	signoff run signoff/korat_shr.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function
@@ -264,6 +264,10 @@ rev1_function: rev1_src
 
 x_reset:
 	tests/x_reset.sh
+
+# Latency of every pair and the frame gate's wait at the port, start of frame cases
+sof_latency:
+	tests/sof_latency.sh
 
 # Register ring at both ends of the clock-ratio window and outside it
 clock_ratio:

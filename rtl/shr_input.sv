@@ -105,7 +105,7 @@ module shr_input #(
     logic ready_base;
     logic accept;
 
-    assign ready_base    = !rst & (sof_go | !s_axis_tuser);
+    assign ready_base    = !rst & (sof_go | !(s_axis_tvalid & s_axis_tuser));
     assign s_axis_tready = advance & ready_base;
     assign accept        = s_axis_tvalid & s_axis_tready;
     assign pipe_enter    = s1_go & advance;
