@@ -40,6 +40,50 @@ puts "place: [llength $unbuffered] data ports left without a buffer until stitch
 
 global_placement -timing_driven -routability_driven -density $density
 
+# Rebuild the scan enable's fan-out on the final placement
+# Timing-driven placement buffers scan_en while the cells still crowd together, which leaves a
+# chain of about 60 buffers and over 6 ns from the port buffer, against a 4.5 ns budget in a
+# 10 ns shift cycle. Without them, repair_design builds a tree from the final positions.
+set enable_net [[$block findBTerm scan_en] getNet]
+while {1} {
+    set loads {}
+    foreach iterm [$enable_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        break
+    }
+    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set enable_net [$iterm getNet]
+        }
+    }
+}
+set enable_buffers {}
+set pending [list $enable_net]
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend enable_buffers [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "place: [llength $enable_buffers] buffers below the scan_en port buffer removed, [llength [$enable_net getITerms]] pins on [$enable_net getName] before"
+if {[llength $enable_buffers]} {
+    remove_buffers {*}$enable_buffers
+}
+puts "place: [llength [$enable_net getITerms]] pins on [$enable_net getName] after"
+
 # Repair slew, capacitance and setup on placement parasitics
 estimate_parasitics -placement
 repair_design

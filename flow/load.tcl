@@ -30,8 +30,8 @@ proc load_stage {stage} {
 
 # Read the functional constraints with scan_en left free, so that shift paths get hold repair.
 # The enable changes only between shift and capture, so its setup is not repaired against the
-# 1 GHz clock here: the shift mode, which leaves it free, times its setup and hold under its
-# 4.5 ns budget at sign-off. Its fanout is capped so that repair builds a tree rather than a chain.
+# 1 GHz clock here. The shift mode, which leaves it free, times its setup and hold under its
+# 4.5 ns budget at sign-off, and placement rebuilds its fan-out as a tree for that budget.
 proc load_constraints {} {
     global project_dir platform_dir
     read_sdc $project_dir/flow/korat_shr_func.sdc
