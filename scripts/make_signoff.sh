@@ -161,6 +161,7 @@ run_check() {
     fi
 }
 run_check x_reset sh tests/x_reset.sh
+run_check sof_latency bash tests/sof_latency.sh
 run_check clock_ratio bash tests/clock_ratio.sh
 run_check log2_widths python3 tests/log2_widths.py
 run_check formal tests/formal/run.sh
@@ -189,6 +190,7 @@ rev1_result=$(cat "$REV1_STATUS" 2>/dev/null || echo "not run")
 if [ "$rev1_result" = ok ]; then
     judge_report "$rev1_report" "$LOG_DIR/rev1_signoff.log"
     run_check rev1_x_reset env X_RESET_DIR=build/x_reset sh $REV1_SRC/tests/x_reset.sh
+    run_check rev1_sof_latency env SOF_LATENCY_DIR="$PWD/build/rev1/sof_latency" bash $REV1_SRC/tests/sof_latency.sh
     run_check rev1_clock_ratio env CLOCK_RATIO_DIR=build/clock_ratio bash $REV1_SRC/tests/clock_ratio.sh
     run_check rev1_log2_widths python3 $REV1_SRC/tests/log2_widths.py
     run_check rev1_formal env FORMAL_DIR=build/formal $REV1_SRC/tests/formal/run.sh
