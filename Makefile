@@ -322,6 +322,9 @@ REV1_STAGES = synth place cts route final eco views check_floorplan handoff imag
 $(addprefix rev1_,$(REV1_STAGES)): rev1_%: rev1_src | $(PLATFORM_LEF)
 	$(REV1_MAKE) $*
 
+# The revision's hand-off manifest names this checkout's commit and the patch
+rev1_handoff: export HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)$(shell git diff --quiet HEAD -- flow rtl signoff scripts Makefile eco || echo ", with uncommitted changes to flow, rtl, signoff, scripts, Makefile or eco"), with eco/rev1.patch
+
 # Every build step of the revision, from the patched sources to its views
 rev1_build: rev1_src | $(PLATFORM_LEF)
 	$(REV1_MAKE) eco views

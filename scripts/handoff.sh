@@ -54,9 +54,14 @@ python3 scripts/pin_table.py "$HANDOFF_DIR/korat_shr.lef" --source korat_shr.lef
     || fail "pin_table failed"
 
 # Write the manifest
-commit=$(git rev-parse --short=12 HEAD)
-if ! git diff --quiet HEAD -- flow rtl signoff scripts Makefile; then
-    commit="$commit, with uncommitted changes to flow, rtl, signoff, scripts or Makefile"
+# A build of a patched copy names the commit of the checkout it was copied from.
+if [ -n "${HANDOFF_COMMIT:-}" ]; then
+    commit=$HANDOFF_COMMIT
+else
+    commit=$(git rev-parse --short=12 HEAD)
+    if ! git diff --quiet HEAD -- flow rtl signoff scripts Makefile; then
+        commit="$commit, with uncommitted changes to flow, rtl, signoff, scripts or Makefile"
+    fi
 fi
 manifest=$HANDOFF_DIR/MANIFEST
 {
