@@ -1,9 +1,9 @@
 Register map revision 1: separate clears of the error counters, and the map revision in ID bits 15:8.
-Applied by make rev1_src to a copy of rtl, model, tb, tests and sim in build/rev1/src.
+Applied by make rev1_src to a copy of the project's build files and sources in build/rev1/src.
 
 diff -ruN orig/model/korat_shr.py new/model/korat_shr.py
---- orig/model/korat_shr.py	2026-12-25 21:59:45.144806697 +0000
-+++ new/model/korat_shr.py	2026-12-25 22:05:22.457475619 +0000
+--- orig/model/korat_shr.py
++++ new/model/korat_shr.py
 @@ -24,6 +24,13 @@
  LINE_ERRORS = 0x0003
  FRAME_ERRORS = 0x0004
@@ -72,9 +72,9 @@ diff -ruN orig/model/korat_shr.py new/model/korat_shr.py
      extra = frame[1][0]
      run(frame[:pairs_per_line - 2] + [(extra, 0, 1)] + frame[pairs_per_line:])
 diff -ruN orig/rtl/shr_regs.sv new/rtl/shr_regs.sv
---- orig/rtl/shr_regs.sv	2026-12-25 21:59:45.146791343 +0000
-+++ new/rtl/shr_regs.sv	2026-12-25 22:05:19.526941869 +0000
-@@ -67,7 +67,9 @@
+--- orig/rtl/shr_regs.sv
++++ new/rtl/shr_regs.sv
+@@ -69,7 +69,9 @@
      localparam logic [15:0] ADDR_STEP         = 16'h0016;
      localparam logic [6:0]  TABLE_PAGE        = 7'h08;
  
@@ -85,7 +85,7 @@ diff -ruN orig/rtl/shr_regs.sv new/rtl/shr_regs.sv
  
      // Core status codes
      localparam logic [1:0] CORE_DONE     = 2'd0;
-@@ -343,17 +345,30 @@
+@@ -345,17 +347,30 @@
      logic [15:0] long_frames;
      logic [31:0] frame_count;
  
@@ -121,7 +121,7 @@ diff -ruN orig/rtl/shr_regs.sv new/rtl/shr_regs.sv
                  long_lines <= long_lines + 16'd1;
          end
      end
-@@ -362,13 +377,14 @@
+@@ -364,13 +379,14 @@
          if (rst) begin
              early_starts <= '0;
              long_frames  <= '0;
@@ -142,8 +142,8 @@ diff -ruN orig/rtl/shr_regs.sv new/rtl/shr_regs.sv
          end
      end
 diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
---- orig/tb/korat_shr_tb.sv	2026-12-25 21:59:45.152269582 +0000
-+++ new/tb/korat_shr_tb.sv	2026-12-25 22:55:20.547937492 +0000
+--- orig/tb/korat_shr_tb.sv
++++ new/tb/korat_shr_tb.sv
 @@ -21,7 +21,8 @@
      localparam logic [15:0] ADDR_STEP         = 16'h0016;
      localparam logic [15:0] ADDR_SHADOW_CURVE = 16'h1000;
@@ -154,7 +154,7 @@ diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
  
      // Ring flit fields
      localparam logic [1:0] KIND_READ     = 2'd0;
-@@ -966,9 +967,9 @@
+@@ -971,9 +972,9 @@
      endtask
  
      task automatic read_vectors(input string name);
@@ -167,7 +167,7 @@ diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
      endtask
  
      task automatic core_reset(input int cycles);
-@@ -1286,8 +1287,8 @@
+@@ -1291,8 +1292,8 @@
          reg_expect_model(ADDR_LINE_ERRORS);
          reg_expect_model(ADDR_FRAME_ERRORS);
          reg_expect_model(ADDR_FRAME_COUNT);
@@ -178,7 +178,7 @@ diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
          reg_expect(ADDR_LINE_ERRORS, 0);
          reg_expect(ADDR_FRAME_ERRORS, 0);
  
-@@ -1350,9 +1351,356 @@
+@@ -1355,9 +1356,356 @@
          reg_expect_model(ADDR_LINE_ERRORS);
          reg_expect_model(ADDR_FRAME_ERRORS);
          reg_expect_model(ADDR_FRAME_COUNT);
@@ -535,7 +535,7 @@ diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
      // Line outside a frame after a frame and a commit that adds one line, then frames with blanking
      task automatic outside_commit();
          frame_t f;
-@@ -1897,7 +2245,7 @@
+@@ -1902,7 +2250,7 @@
          test_state = mix32(seed ^ 32'h4444_4444) | 32'd1;
          node_id = 4'(mix32(seed) >> 8);
          set_clocks();
@@ -545,8 +545,8 @@ diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
                   test_name, seed, clk_period_ns, ring_period_ps, rng_ratio, ring_drift_ps, rng_phase_ns, node_id);
          start_run();
 diff -ruN orig/tests/gen_cases.py new/tests/gen_cases.py
---- orig/tests/gen_cases.py	2026-12-25 21:59:45.157148408 +0000
-+++ new/tests/gen_cases.py	2026-12-25 22:20:47.079325511 +0000
+--- orig/tests/gen_cases.py
++++ new/tests/gen_cases.py
 @@ -22,6 +22,7 @@
  LINE_ERRORS = 0x0003
  FRAME_ERRORS = 0x0004
