@@ -269,8 +269,11 @@ split_slow_leaves 45.0 20.0 BUFx12f_ASAP7_75t_L
 detailed_placement
 report_clock_pin_slew split
 
-# Bring the late port registers back toward the mean, from which port budgets count
+# Bring the late port registers back toward the mean, from which port budgets count.
+# Where a clock gate's own delay still leaves them late, feed the gate from higher up the tree.
+# The limit of 30 ps at SS leaves room for the 15 ps by which routed clock wires read later.
 advance_late_port_registers clk 25.0 BUFx12f_ASAP7_75t_L
+advance_late_clock_gates clk 30.0
 detailed_placement
 report_port_skew advanced
 

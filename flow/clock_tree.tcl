@@ -287,6 +287,98 @@ proc advance_late_port_registers {clock limit buffer_cell} {
     return $added
 }
 
+# Feed a clock gate whose port registers still arrive more than limit ps after the clock's mean
+# from a level of the tree above its own clock net, the level that brings the worst port register
+# nearest the mean, and keep it only where that improves. A gate in front of a port interface
+# adds its own delay to every register behind it, which the levels below the gate cannot take out.
+proc advance_late_clock_gates {clock limit} {
+    set block [ord::get_db_block]
+    set ports [dict create]
+    foreach name [port_registers] {
+        dict set ports $name 1
+    }
+    set moved 0
+    set tried [dict create]
+    while {1} {
+        estimate_parasitics -placement
+        lassign [worst_port_offset $clock $ports] worst worst_name
+        if {$worst <= $limit || $worst_name eq ""} {
+            break
+        }
+        # The clock gate above the worst port register, through buffers only
+        set net [[[$block findInst $worst_name] findITerm CLK] getNet]
+        set gate ""
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            set cell [[$driver getMaster] getName]
+            if {[string match ICG* $cell]} {
+                set gate $driver
+                break
+            }
+            if {![string match BUF* $cell]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$gate eq "" || [dict exists $tried [$gate getName]]} {
+            break
+        }
+        dict set tried [$gate getName] 1
+        # The nets above the gate's clock net, through buffers only
+        set input [$gate findITerm CLK]
+        set own [$input getNet]
+        set upstream {}
+        set net $own
+        while {[llength $upstream] < 4} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+            lappend upstream $net
+        }
+        set best ""
+        set best_offset $worst
+        foreach candidate $upstream {
+            $input disconnect
+            $input connect $candidate
+            estimate_parasitics -placement
+            lassign [worst_port_offset $clock $ports] offset offset_name
+            if {abs($offset) < abs($best_offset) - 1.0} {
+                set best $candidate
+                set best_offset $offset
+            }
+        }
+        $input disconnect
+        if {$best eq ""} {
+            $input connect $own
+            puts [format "cts: clock gate %s kept on %s, worst port register %+.1f ps at %s" \
+                [$gate getName] [$own getName] $worst $worst_name]
+            continue
+        }
+        $input connect $best
+        puts [format "cts: clock gate %s fed from %s, worst port register from %+.1f to %+.1f ps" \
+            [$gate getName] [$best getName] $worst $best_offset]
+        incr moved
+    }
+    estimate_parasitics -placement
+    puts "cts: $moved clock gates fed from a higher level for late port registers"
+    return $moved
+}
+
 # Give each group of clock-network pins that reads more than limit ps of slew at a corner a
 # repeater of its own, halfway between the net's driver and the group's centre. Pins join a group
 # within reach um of its first pin. Nets driven from a port are left to the port's driver.

@@ -58,8 +58,6 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set_input_delay {*}$core_edge -max 4500 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-set_input_delay {*}$ring_edge -max 4500 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core_edge -max 4500 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set_output_delay {*}$core_edge -max 4500 $core_scan_outputs
@@ -79,11 +77,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks rng_clk]
 # Drop hold from rng_clk to clk, because the clocks are asynchronous and the data is held through the handshake
 set_false_path -hold -from [get_clocks rng_clk] -to [get_clocks clk]
 
-# scan_en, one port for both shift clocks
-# Time scan_en against clk only at the registers and clock gates on clk, because chains 0 to 14 shift on clk and the enable is budgeted against its edge there
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks rng_clk]
-# Time scan_en against rng_clk only at the registers and clock gates on rng_clk, because chain 15 shifts on rng_clk and the enable is budgeted against its edge there
-set_false_path -from [get_clocks rng_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en at the ring node
+# Bound scan_en to the rng_clk registers to one shift period, because the tester changes it between shift cycles and chain 15 shifts on rng_clk
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks rng_clk]
 
 # Asynchronous resets
 # Bound rst_n to one core period up to its two-flop synchronizer, which accepts any arrival

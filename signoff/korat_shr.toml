@@ -134,6 +134,20 @@ modes = ["func"]
 reason = "the ring reset is asynchronous at the port and enters rng_clk only through its two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["shift"]
+reason = "in scan shift, where scan_en is free, the core reset still enters clk only through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rng_rst_n"]
+to = ["u_ring_reset.stage1"]
+modes = ["shift"]
+reason = "in scan shift, where scan_en is free, the ring reset still enters rng_clk only through its two-flop reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.req", "u_regs.ack", "u_regs.busy"]
 reason = "the four-phase handshake levels between the ring node and the register file, each through a two-flop synchronizer"
