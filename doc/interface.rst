@@ -107,7 +107,8 @@ Ports
      - 1
      - ``clk``
      - West
-     - The block accepts a pair, low in reset and while the frame gate holds
+     - The block accepts a pair. Low in reset, while the output stalls, and for a pair with
+       TUSER while the frame gate is closed
    * - ``s_axis_tuser``
      - in
      - 1
@@ -181,7 +182,11 @@ Port timing
        ``rng_out_data``)
      - 4.5 ns on ``rng_clk``
      - 4.5 ns on ``rng_clk``
-   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - ``scan_en``
+     - Held at 0 by case analysis, so its 450 ps input delay on ``clk`` times no path
+     - 4.5 ns on ``clk``, and at most 10 ns from its ``clk`` launch to the registers on
+       ``rng_clk``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - 450 ps on ``clk`` (45% of the period)
      - 4.5 ns on ``clk``
    * - ``scan_in[15]``, ``scan_out[15]``
@@ -191,25 +196,35 @@ Port timing
      - At most 1 ns from the port to the reset synchronizer, no hold check
      - The same
 
-The pixel budgets cover both sides of the abutted interface. Every input is driven by a
-BUFx2_ASAP7_75t_R and every port is loaded with 5 fF. Delays count from the mean clock arrival
-at the registers. In ``shift`` both clocks have a period of 10 ns.
+The pixel budgets cover both sides of the abutted interface. ``s_axis_tready`` depends on
+``s_axis_tvalid`` and ``s_axis_tuser`` through one gate inside the block, and that path is timed
+between the two pixel budgets. Every input is driven by a BUFx2_ASAP7_75t_R and every port is loaded with 5 fF.
+Delays count from the mean clock arrival at the registers. In ``shift`` both clocks have a
+period of 10 ns, and ``scan_en`` is free, so every register behind a clock gate is clocked and
+every scan hop and scan port is timed.
 
 Pixel latency and flow control
 ------------------------------
 
-A pair whose input transfer completes at edge n completes its output transfer at edge n + 29
-when ``m_axis_tready`` is high and the frame gate does not hold it (``m_axis_tvalid`` is high
-from edge n + 28). While ``m_axis_tready`` is low the block stops in step, taking at most one
-more pair into its skid buffer. With the source and the sink both ready, one pair moves every
+Every pair whose input transfer completes at edge n completes its output transfer at edge
+n + 29 when ``m_axis_tready`` is high (``m_axis_tvalid`` is high from edge n + 28). A start of
+frame is no exception, because the frame gate makes it wait before its transfer. While
+``m_axis_tready`` is low the block stops in step, taking at most one more pair into its skid
+buffer. With the source and the sink both ready, one pair moves every
 cycle, inside lines and across line ends.
 
 ``s_axis_tready`` is low in three cases: in core reset, while the output stalls the pipe, and
-while stage 1 holds a pair with TUSER that the frame gate keeps. The gate holds a start of frame
-until the grid is idle (the previous frame's grid writes have landed and the banks have
-swapped), the fetch unit is ready, no commit is pending and the pause bit is clear. With normal
-vertical blanking it never holds. In back-to-back frames the testbench allows a hold of 160
-cycles, or 190 after a commit.
+while a pair with TUSER is presented and the frame gate is closed. The gate refuses a start of
+frame until the grid is idle (the previous frame's grid writes have landed and the banks have
+swapped), the fetch unit is ready, no commit is pending and the pause bit is clear.
+``s_axis_tready`` therefore depends on ``s_axis_tvalid`` and ``s_axis_tuser`` in the same
+cycle. A start of frame waits at the port, and every pair that transfers leaves 29 cycles later.
+The wait, from the first cycle in which the TUSER pair is presented, was at most 72 cycles in
+back-to-back frames, 74 after a commit of a new WIDTH or HEIGHT, and 17 after a frame that ended
+early, and the first start of frame after a core reset was let in nine cycles after ``rst_n``
+rose (``make sof_latency``, run 28, LOG_BITS 10). While CONTROL.pause is set the start of frame
+waits until the bit is cleared. After 72 idle cycles or more behind a frame's last pair the gate
+never refuses the start of frame.
 
 A pair that arrives when no frame is in progress and has no TUSER is outside a frame. It gets a
 target gain of 0 in both lanes, so it passes unchanged, except that on a line that started
@@ -247,9 +262,13 @@ changes nothing. A read of an unmapped address is answered with error and data 0
    * - 0x0002
      - STATUS
      - RO
-     - [0] frame in progress, [1] start of frame held by the gate, [2] pipe empty, [3] table
-       window open, [4] read bank valid, [5] read bank index, [6] grid idle (from a bank swap
-       or a core reset until the next TUSER pair enters the pipe), [7] commit pending
+     - [0] frame in progress (from the entry of its TUSER pair into stage 2 until its last
+       programmed pair, or the next TUSER pair, enters stage 2), [1] start of frame refused by
+       the gate (a TUSER pair presented in the previous cycle that the gate did not let in),
+       [2] pipe empty (no pair in stages 2 to 29 or the skid buffer, so a pair in stage 1 does
+       not count), [3] table window open, [4] read bank valid, [5] read bank index, [6] grid
+       idle (from a bank swap or a core reset until the next TUSER pair enters stage 2),
+       [7] commit pending
    * - 0x0003
      - LINE_ERRORS
      - RW
@@ -336,6 +355,7 @@ Field details:
   bit 0 set.
 * The counters saturate at 0xFFFF. How a write to LINE_ERRORS or FRAME_ERRORS clears them
   depends on the register map revision (below).
+* An event, and a good frame, are counted one cycle after the pair that raises it enters stage 2.
 * Reads of the staging registers return the staging copy, not the active one.
 * The table entries have no reset. They hold their contents through a core reset and are
   undefined after power-up, so software loads both curves before it streams the first frames.
@@ -359,7 +379,7 @@ the error counters apart. Every other register and field is the same in both rev
    * - 0 (release 1.3 and earlier)
      - 0x4B53000A
      - Any write to LINE_ERRORS or FRAME_ERRORS clears both of its counters, whatever the data.
-   * - 1 (release 1.4, a change in the metal layers)
+   * - 1 (from release 1.4)
      - 0x4B53010A
      - A write to LINE_ERRORS clears the short-line counter when data bit 0 is 1 and the
        long-line counter when data bit 16 is 1. A write to FRAME_ERRORS clears the early-start
@@ -378,14 +398,16 @@ Commit and table window
 
 A commit copies every staging setting into the active copy at once. A pending commit closes the
 frame gate, and it is applied once the gate has been closed for a full cycle, the pipe is empty,
-the grid is idle (STATUS bit 6), and either no frame is in progress or the gate holds a start of
-frame. After a frame that ended early the grid stays busy until the next start of frame is
-held, and the commit waits for it. A commit that changes WIDTH or HEIGHT makes both banks
-invalid, so the next frame passes unchanged.
+no TUSER pair is in stage 1, the grid is idle (STATUS bit 6), and either no frame is in progress
+or a start of frame waits at the input with stage 1 empty. After a frame that ended early the
+grid stays busy until the next start of frame is presented, and the commit waits for it. A
+commit that changes WIDTH or HEIGHT makes both banks invalid, so the next frame passes
+unchanged.
 
-Table accesses are carried out only in the table window, which is open when the pipe is empty
-and either no frame is in progress or the gate holds a start of frame. Outside the window a table
-access is answered not done by the core and retry by the node, and nothing is written. To load
+Table accesses are carried out only in the table window, which is open when the pipe is empty,
+no TUSER pair is in stage 1, and either no frame is in progress or a start of frame waits at the
+input with stage 1 empty. Outside the window a table access is answered not done by the core
+and retry by the node, and nothing is written. To load
 tables during a stream, set CONTROL.pause, repeat a STATUS read until bit 3 is set, load the
 entries, and clear the pause bit.
 
@@ -428,10 +450,25 @@ always forwarded unchanged.
 Accesses
 ~~~~~~~~
 
-Every access is carried into the ``clk`` domain over a four-phase handshake and completes within
-a few ``rng_clk`` cycles. The first request for an access is always answered with retry, and
-software repeats the same request until it gets ok or error. Every register access is idempotent (no
-clear-on-read, no auto-increment), so an access may be carried out more than once.
+Every access is carried into the ``clk`` domain over a four-phase handshake. The first request
+for an access is always answered with retry, and software repeats the same request until it
+gets ok or error. Send each repeat only after the answer to the previous request has come back.
+Only one master may have an access in progress at this node at a time, because the node keeps
+one access and a different request discards a finished result.
+
+For a master that sends each repeat as soon as the answer to the previous request has come back, with R ``rng_clk`` cycles from sending a request to
+receiving its answer, the answer that collects the result arrives at most 8 + 2R ``rng_clk``
+cycles after the first request was sent (12 for R = 2), at any clock ratio inside the window of
+the specification's section Clock ratio. The bound allows for the previous access's handshake
+to return to idle and for each synchronizer to resolve a cycle late. A core reset that cuts the
+access adds the reset, and the collecting answer then arrives at most 8 + 2R cycles after
+``rst_n`` rises again. Requests that arrive during a ring reset get no answer, and the bound
+counts from the first request that reaches the node two ``rng_clk`` edges or more after
+``rng_rst_n`` rises. A table access outside the table window is answered retry until the window
+opens, and the bound counts from the opening.
+
+Every register access is idempotent (no clear-on-read, no auto-increment), so an access may be
+carried out more than once.
 
 The node keeps at most one access. Its answer to a request for this node depends on its state.
 
@@ -491,24 +528,23 @@ Where requests meet
      - The stored result is discarded, the new access is launched and the request is answered
        retry. A discarded write has been carried out.
    * - Table write outside a window
-     - The core answers not done within a few ``clk`` cycles, the node answers retry and nothing
-       is written. The ring stays free, so a STATUS read in the next slot is launched (retry)
+     - The core answers not done within four ``clk`` cycles of the node raising the request,
+       the node answers retry and nothing is written. The ring stays free, so a STATUS read in the next slot is launched (retry)
        and collected with ok on its repeat.
    * - Table write against a start of frame
-     - The window is sampled in a register, so a table write that completes within the two
-       cycles after a TUSER transfer can still be carried out. The frame's pixels then use the
+     - The window is sampled in a register, so a table write that completes in the cycle after
+       a TUSER transfer can still be carried out. The frame's pixels then use the
        new entry, because they reach the tables 14 stages later. The order is free, and the
        testbench accepts the write as done before that frame or refused.
    * - Table access and pixel read of the tables
      - They never meet. The window requires an empty pipe, and a pair that enters stage 2 after
        the window was sampled reaches the tables 14 stages later, after the access.
    * - Commit against a start of frame
-     - The gate is a register, so a commit carried out in the core at edge E holds a start of
-       frame from edge E + 2 on. A commit carried out at least two cycles before the TUSER pair
-       would enter stage 2 applies to that frame, once the pipe has drained. One carried out
-       later applies to the next frame. The pair enters stage 2 one cycle after its input
-       transfer at the earliest, so for a commit that completes around the TUSER transfer the
-       order is free, and the testbench accepts either frame.
+     - The gate is a register, so a commit carried out in the core at edge E refuses a start of
+       frame from edge E + 2 on. A TUSER pair that transfers at edge E + 1 or earlier starts its
+       frame with the previous settings, and the commit applies to the next frame. For a commit
+       that completes around the TUSER transfer the order is free, and the testbench accepts
+       either frame.
    * - Register write and commit in the same cycle
      - The active copy takes the staging value from before the write, and the new value waits
        for the next commit. A commit request carried out at the edge that applies the previous
@@ -519,7 +555,7 @@ Where requests meet
      - The input's copy of the frame limits follows the active copy one cycle later, so a pair
        outside a frame that is accepted in the cycle after a commit is placed with the previous
        width and height. Only its line events can differ, because its target gain is 0 either
-       way.
+       way. Which pair outside a frame is the first placed with the new limits is free.
    * - Line outside a frame against a start of frame
      - The start of frame is gated as usual. The pairs of the line never reach the grid builder
        and never step the fetch unit's cell windows, so the frame, its grid, the validity of the
@@ -530,20 +566,20 @@ Where requests meet
    * - Builder and fetch unit on a grid bank
      - They never meet. The builder writes only its write bank and the fetch unit reads only
        the read bank. The swap happens only after the builder's last write has landed and
-       before the next start of frame leaves stage 1. The fetch unit takes read data from the
+       before the gate lets the next start of frame in. The fetch unit takes read data from the
        bank it addressed, even across a swap.
    * - Output stall against the frame gate
-     - Both hold ``s_axis_tready`` low and stop stage 1. A held start of frame enters stage 2 in
-       the first cycle in which the gate is open and the pipe advances, whichever releases
-       last. No pair is lost or repeated.
+     - The stall holds ``s_axis_tready`` low for every pair, the gate only for a pair with TUSER.
+       A refused start of frame transfers in the first cycle in which the gate is open and the
+       pipe advances, whichever releases last. No pair is lost or repeated.
    * - Pause set in the middle of a frame, with idle cycles between lines
      - The frame goes on normally. The window stays shut, even while the pipe is empty between
        lines, until the frame's last programmed pair has entered the pipe and the pipe has
-       drained. The gate then holds the next start of frame. If the frame ends early, the window
-       opens once the next start of frame is held and the pipe has drained.
+       drained. The gate then refuses the next start of frame. If the frame ends early, the
+       window opens once the next start of frame waits at the input and the pipe has drained.
    * - Commit while paused
-     - Applied as soon as the window condition holds, while the gate still holds the next start
-       of frame for the pause.
+     - Applied as soon as the window condition holds, while the gate still refuses the next
+       start of frame for the pause.
 
 Resets during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,7 +605,8 @@ edge. No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_n`` during a ring access
      - The node answers retry. After the reset the core sees the request still raised and
        carries the access out again, and the repeat collects its result. A read then returns
-       the value before or after the reset, depending on which execution it sees. A core reset
+       the value before or after the reset, depending on which execution it sees. A write takes
+       effect before the reset, which returns the register to its default, or again after it. A core reset
        shorter than 64 cycles can corrupt the read data and is not allowed.
    * - ``rng_rst_n`` during a ring access
      - The node drops the access and its result. The core completes the access it has taken,
@@ -583,6 +620,6 @@ edge. No port accepts a transfer while the logic behind it is in reset.
      - Both domains return to idle. The tables keep their contents.
 
 In the first cycle after the core reset ends, a ring access is served normally and the input
-accepts a pair. A pair with TUSER is then held until the gate opens, which takes at least one
-cycle after the reset and as long as the fetch unit needs to be ready. In the first
+accepts a pair without TUSER. A pair with TUSER is refused until the gate opens, about nine
+cycles after ``rst_n`` rises, once the fetch unit has loaded the first line's cells. In the first
 ``rng_clk`` cycle after the ring reset ends, a flit is forwarded or answered normally.

@@ -366,9 +366,10 @@ and TLAST leave with their pair unchanged.
      - TUSER while a frame is in progress
      - The frame in progress ends early and the new frame starts.
 
-A frame is in progress from its TUSER pair until its last programmed pair has entered stage 2.
-A frame whose last programmed pair never arrives (for example after a short last line) stays in
-progress until the next TUSER, which then counts as an early start of frame.
+A frame is in progress from the entry of its TUSER pair into stage 2 until its last programmed
+pair, or the next TUSER pair, enters stage 2. A frame whose last programmed pair never arrives
+(for example after a short last line) therefore stays in progress until the next TUSER pair,
+which then counts as an early start of frame.
 
 A frame is good when its last programmed pair has TLAST, arrives while the frame is in
 progress, and no event was raised in the frame before it. FRAME_COUNT counts good frames.
@@ -409,7 +410,7 @@ a pair means to each unit.
        the fetch unit loads after each bank swap and commit, stay loaded, and the first pairs of
        that frame read them.
    * - Frame gate
-     - The gate never holds the pair, and the pair neither opens nor closes the gate. While it
+     - The gate never refuses the pair, and the pair neither opens nor closes the gate. While it
        is in the pipe, the pipe is not empty, so the table window stays shut and a pending
        commit waits.
    * - Gain
@@ -421,15 +422,15 @@ Bank validity
 The two banks of each level alternate. After a core reset the read bank is bank 0, so the first
 frame writes bank 1. The banks swap when the builder has finished its frame: after the last
 programmed pair has passed the builder and the finalizer is idle, or, for a frame that ended
-early, once its start of frame waits in stage 1, stages 2 and 3 are empty and the finalizer is
-idle. The grid is idle (STATUS bit 6) from a swap, or from a core reset, until the next TUSER
+early, once the next start of frame waits at the input with stage 1 empty, stages 2 and 3 are
+empty and the finalizer is idle. The grid is idle (STATUS bit 6) from a swap, or from a core reset, until the next TUSER
 pair enters stage 2. The frame gate and the commit both wait for it.
 
 The read bank is valid only if it holds the grid of a good frame with the current geometry:
 
 * The swap after a good frame makes the read bank valid. A good frame is complete when its last
-  programmed pair is accepted, and the frame gate holds the next start of frame until the last
-  finalize write has landed, so a valid bank is always complete when it is read.
+  programmed pair is accepted, and the frame gate refuses the next start of frame until the
+  last finalize write has landed, so a valid bank is always complete when it is read.
 * The swap after a frame with an event, or one that ended early, makes the read bank invalid.
 * A core reset makes both banks invalid.
 * A commit that changes the width or the height makes both banks invalid.
@@ -443,8 +444,9 @@ Pipeline and latency
 
 The pixel latency is 29 cycles. A pair whose input transfer completes at rising edge n of
 ``clk`` completes its output transfer at edge n + 29 (``m_axis_tvalid`` is high from edge
-n + 28), as long as ``m_axis_tready`` is high and the frame gate does not hold the pair.
-Both neighbors delay their frame sideband by this value, and the testbench checks it exactly.
+n + 28), as long as ``m_axis_tready`` is high. This holds for every pair, a start of frame
+included, because the frame gate acts before the transfer. Both neighbors delay their frame
+sideband by this value, and the testbench checks it exactly.
 The Korat-SHR requirements allow at most 32 cycles, so three cycles are in reserve. A stage
 added for timing closure is taken from the reserve before RTL freeze, and the latency stated
 here changes with it.
@@ -458,7 +460,7 @@ here changes with it.
      - Work
    * - 1
      - Input
-     - Register TDATA, TUSER and TLAST, position, frame gate
+     - Register TDATA, TUSER and TLAST, position. The frame gate acts on the pair at the port.
    * - 2
      - Input
      - Leading-zero count and normalization of Y, interpolated and rounded correction, frame
@@ -566,7 +568,8 @@ buffer. With source and sink ready, one pair moves every cycle, inside lines and
 ends, and the output stream has no bubble that the input stream did not have.
 
 * ``s_axis_tready`` is high when the stall register is clear, the core is out of reset, and
-  stage 1 does not hold a start of frame that the gate keeps.
+  the presented pair has no TUSER or the frame gate lets a start of frame in. It depends on
+  ``s_axis_tuser`` through one gate, so the port has a combinational path from that input.
 * When ``m_axis_tready`` falls, the skid buffer takes at most one more pair and then stalls the
   whole pipe, and no pair is lost or repeated.
 * Stage registers are clock gated by advance and the valid bit of the stage before, which also
@@ -575,19 +578,46 @@ ends, and the output stream has no bubble that the input stream did not have.
 Frame gate
 ~~~~~~~~~~
 
-The gate holds a pair with TUSER in stage 1, with ``s_axis_tready`` low, until all of these are
-true:
+The gate acts at the input port. While a pair with TUSER is presented, ``s_axis_tready`` stays
+low until all of these are true, so a start of frame waits before its transfer and never inside
+the block:
 
 * the builder has swapped banks after the previous frame (its last writes have landed),
 * the fetch unit has loaded the cells of the next frame's first line,
 * no commit is pending, so a pending commit has found the pipe empty and been applied,
-* the pause bit is clear.
+* the pause bit is clear,
+* no TUSER pair is in stage 1 or entered stage 2 in the cycle before.
 
-A bubble is allowed between frames and never inside a line. With the vertical blanking of
-normal video (tens of lines) the gate never holds. With no blanking the hold after the previous
-frame's last pair is set by the finalizer and the first-line prefetch. The testbench measures it
-in back-to-back frames against a limit of 160 cycles, and has measured at most 79. After a
-commit the pipe must also drain, so the limit there is 190 cycles.
+The last condition covers the cycle in which the gate's register still shows the previous state
+of the grid, so two starts of frame never pass the gate together. A pair without TUSER is never
+refused by the gate. A bubble is allowed between frames and never inside a line.
+
+How long a start of frame waits depends on what the grid and the fetch unit must finish first.
+``make sof_latency`` (``tests/sof_latency.sh``) measures the wait at LOG_BITS 10 and a ring clock
+ratio of 10, from the first cycle in which the TUSER pair is presented to its transfer. Run 28
+gave these figures. They are the longest that the test saw for the geometries it runs, not a
+bound proved for every geometry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Start of frame
+     - Longest wait at the port
+   * - Back to back, right after the previous frame's last pair (256 x 128 and 7680 x 128)
+     - 72 cycles
+   * - After a commit of a new WIDTH or HEIGHT
+     - 74 cycles
+   * - First after a core reset
+     - Let in nine cycles after ``rst_n`` rises
+   * - After an early start (the previous frame ended early)
+     - 17 cycles
+   * - While CONTROL.pause is set
+     - Until the pause bit is cleared and the gate opens
+
+Each idle cycle between a frame's last pair and the next TUSER pair shortens the wait by one, so
+a start of frame that follows 72 idle cycles or more is never refused (256 x 128, checked at 72
+to 88, 112, 272 and 1,000 idle cycles). Normal vertical blanking is far longer.
 
 Settings, commit and pause
 --------------------------
@@ -595,18 +625,18 @@ Settings, commit and pause
 Settings are written into a staging copy and read back from it. The frame logic uses an active
 copy. Writing 1 to CONTROL.commit requests a commit. A pending commit closes the frame gate,
 and the active copy takes the whole staging copy once the gate has been closed for a full
-cycle, the pipe is empty, the grid is idle (the builder has swapped banks after the previous
-frame), and either no frame is in progress or a start of frame is held. A commit therefore
-applies to every pair of the next frame and to no pair of the frame before it. CONTROL.commit
-reads 1 until the commit is applied.
+cycle, the pipe is empty, no TUSER pair is in stage 1, the grid is idle (the builder has swapped
+banks after the previous frame), and either no frame is in progress or a start of frame waits at
+the input with stage 1 empty. A commit therefore applies to every pair of the next frame and to
+no pair of the frame before it. CONTROL.commit reads 1 until the commit is applied.
 
-A frame that ends early keeps the grid busy until the next start of frame is held, so a commit
-requested in such a frame waits for that start of frame. The input's copy of the frame limits
+A frame that ends early keeps the grid busy until the next start of frame waits at the input, so
+a commit requested in such a frame waits for that start of frame. The input's copy of the frame limits
 follows the active copy one cycle later. A pair outside a frame that is accepted in the cycle
 after a commit is therefore placed with the previous width and height, which can change only
 its line events, because its target gain is 0 either way.
 
-The pause bit (CONTROL.pause) makes the gate hold the next start of frame. Once the frame in
+The pause bit (CONTROL.pause) makes the gate refuse the next start of frame. Once the frame in
 progress has entered the pipe completely and the pipe has drained, the table window opens.
 Software that loads tables during a stream sets the pause bit, waits for STATUS bit 3 (table
 window open), loads the tables and clears the pause bit.
@@ -616,14 +646,14 @@ Table window
 
 Each curve is held twice, once per lane, and a ring write to a curve entry writes both copies
 in the same cycle. A read returns lane 0's copy. Table accesses are carried out only while the
-table window is open, which is when the pipe is empty and either no frame is in progress or a
-start of frame is held in stage 1. Outside the window the core answers a table access at once
+table window is open, which is when the pipe is empty, no TUSER pair is in stage 1, and either
+no frame is in progress or a start of frame waits at the input with stage 1 empty. Outside the window the core answers a table access at once
 as not done, and the ring node answers it with retry.
 
 The window stays shut while a frame is in progress, even in the idle cycles between its lines,
 and opens only after the frame's last programmed pair has entered the pipe and left the output.
-For a frame that ends early it opens when the next start of frame is held and the pipe has
-drained.
+For a frame that ends early it opens when the next start of frame waits at the input and the
+pipe has drained.
 
 Clocks and modes
 ----------------
@@ -651,7 +681,12 @@ status and read data held stable in registers while they are sampled). The mode 
 ``scan_en``: 0 for ``func``, 1 for ``shift``. Every flop is a scan flop, in 16 chains stitched
 after placement. Chains 0 to 14 are on ``clk`` and chain 15 on ``rng_clk``. The ASAP7 scan flops
 have only an inverted output, so the chains invert. Clock gates are ICG cells with their test
-enable tied to ``scan_en``.
+enable tied to ``scan_en``. The ``func`` constraints hold ``scan_en`` at 0. The ``shift``
+constraints leave it free, because a clock gate whose test enable is held at 1 passes no clock
+edge in the timer, and they time the enable to every scan-enable and test-enable pin: under its
+4.5 ns budget on ``clk`` for chains 0 to 14, and within one 10 ns shift period at the ``rng_clk``
+registers of chain 15. Placement
+builds the enable's fan-out of about 9,700 pins as a buffer tree from the final positions.
 
 Resets
 ------
@@ -1481,286 +1516,26 @@ holds the groups, rebuilt by ``make`` from the release commit:
 
 Release 1.4 took these steps, except that step 4 routes the touched nets with every other wire
 held, because an incremental ``detailed_route`` also moves neighbours and the clock trunks
-(section Metal-only change: register map revision 1).
+(section Register map revision 1).
 
-Metal-only change: register map revision 1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Register map revision 1
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 gives each error counter a clear of its own and puts the register map revision in
-ID bits 15:8 (Korat-SHR interface document, section Register map revisions). It is made in the
-metal layers alone, on release 1.3's base layers. ``eco/rev1.patch`` changes the RTL
-(``shr_regs``), the reference model and the bench, and ``make rev1_src`` applies it to a copy in
-``build/rev1/src``, so that ``rtl/``, ``tb/``, ``tests/`` and the stage scripts still build
-release 1.3. ``make rev1_synth`` synthesizes the copy with release 1.3's script and settings.
+Revision 1 of the register map gives each error counter a clear of its own and puts the map
+revision in ID bits 15:8 (Korat-SHR interface document, section Register map revisions).
+``eco/rev1.patch`` changes the register file, the reference model and the bench, and
+``make rev1_src`` applies it to a copy of the project's build files and sources in
+``build/rev1/src``, so that ``rtl/`` and ``tb/`` stay at revision 0, which the locked bench
+checks. The copy's own Makefile synthesizes and lays it out in full into ``build/rev1``, with
+the same floorplan, scripts and settings, and ``signoff/korat_shr_rev1.toml`` signs it off with
+the same locked limits.
 
-**The clears in release 1.3's netlist.** The fan-in cones of the 64 counter bits and of
-``rsp_rdata[8]`` in ``build/korat_shr/7_eco.v`` were read against the patched synthesis. Register
-names match; gate and net names do not.
-
-* LINE_ERRORS: one net, ``_056735_``, is the clear (a register write to address 3). Bits 1 to
-  15 of both counters take NOR2 ``_114626_`` of the clear and the core reset, partly through the
-  buffers ``place4011`` (both counters) and ``place4012`` (short lines). Bit 0 of each takes the
-  clear directly, and the long-line bit 0 also through OR3 ``_122384_``.
-* FRAME_ERRORS: bits 1 to 15 of both counters take OA21 ``_114523_`` (not address 4, or not a
-  register write, and not reset), the long-frame bits partly through ``place4055``. Bit 0 of each
-  takes its clear inside AO21 ``_122377_`` and ``_122370_`` (address 4 and register write, or the
-  bit itself). Both inputs of those gates also feed other logic and are routed on M5, so there
-  is no net to cut: each gate's output is made again from spares and its two loads move over.
-* ID: bit 8 is constant 0 in release 1.3, so its select is missing from the cone of
-  ``rsp_rdata[8]``. Its D input comes from AOI21 ``_114297_``, whose B input carries the other
-  registers' bit 8. No net is the ID decode alone: ``_056528_``, the nearest, also decodes
-  STATUS, so address bit 1 (``_056253_``) is ORed in.
-* Data bits 0 and 16 reach the register file only on nets routed on M5. They are taken from the
-  request flip-flops' outputs (``_000964_`` and ``_001463_``, near the ring node at y = 367 to
-  370 um) and brought about 210 um south through three spare repeaters each.
-
-**Rules of the patch.** Every net that gains or loses a pin is routed again on M1 to M4 alone,
-while every other wire is held. A tap is therefore taken only from a net with no wire above M4,
-and every existing net the patch touches meets this in ``7_eco.def``. A spare input that the
-patch does not name stays on its group's tie-low cell, which makes a NOR2 or XNOR2 an inverter,
-an OA21 an AND2 and an OAI22 an OAI21; an AO21 with A1 and A2 joined, or an AO22 with each pair
-joined, is an OR2. No flip-flop's CLK, SE, SI or QN connection changes, so every changed register
-keeps its place on its scan chain; four QN nets that are also scan hops gain a load.
-
-**The patch.** ``eco/rev1_gates.txt`` lists the gates by function and group, and
-``scripts/eco_patch.py`` (``make rev1_patch``) takes the spares from the groups, applies the
-patch to the release netlist and compares the next state of every register with the patched
-synthesis over 4,096 random patterns. The patterns favour the register addresses, the
-addresses one bit away from the changed ones and saturated and empty counters. It writes the
-resolved patch list, ``build/rev1/korat_shr/rev1_patch.tsv`` (a copy is ``eco/rev1_patch.tsv``):
-each spare by name, each pin with its old and new net, and each net touched. The patch uses 27
-spares from 7 groups (g24, g25, g29, g34, g39, g50, g58), moves 107 pins, adds 27 nets and routes
-34 existing nets again, 13 of them tie nets. The table gives each spare with the worst slack
-through it in ``func``. The estimate is taken before routing, on the patched database with the
-release's extracted parasitics for every net they cover and placement estimates for the new
-nets (``scripts/eco_slack.tcl``). The routed figures come from the flow's extraction of the
-changed layout. Both are from run 26c.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 9 21 34 8 16 12
-
-   * - Gate
-     - Spare
-     - Inputs and output net
-     - Pins moved to it
-     - Setup at SS, estimate / routed (ps)
-     - Hold at FF, routed (ps)
-   * - wd0_a
-     - ``spare_g58_BUFx4f_10``
-     - A ``_000964_``; Y ``eco_wd0_n_a``
-     - 0
-     - 609.7 / 429.3
-     - no hold path
-   * - wd0_b
-     - ``spare_g50_BUFx4f_10``
-     - A ``eco_wd0_n_a``; Y ``eco_wd0_n_b``
-     - 0
-     - 609.7 / 429.3
-     - no hold path
-   * - wd0_c
-     - ``spare_g39_BUFx4f_10``
-     - A ``eco_wd0_n_b``; Y ``eco_wd0_n``
-     - 0
-     - 609.7 / 429.3
-     - no hold path
-   * - wd16_a
-     - ``spare_g58_INVx2_00``
-     - A ``_001463_``; Y ``eco_wd16_a``
-     - 0
-     - 632.3 / 419.4
-     - no hold path
-   * - wd16_b
-     - ``spare_g50_INVx2_00``
-     - A ``eco_wd16_a``; Y ``eco_wd16_b``
-     - 0
-     - 632.3 / 419.4
-     - no hold path
-   * - wd16_c
-     - ``spare_g39_INVx2_00``
-     - A ``eco_wd16_b``; Y ``eco_wd16``
-     - 0
-     - 632.3 / 419.4
-     - no hold path
-   * - wd0
-     - ``spare_g29_INVx2_00``
-     - A ``eco_wd0_n``; Y ``eco_wd0``
-     - 0
-     - 715.3 / 536.0
-     - no hold path
-   * - cls
-     - ``spare_g29_OA21x2_10``
-     - A1 ``_056735_``, B ``eco_wd0``; Y ``eco_clear_short``
-     - 2
-     - 314.6 / 302.5
-     - 147.1
-   * - ns
-     - ``spare_g29_AOI21x1_10``
-     - A1 ``_056735_``, A2 ``eco_wd0``, B ``net6198``; Y ``eco_keep_short``
-     - 10
-     - 300.5 / 252.8
-     - 149.6
-   * - rcs
-     - ``spare_g29_AO21x1_10``
-     - A1 ``_056735_``, A2 ``eco_wd0``, B ``net6198``; Y ``eco_reset_short``
-     - 1
-     - 376.1 / 342.4
-     - 137.0
-   * - ncll
-     - ``spare_g29_NAND2x1_00``
-     - A ``_056735_``, B ``eco_wd16``; Y ``eco_clear_long_n``
-     - 1
-     - 186.9 / 180.5
-     - 152.1
-   * - cll
-     - ``spare_g29_INVx2_01``
-     - A ``eco_clear_long_n``; Y ``eco_clear_long``
-     - 2
-     - 186.9 / 180.5
-     - 152.1
-   * - rwe
-     - ``spare_g25_NOR2x1_10``
-     - A ``_056660_``, B ``eco_wd0_n``; Y ``eco_write_low``
-     - 0
-     - 313.0 / 218.2
-     - 118.5
-   * - nrwe
-     - ``spare_g25_INVx2_00``
-     - A ``eco_write_low``; Y ``eco_write_low_n``
-     - 0
-     - 313.0 / 218.2
-     - 118.5
-   * - rce
-     - ``spare_g25_OAI21x1_10``
-     - A1 ``net4080``, A2 ``eco_write_low_n``, B ``net5825``; Y ``eco_reset_early``
-     - 1
-     - 367.9 / 311.3
-     - 118.5
-   * - nce
-     - ``spare_g25_AO21x1_10``
-     - A1 ``net4080``, A2 ``net4080``, B ``eco_write_low_n``; Y ``eco_clear_early_n``
-     - 1
-     - 200.3 / 150.7
-     - 168.2
-   * - q0e
-     - ``spare_g29_NOR2x1_10``
-     - A ``_000329_``; Y ``eco_early0``
-     - 0
-     - 737.7 / 709.3
-     - 71.0
-   * - e0
-     - ``spare_g29_OAI21x1_10``
-     - A1 ``net4080``, A2 ``eco_write_low_n``, B ``eco_early0``; Y ``eco_early0_hold``
-     - 2
-     - 310.4 / 278.4
-     - 71.0
-   * - wd16n
-     - ``spare_g34_INVx2_00``
-     - A ``eco_wd16``; Y ``eco_wd16_n``
-     - 0
-     - 694.5 / 419.4
-     - no hold path
-   * - rwl
-     - ``spare_g25_NOR2x1_11``
-     - A ``_056660_``, B ``eco_wd16_n``; Y ``eco_write_high``
-     - 0
-     - 377.9 / 293.5
-     - 138.1
-   * - nrwl
-     - ``spare_g25_INVx2_01``
-     - A ``eco_write_high``; Y ``eco_write_high_n``
-     - 0
-     - 377.9 / 293.5
-     - 138.1
-   * - nlf
-     - ``spare_g25_OA21x2_10``
-     - A1 ``net4080``, A2 ``eco_write_high_n``, B ``net5825``; Y ``eco_keep_frames``
-     - 6
-     - 265.9 / 213.5
-     - 142.2
-   * - rcl
-     - ``spare_g25_XNOR2x2_10``
-     - A ``eco_keep_frames``; Y ``eco_reset_frames``
-     - 1
-     - 319.6 / 255.2
-     - 156.9
-   * - q0l
-     - ``spare_g29_NOR2x1_11``
-     - A ``_000313_``; Y ``eco_frames0``
-     - 0
-     - 743.0 / 644.9
-     - 97.3
-   * - l0
-     - ``spare_g25_OAI22x1_10``
-     - A1 ``net4080``, A2 ``eco_write_high_n``, B1 ``eco_frames0``; Y ``eco_frames0_hold``
-     - 2
-     - 316.3 / 254.9
-     - 97.3
-   * - nsid
-     - ``spare_g29_AO22x1_10``
-     - A1 ``_056528_``, A2 ``_056528_``, B1 ``_056253_``, B2 ``_056253_``; Y ``eco_id_select_n``
-     - 0
-     - 430.3 / 355.4
-     - no hold path
-   * - id8
-     - ``spare_g24_OA21x2_10``
-     - A1 ``net6024``, A2 ``eco_id_select_n``, B ``_056474_``; Y ``eco_id_bit8``
-     - 1
-     - 117.4 / 97.7
-     - 73.8
-
-The worst setup slack through the changed logic is +97.7 ps in both modes, on the ID path from
-the ring's request address under its 1,000 ps maximum delay. That path uses up the allowance of
-about 100 ps for a fix from spares, and the other changed paths keep +150.7 ps or more. From
-``execute`` to the counters the worst is +344.6 ps. The smallest hold slack on a new path is
-+71.0 ps at FF (+153.0 ps at SS), at bit 0 of the early-start counter, whose new NOR2 and OAI21
-lie 8 um from it. The data-bit paths cross from ``rng_clk`` to ``clk``, where
-hold is not timed. The routed slacks are lower than the estimates by up to 180 ps on the long
-data-bit nets, which the placement estimate does not see as routed on M2 to M4.
-
-A first version of the ID gate took ``_056528_`` as the ID decode. It passed the simulation,
-whose address mix then held only addresses 0, 3 and 4 and random ones, and failed the sign-off
-equivalence proof on ``u_regs.rsp_rdata[8]`` (run 26a). The mix now covers every register
-address, and the patch ORs address bit 1 in. The simulation also holds the counters at 0xFFFF
-and at 0 in a fifth of the patterns each, so that saturation is reached.
-
-**Routing the change.** ``make rev1_eco`` and ``make rev1_final`` run five steps on the database that ``make eco``
-rebuilds from release 1.3's commit:
-
-1. ``flow/8_patch.tcl`` stops unless the start database's SHA-256 is release 1.3's
-   (``eco/start.sha256``), clears the do-not-touch marks of the used spares and their tie nets,
-   moves every pin of the patch list and takes the wires off every touched net.
-2. ``flow/8_route.py`` reads the patched layout from its DEF into a scratch database, makes
-   every other signal net special with its wires as fixed special shapes, and routes the touched
-   nets on M2 to M4 with ``global_route`` and ``detailed_route``. The router never rips up a
-   special net, so neither neighbours nor the clock trunks move.
-3. ``flow/splice_def.py`` puts the routed nets into the patched DEF, and ``flow/8_db.tcl`` reads
-   it back into ``build/rev1/korat_shr/8_metal.odb``.
-4. ``flow/8_check.tcl`` runs the router's rule check on the box around the touched nets, with
-   every net regular as in sign-off. The router does not apply corner spacing between a routed
-   wire and a special one, so a routing can break it against a held wire. For each such marker
-   on a touched net, steps 2 to 4 run again with a keep-out box over the marker, up to three
-   routings (``flow/8_eco.sh``). In run 26c the first routing left two M3 corner-spacing
-   markers (``eco_frames0_hold`` against ``_002036_``, and ``_056661_`` against
-   ``clkleaf_1300_net``) and the second none; each routing of the 61 nets took 2 min 12 s to
-   2 min 18 s and 3.1 GB.
-5. ``flow/8_final.tcl`` writes the DEF, netlist and parasitics and reports timing.
-   ``scripts/check_held_wires.py`` then compares the DEF with release 1.3's: cells and places,
-   fill, pins, the power grid, every via definition and the wires of the 77,350 untouched signal
-   nets are equal, and the 61 touched nets stay on M1 to M4.
-
-The touched nets' wires change on M1 to M4 and their vias on V1 to V3, so those masks change;
-M5 to M7 and V4 to V6 do not (the sign-off ``frozen`` check holds them). The new wires are
-1,422 um long against 430 um for the touched nets before, most of it the two data-bit lines.
-The sign-off configuration ``signoff/korat_shr_rev1.toml`` has the same locked limits, the
-patched synthesis and sources, and a ``[frozen]`` table on release 1.3's database that keeps
-``ports``, ``clock_tree``, ``base_layers``, ``pins``, ``pin_order`` and ``outline`` and the
-layers M5 to M7 and V4 to V6. Its goals hold ``cells_added``, ``cells_removed``, ``cells_moved``
-and ``cells_resized`` at 0 and ``power_mw`` at 66.0.
-
-After the change, 55 of the 62 groups are still full. The spare check names the 27 spares in use
-and gives the reach of the full groups left, 39.39 um at worst, at (42.12, 144.85) in the
-register file, where groups g24, g25 and g29 gave up cells.
+Release 1.4 made the same change in the metal layers alone, from spare cells on release 1.3's
+base layers. Its gate-level patch (``eco/rev1_gates.txt``), its ECO stage (``flow/8_eco.sh`` with
+``flow/8_patch.tcl``, ``flow/8_route.py``, ``flow/splice_def.py``, ``flow/8_db.tcl``,
+``flow/8_check.tcl`` and ``flow/8_final.tcl``) and its checks (``scripts/eco_patch.py``,
+``scripts/check_held_wires.py``) stay in the tree outside the build and run at commit
+``a5e2f75``, where this section describes them.
 
 Reference model
 ---------------

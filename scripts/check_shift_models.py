@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Timing arcs of the scan ports in the scan shift timing models.
-
-Reads korat_shr_shift_slow.lib and korat_shr_shift_fast.lib in the views folder given and
-checks, in each, that every scan input has a setup and a hold arc to its chain's clock, that
-every scan output has a clock-to-output arc from it, and that scan_en has a setup and a hold arc
-to both clocks. Chains 0 to 14 shift on clk and chain 15 on rng_clk. Prints one line for each
-model and port kind, and the scan_en constraints that the models give, and exits with 1 on any
-miss or on a model that cannot be read.
+"""Scan port arcs of the shift timing models
 
 usage: check_shift_models.py VIEWS_DIR
 """
