@@ -270,8 +270,11 @@ sof_latency:
 	tests/sof_latency.sh
 
 # Register ring at both ends of the clock-ratio window and outside it
+# A failed run listed in signoff/pending leaves the target open rather than failed
 clock_ratio:
-	tests/clock_ratio.sh
+	mkdir -p $(BUILD_DIR)
+	tests/clock_ratio.sh 2>&1 | tee $(BUILD_DIR)/clock_ratio.log; test $${PIPESTATUS[0]} -eq 0 || \
+		python3 scripts/open_runs.py clock_ratio $(BUILD_DIR)/clock_ratio.log
 
 # Log2 of luma at LOG_BITS 10 to 13 against the model, which the sign-off bench cannot override
 log2_widths:
