@@ -5,21 +5,18 @@ Korat-SHR is delivered as one flat hard block, ``korat_shr``, on ASAP7 with the 
 back to M7. Its die is 99.36 x 384.48 um with the long edges west and east. Pixels enter on the
 west edge from color correction and leave on the east edge to noise reduction. The register
 ring, clocks, resets and scan use the north edge, and the south edge has no pins. The block is
-built with LOG_BITS = 10, so its ID register reads 0x4B53000A in release 1.3 and 0x4B53010A in
-release 1.4, whose register map is revision 1 (section Release 1.4). What each port and register does
-is given in the Korat-SHR interface document. This document gives what the chip must provide at
-the boundary and what you receive.
+built with LOG_BITS = 10. It comes in two configurations from the same floorplan and scripts:
+register map revision 0, whose ID register reads 0x4B53000A, and revision 1 (ID 0x4B53010A),
+which gives each error counter a clear of its own (section Register map revision 1). What each
+port and register does is given in the Korat-SHR interface document. This document gives what
+the chip must provide at the boundary and what you receive.
 
-Release 1.3 is run 25 (commit ``e957600``), a ``make signoff`` from an empty build folder
-in a fresh clone. It adds spare cell groups at fixed sites before global placement and decap in
-the fill, so every stage from placement on was run again: placement, scan stitching, the clock
-tree, timing repair, routing, the ECO, the views and power. The RTL, the pins, the floorplan,
-the power grid and the scan-replaced netlist are those of release 1.2 (run 23, commit
-``31c4c22``), and the synthesized to scan-replaced databases equal release 1.2's byte for byte.
-Figures that the new base layers change (timing, clocks, power, IR drop, scan chains and the
-hand-off set) come from run 25. The others are named with the run that made them, and they hold
-for release 1.3 because the stages that make them did not change. When the block is built
-again, you rerun the commands named with each figure and replace it together with its run.
+Release 1.5's layouts are run 29, a ``make signoff`` from an empty build folder in a fresh clone.
+Both configurations were placed and routed again, because the frame gate's change reaches the
+RTL and the scan enable's fan-out is now built as a tree at placement. Figures come from run 29
+unless they name another run; sections that still give run 25's figures (release 1.3) were not
+measured again on release 1.5's layouts. When the block is built again, you rerun the commands
+named with each figure and replace it together with its run.
 
 Hand-off set
 ------------
@@ -59,7 +56,7 @@ database beside it.
        ``flow/korat_shr_shift.sdc`` is read on the final layout with its SS parasitics, so that
        every port budget counts from a named register clock pin (``-reference_pin``). Use
        ``korat_shr_func.sdc`` to time the netlist in mission mode and ``korat_shr_shift.sdc``
-       to time the scan chains at 100 MHz with ``scan_en`` high.
+       to time the scan chains and ``scan_en`` at 100 MHz.
      - ``func``, ``shift``
      - The port budgets of the specification and the clock arrivals of ``7_eco.odb``
    * - Abstract
@@ -79,9 +76,11 @@ database beside it.
    * - Scan timing models
      - ``korat_shr_shift_slow.lib``, ``korat_shr_shift_fast.lib``
      - The same as the timing models, in sessions of their own, with the ``shift`` constraints
-       (both clocks at 10 ns, ``scan_en`` held high) without their driving cells. Use them for
-       the chip's scan shift paths through ``scan_in`` and ``scan_out`` and the other ports in
-       ``shift``. Each model names its cell ``korat_shr``, so load one mode's model per timing
+       (both clocks at 10 ns, ``scan_en`` free) without their driving cells. Use them for the
+       chip's scan shift paths through ``scan_in`` and ``scan_out``, for ``scan_en`` and for the
+       other ports in ``shift``. Every ``scan_in`` and ``scan_en`` has setup and hold arcs and
+       every ``scan_out`` a clock-to-output arc, which ``scripts/check_shift_models.py`` checks
+       in ``make signoff``. Each model names its cell ``korat_shr``, so load one mode's model per timing
        scene.
      - SS 0.63 V 100 C and FF, ``shift``
      - As the timing models
@@ -124,36 +123,10 @@ as its sign-off; this reading was not repeated on release 1.2's layout). The ``s
 with ``korat_shr_shift.sdc``. For sign-off of the chip's scan paths you can also time the
 netlist with its parasitics and ``korat_shr_shift.sdc``.
 
-Run 25, the release run of release 1.3, gave this set (``make handoff`` at the end of its
-``make signoff``, commit ``e957600``):
-
-.. code-block:: text
-
-   Korat-SHR hand-off set
-   commit: e957600fe9df
-   database: build/korat_shr/7_eco.odb, sha256 a4119612f9913bca7b0788621add64e0496da948a3362980efe6fb130ac89731
-
-   file                          bytes  sha256
-   korat_shr.gds              91543544  1282aa3befcbf4aae0d869f244e149101237d50a9e322522e5169d5f825c6509
-   korat_shr.lef                 50778  873b34a3f5201b04a8a34ce64297da1b055dc9efe6dc1f7dc488165d95664946
-   korat_shr.v                 9302988  996e684202ae9315e12750185c7e821a3ddac8d6bff98c7038b9a72227c39580
-   korat_shr_fast.lib           254160  e887a3e102991a2e1041cd814d34b234cfeaa0d01b609852dbe838afb02a9d34
-   korat_shr_fast.spef        99621393  6ea57d6939d606b43485b0352caa6489b902037936c2a549547b744b6890a2f8
-   korat_shr_func.sdc           140950  d8184e4c8e95dc818b6e1be5761c0eaf0f06fda308fd67e0aafd2878d693ee53
-   korat_shr_shift.sdc          145527  ecc4a5bb28b7358fe977ffdb28869634e1088a5a86adea0f8403e8552ebaa9e2
-   korat_shr_shift_fast.lib       131559  7eb8e3094235f513a14964db71578b91bee914b513991b283641dd3a6a5bd3b5
-   korat_shr_shift_slow.lib       131814  0d0f1ec1f0d73af24cae57e44de8a24e497626a7b06a956d2a6d7ef8e804e2d7
-   korat_shr_slow.lib           254721  c86c229c009ef1f5b5337aefcf5c9b094beb7dd6d2024076ef486bca6da95b4c
-   korat_shr_slow.spef        99621393  d65ed66eddc88e5f4d81947cacce84dc72d5c2702250d95a1bccbbd7da293442
-   make_platform.py               6779  ca3bf5745a5c93d2a0a4508966b048c3aed4ac2aa2991a24d26e3ebabecc4bd8
-   pins.csv                      11779  e4bf00083c4d19642b92edb9ab30fcf24e8de962fbbacb990a103f4b480a79fd
-   pins.rst                       2544  a0d2a64283200c55bc22b9b060ccb274479ea76d69454a6987423f88868360d6
-   strap_tracks.txt               1321  97054d8a5419f5f1c9ea2daa88f64ff74ad684472ddf86a7a8f6f93fdd2f32f8
-
-The abstract equals release 1.2's and the one committed in ``views/``. The GDS of a second build
-of the same commit differs only in the dates of its library and cell records. The SDC files are
-written by ``write_sdc`` and hold every resolved port delay, so they are far larger than the
-source constraints.
+``make handoff`` and ``make rev1_handoff`` were not run on release 1.5's build (run 29), so no
+manifest of release 1.5's set is given here. The committed abstract and timing models in
+``views/`` and ``views/rev1/`` are run 29's, and the sign-off ``rebuilt`` check found them equal
+to a rebuild.
 
 Clocks and resets
 -----------------
@@ -320,7 +293,10 @@ Port budgets
    * - Ring ports, including ``rng_node_id``
      - 4.5 ns on ``rng_clk``
      - 4.5 ns on ``rng_clk``
-   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - ``scan_en``
+     - Held at 0, not timed
+     - 4.5 ns on ``clk``, and at most 10 ns to the registers on ``rng_clk``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - 450 ps on ``clk``
      - 4.5 ns on ``clk``
    * - ``scan_in[15]``, ``scan_out[15]``
@@ -333,8 +309,11 @@ Port budgets
 The pixel budgets cover both sides of the abutted interface, that is the neighbour's launch
 path and the wire to the pin. Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and
 every port to be loaded with 5 fF. If your drivers are weaker or your loads heavier, the block
-must be timed again with your figures. ``rng_node_id`` must be tied to a constant, and
-``scan_en`` must be held at 0 in functional operation. No mode or corner has negative slack on
+must be timed again with your figures. ``s_axis_tready`` depends on ``s_axis_tuser`` through
+one gate inside the block, so the source's TUSER launch, the block and the wire back to the
+source's ready register share one cycle, and the ``func`` timing models hold that arc.
+``rng_node_id`` must be tied to a constant, and ``scan_en`` must be held at 0 in functional
+operation. No mode or corner has negative slack on
 the layout of run 25:
 
 .. list-table:: Worst slack on the final layout (run 25's sign-off)
@@ -536,42 +515,47 @@ when the pins are placed again. Take the final positions from the abstract of th
 Pixel stream and latency
 ------------------------
 
-The pixel latency is 29 ``clk`` cycles. A pair whose input transfer completes at edge n
-completes its output transfer at edge n + 29 while ``m_axis_tready`` is high and the frame gate
-does not hold it. Both neighbours must delay their frame sideband by exactly 29 cycles. The
-testbench checks the value in every run, and the sign-off bench of run 19 measured 29 cycles
-for every pair.
+The pixel latency is 29 ``clk`` cycles for every pair. A pair whose input transfer completes at
+edge n completes its output transfer at edge n + 29 while ``m_axis_tready`` is high, a start of
+frame included. Both neighbours must delay their frame sideband by exactly 29 cycles. The
+sign-off bench checks the value for every pair in every run, and ``make sof_latency`` checks it
+around commits, core resets, early starts and a paused table load.
 
 With source and sink ready, one pair moves every cycle, inside lines and across line ends. When
 ``m_axis_tready`` falls, the block takes at most one more pair and then holds
-``s_axis_tready`` low. The frame gate holds a start of frame until the previous frame's grid
-has been written. With the tens of lines of vertical blanking of normal video it never holds.
-With none, the testbench allows it 160 cycles, or 190 after a commit, and the sign-off bench
-measured a hold of 71 cycles in run 19. A start of frame also waits while the pause bit is set,
-so color correction sees ``s_axis_tready`` low for as long as a paused table load lasts.
+``s_axis_tready`` low. The frame gate makes a start of frame wait at the port: while a pair with
+TUSER is presented and the previous frame's grid is not yet written, ``s_axis_tready`` is low,
+so color correction holds the pair, as AXI4-Stream requires, until it transfers. With the vertical
+blanking of normal video the gate never refuses a start of frame. In back-to-back frames it
+waits up to 72 cycles, 74 after a commit of a new WIDTH or HEIGHT, and 72 idle cycles or more
+behind a frame's last pair avoid the wait (run 28, LOG_BITS 10). While the pause bit is set the
+start of frame waits at the port, so color correction sees ``s_axis_tready`` low for as long as
+a paused table load lasts.
 
 Register ring programming
 -------------------------
 
 Every access is a request flit for this node's ``rng_node_id``. The first request of an access
 is always answered with retry. You repeat the identical request until it is answered with ok or
-error, and the identical repeat that collects the answer ends the access. Accesses are
-idempotent, so a repeat after a lost answer is harmless.
+error, and the identical repeat that collects the answer ends the access. Send each repeat only
+after the answer to the previous request has come back. Only one master may have an access in
+progress at this node at a time. Accesses are idempotent, so a repeat after a lost answer is
+harmless. The Korat-SHR interface document (section Accesses) bounds the time of an access.
 
 Both gain curves live in tables that keep their contents through a core reset and are
 undefined after power-up, so you must load them before the first frame. Table accesses are
 carried out only while the table window is open, which is when the pipe is empty and no frame is
-in progress or a start of frame is held. To load the tables between frames:
+in progress or a start of frame waits at the input. To load the tables between frames:
 
 1. Write CONTROL = 0x1 to set the pause bit. The frame in progress completes, and the gate then
-   holds the next start of frame.
+   refuses the next start of frame, which waits at the input.
 2. Read STATUS until bit 3 (table window open) reads 1.
 3. Write every entry of SHADOW_CURVE (0x1000 + i) and HIGHLIGHT_CURVE (0x1100 + i), with the
    value in bits 15:0 and the slope in bits 31:16. Each write fills both lanes' copies.
 4. To change settings with the curves, write the staging registers now.
 5. Write CONTROL = 0x0 to clear the pause bit, or CONTROL = 0x2 to clear it and commit the
-   staging settings in the same access. The held frame then starts with the new curves and
-   settings.
+   staging settings in the same access. The waiting frame then starts with the new curves
+   and settings.
 
 A table write outside the window is answered with retry until the window opens, so a load
 without the pause bit can be split across frames. Always set the pause bit for a load while
@@ -615,7 +599,11 @@ edge. The SRAMs are not on the chains.
 The chains hold 9,528 flops in all. The 124 spare flip-flops of release 1.3 are not on the
 chains (section Spare cells and decap). In ``shift`` mode you hold ``scan_en`` at 1 and run both
 clocks at 100 MHz. ``scan_en`` is also the test enable of every clock gate, so every flop
-shifts. The ASAP7 scan flops have only an inverted output, and each flop passes its scan input
+shifts. The ``shift`` constraints therefore leave ``scan_en`` free: held at 1 by case analysis,
+it would stop the clock at every clock gate in the timer and leave the registers behind them
+untimed. Free, it is timed to every scan-enable and test-enable pin: under its 4.5 ns budget
+on ``clk`` for chains 0 to 14, and within one 10 ns shift period at the ``rng_clk`` registers of
+chain 15. Every scan hop and scan port is timed. The ASAP7 scan flops have only an inverted output, and each flop passes its scan input
 on inverted, so a chain inverts once for every flop on it and once more for every inverter that
 repair may have placed on it. ``python3 scripts/scan_chains.py build/korat_shr/7_eco.v FILE``
 traces every chain of a netlist and writes its number, length and inversion (1 for inverted) to
@@ -726,63 +714,42 @@ configuration of its own with a ``[frozen]`` table that keeps the base layers. A
 about 100 ps of setup slack at SS on its path (50 ps with a group within 10 um); the worst slack
 of each unit is listed in the specification.
 
-Release 1.4
------------
+Register map revision 1
+-----------------------
 
-Release 1.4 is release 1.3 with revision 1 of the register map, made in the metal layers alone.
 A write to LINE_ERRORS or FRAME_ERRORS clears the counter in bits 15:0 when data bit 0 is 1 and
 the one in bits 31:16 when data bit 16 is 1, and ID reads 0x4B53010A (the Korat-SHR interface
 document, section Register map revisions). Software that clears with 0x00010001 works on both
-releases, and it tells them apart by ID bits 15:8. Nothing else at the boundary changes: the
-pins, the LEF abstract, the clocks, the port budgets, the scan chains and the power grid are
-release 1.3's.
+revisions, and it tells them apart by ID bits 15:8. Nothing else at the boundary differs: the
+pins, the clocks, the port budgets and the power grid are the same, and both layouts are built
+by the same scripts.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Item
-     - Release 1.3
-     - Release 1.4
-   * - Commit and build
-     - ``e957600``, ``make eco``
-     - the release commit in the README, ``make rev1_build``
+     - Revision 0
+     - Revision 1
+   * - Build
+     - ``make eco views``
+     - ``make rev1_build``, in ``build/rev1`` from the patched copy in ``build/rev1/src``
    * - Final database
      - ``build/korat_shr/7_eco.odb``
-     - ``build/rev1/korat_shr/8_metal.odb``, made from release 1.3's ``7_eco.odb``
+     - ``build/rev1/korat_shr/7_eco.odb``
    * - Views
      - ``views/``
      - ``views/rev1/``, with the same names
+   * - Hand-off set
+     - ``make handoff``
+     - ``make rev1_handoff``
    * - Sign-off configuration
      - ``signoff/korat_shr.toml``
      - ``signoff/korat_shr_rev1.toml``
-   * - Spares in use
-     - none
-     - 27 in groups g24, g25, g29, g34, g39, g50 and g58
-   * - Full spare groups left
-     - 62, reach 21.60 um
-     - 55, reach 39.39 um (at 42.12, 144.85 in the register file)
 
-``make rev1_handoff`` gathers release 1.4's set into ``build/rev1/korat_shr/handoff/`` with the
-same files and manifest as release 1.3's, taken from ``8_metal.odb``.
-
-**Masks.** The base layers and M5, M6 and M7 with the vias V4, V5 and V6 are release 1.3's:
-the sign-off ``frozen`` check compares them with release 1.3's database, and
-``scripts/check_held_wires.py`` finds every cell, place, fill cell, pin, power-grid shape and
-the wires of every untouched signal net equal. The masks that change are M1, V1, M2, V2, M3,
-V3 and M4, where the 61 nets of the patch are routed again (27 new nets, 21 nets of the design
-and 13 tie nets of the spare groups). The specification, section Metal-only change: register map
-revision 1, lists every spare with its connections.
-
-**Spares left.** 55 groups are full. Every row site lies within 39.39 um of one; the farthest,
-at (42.12, 144.85), is in the register file, where groups g24, g25 and g29 gave up cells. A
-further change there can use the cells those three groups still hold, tied low as before, or
-full groups up to 39.39 um away. The spare check of run 27 lists the used spares by name.
-
-**Rebuilding each release.** Release 1.3: check out ``e957600`` and run ``make signoff`` with an
-empty build folder. Release 1.4: check out its commit and run ``make signoff``; it rebuilds
-release 1.3's database from the same sources (the stage scripts that build it did not change),
-checks that its SHA-256 is release 1.3's, applies the change and signs off both.
+Release 1.4 made revision 1 in the metal layers alone, on release 1.3's base layers. Release 1.5
+changes the base layers, so both revisions are new layouts, and every mask differs from release
+1.4's.
 
 Power-grid tracks
 -----------------
@@ -853,14 +820,10 @@ routed over the block on M1 to M7.
 What is still open
 ------------------
 
-Run 25's ``make signoff`` passes its own checks of SLVT share, strap share, starting
-utilization, GDS layers, scan shift, four-state reset, log2 widths, floorplan, slew at every
-pin of the clock networks, clock network power, spare cells and fill, and the release targets,
-and it builds the hand-off set. SLVT takes 9.0% of the 78,066 logic cells, the straps 14.3% of
-the M6 and 6.7% of the M7 tracks, and the cells, taps and macros fill 55.8% of the core, after
-50.8% at the start. On the same layout every item that the sign-off command measures is within
-its limit, in timing, clock skew and slew, power, IR drop, routing, DRC, LVS, equivalence,
-benches, coverage and mutants, and it gives SIGNOFF PASS. These items stay open.
+Run 29's sign-off gives ``SIGNOFF OPEN`` for revision 1 and ``SIGNOFF FAIL`` for the main
+configuration, whose port registers behind the input's clock gate arrive 51.1 ps after the mean
+at SS (50 allowed) and whose net of ``u_regs.cfg_height[12]`` has 361 ps of slew at SS (320
+allowed). Both misses now stand in ``signoff/pending`` with the items below.
 
 .. list-table::
    :header-rows: 1
@@ -868,34 +831,48 @@ benches, coverage and mutants, and it gives SIGNOFF PASS. These items stay open.
 
    * - Item
      - State
+   * - Locked bench, ``table_pause``
+     - The locked bench expects the start of frame after a paused table load to have been
+       transferred, and held in the block, when the table window opens. The frame gate now
+       refuses it at the port, as the 32-cycle latency needs, so that run fails on this one
+       assertion in every configuration, on RTL and netlists and in the clock-ratio runs. While
+       it fails, the sign-off measures neither coverage nor mutants. A scratch run of the same
+       command with that run left out of the bench list gave 28 of 30 and 19 of 20 mutants
+       caught, with the same three survivors as before and two mutants drawn in the new gate
+       logic, both caught, and 99.7% of lines and 97.4% of branches covered.
+   * - Revision 1's ``errors`` run
+     - Revision 1's bench dates an early start of frame from the pair after it, which the port
+       wait now separates by the source's idle cycles, so its check that all clears share one
+       boundary cycle fails. Every count of that run is right.
+   * - Frame gate wait
+     - The waits of a start of frame at the port (section Pixel stream and latency) are the
+       longest that ``make sof_latency`` saw at LOG_BITS 10, not bounds proved for every
+       geometry. ``s_axis_tready`` depends on ``s_axis_tvalid`` and ``s_axis_tuser`` in the
+       same cycle.
+   * - Ring access time
+     - The bound in the interface document (section Accesses) is derived from the node and
+       register file, not measured by a bench of its own.
    * - Macro views
      - The fakeram macros have typical views only and no layout. Timing through them is
        derated, their power is the sum of their Liberty power and the specification's figure,
        and the GDS holds them as empty cells, which you replace with the SRAM layouts of your
        chip. Power, IR drop and timing through them are estimates.
    * - Mutants
-     - Three mutants of the RTL survive the benches (28 of 30 and 19 of 20 caught in run 25's
-       sign-off). No legal stimulus reaches the first two while the rules above hold, and the
-       third changes a flag only outside a frame, where it is masked (the specification,
-       section Surviving mutants).
+     - Three mutants of the RTL survive the benches. No legal stimulus reaches the first two
+       while the rules above hold, and the third changes a flag only outside a frame, where it
+       is masked (the specification, section Surviving mutants).
    * - Hold margin
-     - Hold at FF is +9.9 ps inside the block, above the 4 to 6 ps by which flat timing at the
-       chip has read a block's hold worse than the block alone. Time hold flat at the chip with
-       the block's netlist and parasitics.
+     - Hold at FF is +6.3 ps (revision 1: +8.7 ps) inside the block. Time hold flat at the chip with the block's
+       netlist and parasitics, since flat timing has read a block's hold 4 to 6 ps worse than
+       the block alone.
    * - Clock network power
-     - 7.95 mW, 0.05 mW below the limit of 8.0 mW, after the spare flip-flops' own leaves.
-   * - Clock tree
-     - The ``clk`` tree has one buffer for every 6.1 registers and a mean insertion of 467 ps at
-       SS. Its trunk and upper levels have no non-default rule.
-   * - Metal-only changes
+     - 7.94 mW in the main configuration and 8.01 mW in revision 1 (run 29), the latter 0.01 mW against the limit of 8.0 mW.
+   * - Spare cells
      - A fix from spares needs about 100 ps of setup slack at SS on its path (50 ps with a group
        within 10 um), which the lanes, the fetch unit and the gain limiter lack at their worst
-       registers. No spare flip-flop is on ``rng_clk``. Release 1.4 is the first metal-only
-       change: after it, 55 groups are full and the register file's farthest row site lies
-       39.39 um from one, and four release cells drive nothing, so their faults are untestable
-       by scan.
+       registers. No spare flip-flop is on ``rng_clk``.
    * - Decap
      - Neither the decap's leakage nor its capacitance is in the power or timing views.
    * - Instance count
-     - The block places 78,066 cells in run 25, 1,302 of them spares, above the estimate of
-       about 50,000, at the narrowest log-luma width.
+     - The block places 78,622 (revision 1: 78,246) cells, above the estimate of about 50,000, at the narrowest
+       log-luma width.

@@ -297,3 +297,21 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 20,164
+   * - 28
+     - ``b0de27b``
+     - frame gate at the port, scan_en free in shift and its fan-out rebuilt as a tree, both register map revisions laid out in full; SIGNOFF FAIL on the shift crossings and exceptions, port skew (61.1 ps at SS) and the stale views and record
+     - +2.5
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 20,035
+   * - 29
+     - ``5176c12``
+     - release run of both configurations from an empty build folder; sign-off at ``cb94288``: SIGNOFF FAIL of the main configuration on port skew (51.1 ps at SS) and one net's slew, SIGNOFF OPEN of revision 1; the locked ``table_pause`` run open in both
+     - +8.7
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 20,033
