@@ -178,7 +178,7 @@ diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
          reg_expect(ADDR_LINE_ERRORS, 0);
          reg_expect(ADDR_FRAME_ERRORS, 0);
  
-@@ -1355,9 +1356,356 @@
+@@ -1355,9 +1356,359 @@
          reg_expect_model(ADDR_LINE_ERRORS);
          reg_expect_model(ADDR_FRAME_ERRORS);
          reg_expect_model(ADDR_FRAME_COUNT);
@@ -251,8 +251,9 @@ diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
 +    // The events are queued a whole number of clk periods from the ring edge at which the node
 +    // raises the request to the core, one edge after it takes the request. Rising rng_clk edges fall
 +    // on odd picoseconds and clk edges on even ones, so each offset moves the events by exactly one
-+    // cycle against the clear. An event is dated by the input cycle of the pair after its own, which
-+    // is the cycle in which its pair enters stage 2, also for a start of frame that the gate held.
++    // cycle against the clear. An event is dated one cycle after the input transfer of the pair that
++    // raises it, the cycle in which that pair enters stage 2 while the output never stalls. The next
++    // pair's transfer cannot stand in for that cycle, because a start of frame waits at the port.
 +    task automatic clear_trial(input int shape, input logic [31:0] data, input int offset, output int cycles [2]);
 +        logic [15:0] addr;
 +        logic [1:0]  status;
@@ -312,24 +313,24 @@ diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
 +                #(queued + 3.0 * ring_period_ns + offset * clk_period_ns - $realtime);
 +                case (shape)
 +                    SHAPE_LINES: begin
-+                        void'(queue_pairs(1, 1'b0, 1'b0));
-+                        event_tag[1] = queue_pairs(1, 1'b0, 1'b1);
++                        event_tag[1] = queue_pairs(1, 1'b0, 1'b0);
 +                        void'(queue_pairs(1, 1'b0, 1'b1));
-+                        event_tag[0] = queue_pairs(1, 1'b0, 1'b0);
++                        event_tag[0] = queue_pairs(1, 1'b0, 1'b1);
++                        void'(queue_pairs(1, 1'b0, 1'b0));
 +                        counts[SHORT_LINES]++;
 +                        counts[LONG_LINES]++;
 +                    end
 +                    SHAPE_FRAME: begin
++                        event_tag[1] = queue_pairs(1, 1'b0, 1'b1);
++                        event_tag[0] = queue_pairs(1, 1'b1, 1'b1);
 +                        void'(queue_pairs(1, 1'b0, 1'b1));
-+                        event_tag[1] = queue_pairs(1, 1'b1, 1'b1);
-+                        event_tag[0] = queue_pairs(1, 1'b0, 1'b1);
 +                        counts[SHORT_LINES] += 3;
 +                        counts[EARLY_STARTS]++;
 +                        counts[LONG_FRAMES]++;
 +                    end
 +                    default: begin
-+                        void'(queue_pairs(1, 1'b1, 1'b1));
-+                        event_tag[0] = queue_pairs(1, 1'b0, 1'b1);
++                        event_tag[0] = queue_pairs(1, 1'b1, 1'b1);
++                        void'(queue_pairs(1, 1'b0, 1'b1));
 +                        event_tag[1] = 0;
 +                        counts[SHORT_LINES] += 2;
 +                        counts[EARLY_STARTS]++;
@@ -343,12 +344,14 @@ diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
 +                    accepted[half] = event_tag[half] == 0 ? -1 : tagged_cycle(event_tag[half]);
 +            end
 +        join
++        if (sink_stalled)
++            fail("output stalled in a clear trial, so its events cannot be dated from the input");
 +        for (int half = 0; half < 2; half++) begin
 +            cycles[half] = NO_EVENT;
 +            if (event_tag[half] != 0 && accepted[half] < 0)
 +                fail($sformatf("tagged pair %0d not in flight", event_tag[half]));
 +            else if (event_tag[half] != 0)
-+                cycles[half] = int'(accepted[half] - raise_cycle);
++                cycles[half] = int'(accepted[half] + 1 - raise_cycle);
 +        end
 +
 +        // Read both counters
@@ -535,7 +538,7 @@ diff -ruN orig/tb/korat_shr_tb.sv new/tb/korat_shr_tb.sv
      // Line outside a frame after a frame and a commit that adds one line, then frames with blanking
      task automatic outside_commit();
          frame_t f;
-@@ -1902,7 +2250,7 @@
+@@ -1902,7 +2253,7 @@
          test_state = mix32(seed ^ 32'h4444_4444) | 32'd1;
          node_id = 4'(mix32(seed) >> 8);
          set_clocks();
