@@ -525,10 +525,12 @@ With source and sink ready, one pair moves every cycle, inside lines and across 
 ``m_axis_tready`` falls, the block takes at most one more pair and then holds
 ``s_axis_tready`` low. The frame gate makes a start of frame wait at the port: while a pair with
 TUSER is presented and the previous frame's grid is not yet written, ``s_axis_tready`` is low,
-so color correction holds the pair, as AXI4-Stream requires, until it transfers. With the vertical
-blanking of normal video the gate never refuses a start of frame. In back-to-back frames it
-waits up to 72 cycles, 74 after a commit of a new WIDTH or HEIGHT, and 72 idle cycles or more
-behind a frame's last pair avoid the wait (run 28, LOG_BITS 10). While the pause bit is set the
+so color correction holds the pair, as AXI4-Stream requires, until it transfers. How long it
+waits is free. The Korat-SHR interface document (section Pixel latency and flow control) gives
+the idle cycles behind a frame's last pair after which the gate never refuses a start of frame.
+The vertical blanking of normal video is far longer, so the gate then refuses a start of frame
+only after a frame that ended early or after a commit carried out late in the blanking. While
+the pause bit is set the
 start of frame waits at the port, so color correction sees ``s_axis_tready`` low for as long as
 a paused table load lasts.
 
@@ -845,10 +847,13 @@ allowed). Both misses now stand in ``signoff/pending`` with the items below.
        wait now separates by the source's idle cycles, so its check that all clears share one
        boundary cycle fails. Every count of that run is right.
    * - Frame gate wait
-     - The waits of a start of frame at the port (section Pixel stream and latency) are the
-       longest that ``make sof_latency`` saw at LOG_BITS 10, not bounds proved for every
-       geometry. ``s_axis_tready`` depends on ``s_axis_tvalid`` and ``s_axis_tuser`` in the
-       same cycle.
+     - The idle counts after which the gate never refuses a start of frame (Korat-SHR
+       interface document, section Pixel latency and flow control) are derived from the RTL.
+       ``make sof_latency`` measures the count only at LOG_BITS 10, WIDTH 2 and HEIGHT 128
+       without a commit, and does not compare it with the document. A scratch copy of that
+       test, not part of the project, reached every count at LOG_BITS 10 to 13 with WIDTH 2
+       and 60 and HEIGHT 128 and 4,352. ``s_axis_tready`` depends on ``s_axis_tvalid`` and
+       ``s_axis_tuser`` in the same cycle.
    * - Ring access time
      - The bound in the interface document (section Accesses) is derived from the node and
        register file, not measured by a bench of its own.

@@ -219,12 +219,37 @@ frame until the grid is idle (the previous frame's grid writes have landed and t
 swapped), the fetch unit is ready, no commit is pending and the pause bit is clear.
 ``s_axis_tready`` therefore depends on ``s_axis_tvalid`` and ``s_axis_tuser`` in the same
 cycle. A start of frame waits at the port, and every pair that transfers leaves 29 cycles later.
-The wait, from the first cycle in which the TUSER pair is presented, was at most 72 cycles in
-back-to-back frames, 74 after a commit of a new WIDTH or HEIGHT, and 17 after a frame that ended
-early, and the first start of frame after a core reset was let in nine cycles after ``rst_n``
-rose (``make sof_latency``, run 28, LOG_BITS 10). While CONTROL.pause is set the start of frame
-waits until the bit is cleared. After 72 idle cycles or more behind a frame's last pair the gate
-never refuses the start of frame.
+
+How long a start of frame waits at the port is free. The gate never refuses it once it follows
+a frame's last pair after the number of idle cycles (cycles with ``s_axis_tvalid`` low) given
+below. The counts hold for every WIDTH and HEIGHT while ``m_axis_tready`` stays high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Frame before the start of frame
+     - LOG_BITS 10
+     - 11
+     - 12
+     - 13
+   * - No commit requested
+     - 72
+     - 76
+     - 80
+     - 81
+   * - Commit requested before its last pair
+     - 74
+     - 78
+     - 82
+     - 83
+
+A commit that the core carries out at edge E after the frame's last pair closes the gate again.
+The gate then never refuses a start of frame that is presented from edge E + 11 on, once the
+count for a commit has also passed. After a frame that ended early the gate refuses the next
+start of frame however long the source was idle, because the grid closes such a frame only once
+that start of frame waits at the port. While CONTROL.pause is set the start of frame waits until
+the bit is cleared.
 
 A pair that arrives when no frame is in progress and has no TUSER is outside a frame. It gets a
 target gain of 0 in both lanes, so it passes unchanged, except that on a line that started
@@ -620,6 +645,7 @@ edge. No port accepts a transfer while the logic behind it is in reset.
      - Both domains return to idle. The tables keep their contents.
 
 In the first cycle after the core reset ends, a ring access is served normally and the input
-accepts a pair without TUSER. A pair with TUSER is refused until the gate opens, about nine
-cycles after ``rst_n`` rises, once the fetch unit has loaded the first line's cells. In the first
+accepts a pair without TUSER. A pair with TUSER is refused until the gate opens, once the fetch
+unit has loaded the first line's cells, so the first start of frame can transfer at the ninth
+``clk`` edge after the edge that first samples ``rst_n`` high, and not earlier. In the first
 ``rng_clk`` cycle after the ring reset ends, a flit is forwarded or answered normally.

@@ -592,32 +592,43 @@ The last condition covers the cycle in which the gate's register still shows the
 of the grid, so two starts of frame never pass the gate together. A pair without TUSER is never
 refused by the gate. A bubble is allowed between frames and never inside a line.
 
-How long a start of frame waits depends on what the grid and the fetch unit must finish first.
-``make sof_latency`` (``tests/sof_latency.sh``) measures the wait at LOG_BITS 10 and a ring clock
-ratio of 10, from the first cycle in which the TUSER pair is presented to its transfer. Run 28
-gave these figures. They are the longest that the test saw for the geometries it runs, not a
-bound proved for every geometry.
+How long a start of frame waits at the port is free. The Korat-SHR interface document (section
+Pixel latency and flow control) gives, for each LOG_BITS, the idle cycles behind a frame's last
+pair after which the gate never refuses the next start of frame. Each count is the sum of the
+steps below, counted from the cycle after the one in which the frame's last programmed pair
+transfers, with L for LOG_BITS and QD, the low bits dropped from the squares, equal to 3L - 36
+or 0, whichever is larger.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 75 25
 
-   * - Start of frame
-     - Longest wait at the port
-   * - Back to back, right after the previous frame's last pair (256 x 128 and 7680 x 128)
-     - 72 cycles
-   * - After a commit of a new WIDTH or HEIGHT
-     - 74 cycles
-   * - First after a core reset
-     - Let in nine cycles after ``rst_n`` rises
-   * - After an early start (the previous frame ended early)
-     - 17 cycles
-   * - While CONTROL.pause is set
-     - Until the pause bit is cleared and the gate opens
+   * - Step
+     - Cycles
+   * - Stages 1 to 3, the builder's three product stages and the span sum, until the finalizer
+       starts on the frame's last cell
+     - 7
+   * - Finalizer phase A, up to its done flag
+     - 3L - QD + 2
+   * - Finalizer phase B with the level-2 read, sum and division, until the builder is idle
+     - L + 14
+   * - Bank swap, after which the grid is idle
+     - 1
+   * - Fetch unit, which reloads the first line's four cells of each level after the swap
+     - 7
+   * - Gate register
+     - 1
 
-Each idle cycle between a frame's last pair and the next TUSER pair shortens the wait by one, so
-a start of frame that follows 72 idle cycles or more is never refused (256 x 128, checked at 72
-to 88, 112, 272 and 1,000 idle cycles). Normal vertical blanking is far longer.
+The frame's last cell always completes a level-2 cell, so phase B always includes the division.
+The level-2 read is left out only where the last cell is the first level-1 cell of its level-2
+cell in both directions (WIDTH 5 with HEIGHT 128, for example), which takes two cycles off. No
+other step depends on WIDTH or HEIGHT, and no line read or write of the next frame can delay the
+finalizer, because the gate still refuses that frame. A commit requested before the last pair
+is applied in the cycle after the swap, and its restart of the fetch unit two cycles after the
+swap adds two cycles. A commit carried out after the last pair keeps the gate closed for at
+most ten cycles after the edge at which it is carried out. A frame that ended early is closed
+only once the next start of frame waits at the input with stage 1 empty (section Bank
+validity), so that start of frame is refused however long the source was idle.
 
 Settings, commit and pause
 --------------------------
