@@ -180,12 +180,19 @@ $(eval $(call chain_stage,5_route,6_final))
 $(eval $(call chain_stage,6_final,7_eco))
 $(foreach stage,$(BACKEND_STAGES),$(STAMP_DIR)/$(stage)): flow/corners.tcl flow/measure.tcl
 $(STAMP_DIR)/4_cts: flow/clock_tree.tcl flow/clock_build.tcl
-$(STAMP_DIR)/7_eco: flow/clock_tree.tcl flow/fill.tcl
+$(STAMP_DIR)/7_eco: flow/clock_tree.tcl flow/eco_edits.tcl flow/fill.tcl flow/7_eco_timing.tcl
 $(STAMP_DIR)/5_route $(STAMP_DIR)/6_final: flow/fill.tcl
 
-$(foreach stage,$(BACKEND_STAGES),$(DESIGN_DIR)/$(stage).odb): $(DESIGN_DIR)/%.odb: $(STAMP_DIR)/%
+$(foreach stage,$(filter-out 7_eco,$(BACKEND_STAGES)),$(DESIGN_DIR)/$(stage).odb): $(DESIGN_DIR)/%.odb: $(STAMP_DIR)/%
 	mkdir -p $(DESIGN_DIR)/logs
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(DESIGN_DIR)/logs/$*.log flow/$*.tcl
+
+# The timing ECO routes in one session, then extracts and times the result in a second one
+$(DESIGN_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco
+	mkdir -p $(DESIGN_DIR)/logs
+	$(STAGE_ENV) /usr/bin/time -v -o $(DESIGN_DIR)/logs/7_eco.time $(OPENROAD) -log $(DESIGN_DIR)/logs/7_eco.log flow/7_eco.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(DESIGN_DIR)/logs/7_eco_timing.time $(OPENROAD) -log $(DESIGN_DIR)/logs/7_eco_timing.log \
+		flow/7_eco_timing.tcl
 
 .PHONY: cts route final eco image congestion power_sources clean_backend
 cts: $(DESIGN_DIR)/4_cts.odb

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] measure.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] eco_edits.tcl]
 load_corners 6_final
 set ::clock_tree_built 1
 load_constraints
@@ -45,11 +46,127 @@ proc net_signatures {} {
     return $signatures
 }
 
-# Record the cells and nets as routed
-set routed_masters [dict create]
-foreach inst [$block getInsts] {
-    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+# Return the master of every cell, by name
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
+
+# Legalize only the cells that are new or resized since the routed masters were recorded, and
+# count them by the kind that their names give
+proc legalize_changed {routed_masters} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set new_cells 0
+    set resized_cells 0
+    set kinds [dict create port 0 clock 0 hold 0 repair 0]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed_masters $name]} {
+            if {[dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+                incr resized_cells
+            }
+            continue
+        }
+        incr new_cells
+        if {[regexp {^(input|output)[0-9]+$} $name]} {
+            dict incr kinds port
+        } elseif {[regexp {^(clk|clkbuf|eco_clock_)} $name]} {
+            dict incr kinds clock
+        } elseif {[regexp {^(hold|eco_hold_)} $name]} {
+            dict incr kinds hold
+        } else {
+            dict incr kinds repair
+        }
+    }
+    set removed_cells [expr {[dict size $routed_masters] + $new_cells - [llength [$block getInsts]]}]
+    puts "eco: $new_cells cells added, $resized_cells resized, $removed_cells removed"
+    puts "eco: new cells by kind, [join [lmap {kind count} $kinds {string cat "$kind $count"}] {, }]"
+}
+
+# Route the changed nets globally, then every signal net in detail, fill the rows, and write the
+# database, the DEF and the netlist. Return the number of routing violations.
+# Rerouting only the changed nets and their neighbours stopped twice on DRT-1231 (a pin without
+# access point, u_fetch.s4_start[3][0]/SE) in run 14, because the router's later passes rip up
+# untouched nets near the new cells. With every wire destroyed and the guides kept, the block is
+# routed once more with pin access found for every cell.
+proc route_changed {routed_nets label} {
+    global design_dir fill_cells
+    set block [ord::get_db_block]
+    set rerouted 0
+    dict for {name pins} [net_signatures] {
+        if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr rerouted
+        }
+    }
+    global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_$label.rpt
+    set all_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr all_nets
+    }
+    puts "eco: $rerouted changed nets, and the wires of all $all_nets signal nets destroyed"
+
+    set_thread_count $::env(NUM_CORES)
+    detailed_route \
+        -output_drc $design_dir/reports/${label}_drc.rpt \
+        -save_guide_updates \
+        -verbose 1
+    set report [open $design_dir/reports/${label}_drc.rpt]
+    set drc_count [llength [lsearch -all [split [read $report] "\n"] "violation type:*"]]
+    close $report
+    puts "eco: $drc_count violations after detailed route"
+    check_antennas
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+
+    write_db $design_dir/7_eco.odb
+    write_def $design_dir/7_eco.def
+    write_verilog -remove_cells $fill_cells $design_dir/7_eco.v
+    return $drc_count
+}
+
+# Extract once and annotate both corners, as 6_final does
+proc extract_both_corners {} {
+    global design_dir platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $design_dir/7_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $design_dir/7_eco.spef
+    }
+}
+
+# Record the cells and nets as routed
+set routed_masters [cell_masters]
 set routed_nets [net_signatures]
 puts "eco: [dict size $routed_masters] cells and [dict size $routed_nets] signal nets without fill"
 
@@ -65,6 +182,13 @@ global_route -start_incremental
 set unbuffered [unbuffered_ports]
 puts "eco: [llength $unbuffered] data ports without a buffer, no port buffer added [lrange $unbuffered 0 9]"
 
+# Copy a clock gate whose port registers lie far from it, ahead of the repeaters.
+# Placement put part of u_input's stage-1 registers 100 um from their gate, and the repeaters of
+# that long gated net made them 51 ps late at SS in run 29, against the specification's 50 ps.
+report_port_skew routed
+set copies [clone_far_clock_gates clk 35.0 60.0]
+puts "eco: $copies clock gates copied for far port registers"
+
 # Give the far loads of slow clock nets a repeater, ahead of hold repair, which sees the delay.
 # A clock gate whose registers spread wide leaves its drivers on long wires, which the router
 # takes partly on M2 and M3, so a few pins of the tree read more than the specification's 60 ps
@@ -72,6 +196,14 @@ puts "eco: [llength $unbuffered] data ports without a buffer, no port buffer add
 set repeaters [split_slow_tree_pins slow 50.0 20.0 BUFx12f_ASAP7_75t_L]
 puts "eco: $repeaters clock repeaters for slow clock-network pins"
 report_corners clock_repeaters
+
+# Give lightly loaded clock buffers the next smaller size, ahead of hold repair.
+# Revision 1's clock network drew 8.01 mW in run 29, against the release's own limit of 8.0 mW.
+# A limit of 40 ps at SS keeps their loads well under the specification's 60 ps at TT, and a
+# shift of at most 2 ps at each buffer keeps the port registers near the mean.
+set downsized [downsize_light_clock_buffers clk 40.0 2.0]
+puts "eco: $downsized clock buffers given a smaller size"
+report_corners clock_downsized
 
 repair_timing -hold -hold_margin $hold_margin -verbose
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
@@ -105,126 +237,34 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "eco: $added hold buffers inserted by hand"
 report_corners buffered
 
-# Legalize only the new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set new_cells 0
-set resized_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed_masters $name]} {
-        incr new_cells
-    } elseif {[dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
-        incr resized_cells
-    }
-}
-set removed_cells [expr {[dict size $routed_masters] + $new_cells - [llength [$block getInsts]]}]
-puts "eco: $new_cells cells added, $resized_cells resized, $removed_cells removed"
-
-# Count the new cells by the kind that their names give
-set kinds [dict create port 0 clock 0 hold 0 setup 0]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed_masters $name]} {
-        continue
-    }
-    if {[regexp {^(input|output)[0-9]+$} $name]} {
-        dict incr kinds port
-    } elseif {[regexp {^(clk|clkbuf|eco_clock_)} $name]} {
-        dict incr kinds clock
-    } elseif {[regexp {^(hold|eco_hold_)} $name]} {
-        dict incr kinds hold
-    } else {
-        dict incr kinds setup
-    }
-}
-puts "eco: new cells by kind, [join [lmap {kind count} $kinds {string cat "$kind $count"}] {, }]"
-
-# Destroy the wires of every net whose pins changed or moved, and route those nets again
-set rerouted 0
-dict for {name pins} [net_signatures] {
-    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-}
-puts "eco: $rerouted nets to route again"
-
-global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_eco.rpt
-
-# Route every signal net again from its guides.
-# Rerouting only the changed nets and their neighbours stopped twice on DRT-1231 (a pin without
-# access point, u_fetch.s4_start[3][0]/SE) in run 14, because the router's later passes rip up
-# untouched nets near the new cells. With every wire destroyed and the guides kept, the block is
-# routed once more with pin access found for every cell.
-set all_nets 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr all_nets
-}
-puts "eco: $rerouted changed nets, and the wires of all $all_nets signal nets destroyed"
-
-# Route in detail
-set_thread_count $::env(NUM_CORES)
-detailed_route \
-    -output_drc $design_dir/reports/7_eco_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
-set report [open $design_dir/reports/7_eco_drc.rpt]
-set drc_count [llength [lsearch -all [split [read $report] "\n"] "violation type:*"]]
-close $report
-puts "eco: $drc_count violations after detailed route"
-check_antennas
-
-# Fill the rows again with the decap and fillers of 5_route
+# Legalize the new and resized cells, route, and extract
+legalize_changed $routed_masters
 source [file join [file dirname [info script]] fill.tcl]
-filler_placement $fill_cells
-global_connect
-check_placement
+set drc_count [route_changed $routed_nets 7_eco]
+extract_both_corners
+report_corners routed_once
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Write the database, the DEF and the netlist ahead of extraction
-write_db $design_dir/7_eco.odb
-write_def $design_dir/7_eco.def
-write_verilog -remove_cells $fill_cells $design_dir/7_eco.v
-
-# Extract once and annotate both corners, as 6_final does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $design_dir/7_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $design_dir/7_eco.spef
+# Buffer the nets that the new routes left over a slew or capacitance limit, repair hold once
+# more, and route again. flow/7_eco_timing.tcl extracts and times the result in a session of its
+# own, since timing it again in this session stopped OpenROAD on an assertion in its timing graph.
+# The detailed routes differ from those of 5_route, so a net's coupling can grow. In run 29 the
+# net of u_regs.cfg_height[12] went from 9.7 to 23 fF, and its QN pin from 174 to 345 ps of slew
+# at SS, against 320 ps. Only the extracted wires show such a net.
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $misses slew and capacitance misses on the extracted layout"
+if {$misses > 0 && $drc_count == 0} {
+    remove_fillers
+    set routed_masters [cell_masters]
+    set routed_nets [net_signatures]
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    report_corners repaired_again
+    legalize_changed $routed_masters
+    set drc_count [route_changed $routed_nets 7_eco_second]
 }
 
-# Report timing and checks on the extracted layout
-report_corners after
-report_insertion after
-report_clock_pin_slew after
-report_clock_skew
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
-report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
 if {$drc_count > 0} {
-    error "eco: $drc_count routing violations left, see reports/7_eco_drc.rpt"
+    error "eco: $drc_count routing violations left, see reports/7_eco_drc.rpt and reports/7_eco_second_drc.rpt"
 }
