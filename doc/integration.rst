@@ -11,12 +11,9 @@ which gives each error counter a clear of its own (section Register map revision
 port and register does is given in the Korat-SHR interface document. This document gives what
 the chip must provide at the boundary and what you receive.
 
-Release 1.5's layouts are run 29, a ``make signoff`` from an empty build folder in a fresh clone.
-Both configurations were placed and routed again, because the frame gate's change reaches the
-RTL and the scan enable's fan-out is now built as a tree at placement. Figures come from run 29
-unless they name another run; sections that still give run 25's figures (release 1.3) were not
-measured again on release 1.5's layouts. When the block is built again, you rerun the commands
-named with each figure and replace it together with its run.
+The layouts described here are run 30 of both configurations, and every figure comes from run 30
+unless it names another run. When the block is built again, you rerun the commands named with
+each figure and replace it together with its run.
 
 Hand-off set
 ------------
@@ -108,6 +105,23 @@ database beside it.
      - None
      - ``korat_shr.lef``
 
+Every view rests on ``7_eco.odb``, the routed layout after the timing ECO. ``flow/7_eco.tcl``
+edits the routed database with the procedures of ``flow/eco_edits.tcl``, repairs hold and routes
+again, and ``flow/7_eco_timing.tcl`` then extracts the result into ``7_eco.spef`` and times it in
+an OpenROAD session of its own. Besides hold buffers, the ECO makes these edits:
+
+- A clock gate whose port registers lie far from it gets a copy near them. In the main
+  configuration ``u_input.u_gate1.u_icg`` gets the copy ``eco_clock_gate_0`` with a post buffer,
+  fed from ``clktree_5_19_net``, about 90 um north of the original gate. The copy drives the
+  ``clkport_0``, ``clkport_1`` and ``clkport_2`` buffers of the 28 stage-1 registers of the
+  input in the north cluster. Revision 1 has no such gate.
+- Lightly loaded clock buffers below the H levels get the next smaller size where the slew at
+  their loads stays under 40 ps at SS and their arrival moves by at most 2 ps (119 buffers in
+  the main configuration, 97 in revision 1).
+- After routing, the layout is extracted. Where a slew or capacitance limit is broken, the net
+  is buffered, hold is repaired again and the block is routed once more (5 buffers in the main
+  configuration).
+
 The abstract and the four timing models of the signed-off layout are also committed in ``views/``,
 and the sign-off command checks that a rebuild gives the same files. The power and IR-drop
 figures below rest on the fakeram views and the specification's power per macro, so they are
@@ -118,15 +132,16 @@ block's registers, which the sign-off installation's ``at_mean_arrival`` finds o
 hand-off SDC files hold the result: each input and output delay names the register clock pin
 whose arrival is nearest the mean, so they need no script of the sign-off installation. Read
 them with the block's netlist and parasitics (SS: ``korat_shr_func.sdc`` on ``7_eco.odb`` with
-``korat_shr_slow.spef`` gave a worst setup slack of +11.59 ps on release 1.0's layout, the same
-as its sign-off; this reading was not repeated on release 1.2's layout). The ``shift`` timing models are written from the same layout
+``korat_shr_slow.spef`` and the kit's SS views gives a worst setup slack of +12.05 ps on run 30's
+layout, the same as its sign-off). The ``shift`` timing models are written from the same layout
 with ``korat_shr_shift.sdc``. For sign-off of the chip's scan paths you can also time the
 netlist with its parasitics and ``korat_shr_shift.sdc``.
 
-``make handoff`` and ``make rev1_handoff`` were not run on release 1.5's build (run 29), so no
-manifest of release 1.5's set is given here. The committed abstract and timing models in
-``views/`` and ``views/rev1/`` are run 29's, and the sign-off ``rebuilt`` check found them equal
-to a rebuild.
+On run 30, ``make handoff`` gave a set of 15 files from the database with SHA-256
+``6db720e678c7...``, and ``make rev1_handoff`` gave a set of 15 files from
+the database with SHA-256 ``ae0063aee195...``. The abstract and timing models committed in ``views/`` and
+``views/rev1/`` are those of run 30's build, and the sign-off ``rebuilt`` check gave
+a pass (revision 1: a failure on the first line of its LEF, and a pass when run again on the same build at commit ``81b5d65``) against a rebuild.
 
 Clocks and resets
 -----------------
@@ -173,8 +188,8 @@ The port budgets count from the mean arrival of the clock at the block's registe
 tree must therefore deliver ``clk`` to the registers of the block and of its two neighbours at
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
 delays, from the port to the clock pins of its registers on the routed layout, are given below
-(the means and port-register figures from the clocks check of run 25's sign-off, the ranges
-from ``scripts/check_targets.tcl`` in run 25). The timing models carry them in their arcs. The
+(the means and port-register figures from the clocks check of run 30's sign-off, the ranges
+from ``scripts/check_targets.tcl`` in run 30). The timing models carry them in their arcs. The
 specification sets no limit on the insertion delay or its range, so the range lines of
 ``scripts/check_targets.tcl`` are a report, which fails only where it cannot read a figure. The
 port-register offset is a limit, which the sign-off command checks.
@@ -190,33 +205,38 @@ port-register offset is a limit, which the sign-off command checks.
      - Port registers from the mean
    * - ``clk``
      - SS
-     - 467 ps
-     - 388 to 547 ps
-     - at most 42.4 ps, none of 217 over 50 ps
+     - 460 ps
+     - 379 to 551 ps
+     - at most 27.2 ps, none of 220 over 50 ps
    * - ``clk``
      - FF
-     - 292 ps
-     - 242 to 349 ps
-     - at most 33.7 ps, none of 217 over 50 ps
+     - 287 ps
+     - 236 to 349 ps
+     - at most 19.8 ps, none of 220 over 50 ps
    * - ``rng_clk``
      - SS
      - 106 ps
-     - 97 to 117 ps
-     - at most 1.5 ps
+     - 96 to 116 ps
+     - at most 1.1 ps
    * - ``rng_clk``
      - FF
-     - 59 ps
+     - 58 ps
      - 53 to 65 ps
-     - at most 1.9 ps
+     - at most 1.1 ps
 
 Every ``clk`` port register lies within the specification's 50 ps of the mean in ``func``
-at SS, TT and FF. The farthest at SS is ``u_input.s1_y[1]``, at 510 ps against the mean of
-467 ps, and it is also the farthest at TT and FF (33.7 ps at FF). The ``clk`` tree is an H-tree
+at SS, TT and FF. The farthest is ``u_output.m_axis_tlast`` at every corner, 27.2 ps ahead of
+the mean at SS (433 ps against 460 ps), 22.4 ps at TT and 19.8 ps at FF. In revision 1, of 218
+port registers, the farthest is ``u_upsample0.s4_rs[2][11]``, 30.4 ps after the mean at SS and
+24.4 ps at TT, and ``u_input.s1_y[0]``, 22.0 ps after it at FF. The ``clk`` tree is an H-tree
 from the core centre with four stages below each tap (the specification, section Tree
-structure). In release 1.3 it also clocks the 124 spare flip-flops from ungated leaves, so it
-has 1,582 buffers against release 1.2's 1,479. The clock-pin slew is at most 21.9 ps at TT and
-30.4 ps at SS, and no pin of the clock networks, buffers and gates included, reads more than
-48.4 ps at TT (``scripts/check_targets.tcl``), within the limit of 60 ps.
+structure). It also clocks the 124 spare flip-flops from ungated leaves. In run 30 it has 1,590
+buffers (revision 1: 1,559), as ``scripts/clock_power.tcl`` counts them on the database of the
+sign-off power run. The clock-pin slew is at most 25.1 ps at TT (revision 1: 40.9 ps) in the
+sign-off clocks check, and 30.4 ps at SS in the timing of ``flow/7_eco_timing.tcl``
+(``logs/7_eco_timing.log``). No pin of the clock networks, buffers and gates included, reads
+more than 44.2 ps at TT (``scripts/check_targets.tcl``), within
+the limit of 60 ps.
 
 Rules the chip must keep
 ------------------------
@@ -313,52 +333,70 @@ must be timed again with your figures. ``s_axis_tready`` depends on ``s_axis_tus
 one gate inside the block, so the source's TUSER launch, the block and the wire back to the
 source's ready register share one cycle, and the ``func`` timing models hold that arc.
 ``rng_node_id`` must be tied to a constant, and ``scan_en`` must be held at 0 in functional
-operation. No mode or corner has negative slack on
-the layout of run 25:
+operation. No mode or corner has negative slack on the layouts of run 30:
 
-.. list-table:: Worst slack on the final layout (run 25's sign-off)
+.. list-table:: Worst slack on the final layouts (run 30's sign-off)
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 12 12 19 19 19 19
 
    * - Mode
      - Corner
      - Setup
      - Hold
+     - Setup, revision 1
+     - Hold, revision 1
    * - ``func``
      - SS
-     - +21.7 ps
-     - +30.4 ps
+     - +12.05 ps
+     - +31.3 ps
+     - +21.21 ps
+     - +29.2 ps
    * - ``func``
      - TT
-     - +239.4 ps
-     - +17.8 ps
+     - +81.4 ps
+     - +18.7 ps
+     - +79.6 ps
+     - +18.9 ps
    * - ``func``
      - FF
-     - +334.3 ps
-     - +9.9 ps
+     - +113.3 ps
+     - +3.9 ps
+     - +111.7 ps
+     - +8.9 ps
    * - ``shift``
      - SS
-     - +125.9 ps
-     - +30.4 ps
+     - +159.3 ps
+     - +31.3 ps
+     - +160.3 ps
+     - +29.2 ps
    * - ``shift``
      - TT
-     - +384.0 ps
-     - +17.8 ps
+     - +409.5 ps
+     - +18.7 ps
+     - +406.7 ps
+     - +18.9 ps
    * - ``shift``
      - FF
-     - +523.4 ps
-     - +9.9 ps
+     - +543.9 ps
+     - +3.9 ps
+     - +545.5 ps
+     - +8.9 ps
+
+In both configurations the worst ``func`` setup path at TT and FF is the output path from
+``s_axis_tuser`` to ``s_axis_tready``, and in revision 1 it is also the worst at SS. In the main
+configuration the worst path at SS ends at ``u_upsample0.s6_similarity[1][2]`` in lane 0, and
+the output path has +23.6 ps there.
 
 Pins
 ----
 
 Pins are placed by ``flow/2_pins.tcl`` two tracks apart (0.096 um), in groups by interface, with
 the bits of every bus in rising order. The positions below are pin centres in die coordinates,
-with the origin at the south-west corner. The table is generated from the abstract of run 20
-(commit ``02af076``), ``build/korat_shr/views/korat_shr.lef`` of that run, by
+with the origin at the south-west corner. The table is generated from the abstract of run 30,
+``build/korat_shr/views/korat_shr.lef`` of that run, by
 ``python3 scripts/pin_table.py build/korat_shr/views/korat_shr.lef --update doc/integration.rst``.
-Every position equals that of run 15. ``make handoff`` writes every pin with its position to
-``pins.csv``.
+The abstract of revision 1 gives the same table. ``make handoff`` writes every pin with its
+position to ``pins.csv``.
 
 .. Pin table begin
 
@@ -571,9 +609,11 @@ Every flop is a scan flop (SDFH), in 16 chains that ``flow/3_stitch.tcl`` stitch
 after placement. Chains 0 to 14 hold the ``clk`` flops, cut into columns of equal length from
 west to east, and chain 15 holds the ``rng_clk`` flops. Each chain runs south through the west
 half of its column and back north through the east half, so both its ends lie near the north
-edge. The SRAMs are not on the chains.
+edge. The SRAMs are not on the chains. On run 30's netlist,
+``python3 scripts/scan_chains.py build/korat_shr/7_eco.v chains.txt`` gives the chains below, and
+revision 1's netlist (``build/rev1/korat_shr/7_eco.v``) gives the same lengths and inversions.
 
-.. list-table:: Scan chains of the final netlist of run 25 (``scripts/scan_chains.py``)
+.. list-table:: Scan chains of the final netlist of run 30 (``scripts/scan_chains.py``)
    :header-rows: 1
    :widths: 26 14 18 18 24
 
@@ -582,12 +622,12 @@ edge. The SRAMs are not on the chains.
      - Ports
      - Flops each
      - Data at ``scan_out``
-   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
      - 625
      - Inverted
-   * - 3, 7, 11, 14
+   * - 2, 4, 6, 8, 10, 12, 14
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
      - 626
@@ -598,8 +638,8 @@ edge. The SRAMs are not on the chains.
      - 149
      - Inverted
 
-The chains hold 9,528 flops in all. The 124 spare flip-flops of release 1.3 are not on the
-chains (section Spare cells and decap). In ``shift`` mode you hold ``scan_en`` at 1 and run both
+The chains hold 9,531 flops in all. The 124 spare flip-flops are not on the chains (section
+Spare cells and decap). In ``shift`` mode you hold ``scan_en`` at 1 and run both
 clocks at 100 MHz. ``scan_en`` is also the test enable of every clock gate, so every flop
 shifts. The ``shift`` constraints therefore leave ``scan_en`` free: held at 1 by case analysis,
 it would stop the clock at every clock gate in the timer and leave the registers behind them
@@ -624,11 +664,11 @@ points 38.016 um apart from y = 21.168 um, as ``make power_sources`` prints them
 analysed again with your points.
 
 The power is the sign-off command's, on the final netlist with extracted parasitics at TT,
-with the activity of the testbench's sustained workload run at 1.0 GHz. Run 25's sign-off gave
-65.62 mW. Of that, 45.4 mW is macro power, which the sign-off power adds up from two sources for
-each of the nine macros:
+with the activity of the testbench's sustained workload run at 1.0 GHz. Run 30's sign-off gave
+65.39 mW (revision 1: 65.51 mW). Of that, 45.4 mW is macro power, which the sign-off power adds
+up from two sources for each of the nine macros:
 
-.. list-table:: Macro power in the sign-off power run (run 25)
+.. list-table:: Macro power in the sign-off power run (run 30)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -651,39 +691,62 @@ each of the nine macros:
 
 The specification's figure is meant as each macro's whole power, and the SRAM view adds its own
 on top, so the analysis charges every macro 1.9 to 2.4 times the specification's figure. The
-standard cells draw the other 20.2 mW, of which the clock network takes 7.95 mW, against
-7.33 mW in release 1.2 and 11.54 mW in release 1.1. The ungated leaves that the spare
-flip-flops brought, and the tree levels above them, draw 0.65 mW more than in release 1.2, and
-the gated branches 0.03 mW less. The spare cells' own power is in the register and logic
-groups, and the decap's leakage is not counted, since the kit's Liberty has no decap cell. ``make signoff`` writes the clock network's power by kind of cell to
-``build/make_signoff/clock_power.txt``. At the specification's macro power the block would draw
-about 39.5 mW.
+standard cells draw the other 20.0 mW. The spare cells' own power is in the register and logic
+groups, and the decap's leakage is not counted, since the kit's Liberty has no decap cell. At
+the specification's macro power the block would draw about 40.0 mW (65.39 mW less the analysed
+45.4 mW plus the specification's 20 mW).
+
+The clock network, 1,765 cells (revision 1: 1,733), takes 7.71 mW (revision 1: 7.82 mW), within
+the release's own limit of 8.0 mW in ``scripts/check_release.py``. ``scripts/clock_power.tcl``
+splits it by kind of cell on the database, TT parasitics and activity of the sign-off power run,
+and ``make signoff`` writes that report to ``build/make_signoff/clock_power.txt``:
+
+.. list-table:: Clock network power by kind of cell (run 30, ``scripts/clock_power.tcl``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - Main configuration
+     - Revision 1
+   * - Trunk, ungated buffers without registers
+     - 212 cells, 1.89 mW
+     - 210 cells, 1.88 mW
+   * - Clock gates
+     - 175 cells, 0.25 mW
+     - 174 cells, 0.25 mW
+   * - Gated branches, without registers
+     - 619 cells, 1.95 mW
+     - 597 cells, 2.02 mW
+   * - Gated leaves, 8,649 registers
+     - 639 cells, 2.87 mW
+     - 629 cells, 2.93 mW
+   * - Ungated leaves, 1,006 registers with the spare flip-flops
+     - 120 cells, 0.75 mW
+     - 123 cells, 0.74 mW
 
 The static IR drop must stay within 3% per rail inside the block. That is the block's share of
 the chip's budget, because the drop in your grid up to the feed points adds to it. On the
-routed layout of run 25, at 65.62 mW, the worst static drop is 2.59% (18.1 mV) on VDD, at
-``u_gain0.u_highlight_table.u_ram`` (35.476, 152.928 um), and 2.27% (15.9 mV) on VSS, at
-``u_gain0.u_shadow_table.u_ram`` (63.844, 152.544 um). Release 1.2 gave 2.57% and 2.33% at
-64.86 mW, with its VSS hot spot at the clock tap ``clktree_5_11``. The static analysis does not
-see the decap's charge, which only damps dynamic drop. The analysis charges the curve tables 4.82 mW each against the specification's 2 mW, so
-the figures are conservative for the specification's power, but a run at the specification's
-macro power alone has not been made. The fakeram views are typical only, so every power and
-IR-drop figure here is an estimate.
+routed layout of run 30, at 65.39 mW, the worst static drop is 2.80% (19.6 mV, at ``clktree_5_11``) on VDD and
+2.27% (15.9 mV) on VSS. The static analysis does not see the decap's charge, which only
+damps dynamic drop. The analysis charges the curve tables 4.82 mW each against the
+specification's 2 mW, so the figures are conservative for the specification's power, but a run
+at the specification's macro power alone has not been made. The fakeram views are typical only,
+so every power and IR-drop figure here is an estimate.
 
 Spare cells and decap
 ---------------------
 
-From release 1.3 the base layers hold spare cell groups and decap, so that a late functional fix
-can be made in the metal layers alone. The specification's section Spare cells and decoupling
-gives the plan, and ``scripts/check_spares.tcl`` measures the final database in ``make signoff``.
-In run 25:
+The base layers hold spare cell groups and decap, so that a late functional fix can be made in
+the metal layers alone. The specification's section Spare cells and decoupling gives the plan,
+and ``scripts/check_spares.tcl`` measures the final database in ``make signoff``. On run 30's
+``build/korat_shr/7_eco.odb`` it gives:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Release 1.3
+     - Run 30
    * - Spare groups
      - 62 groups of 21 LVT cells in two abutting rows, FIRM at fixed sites
    * - One group
@@ -692,12 +755,12 @@ In run 25:
    * - Reach
      - Every site of the rows within 21.60 um of a full group (target 25 um)
    * - Area
-     - 1,302 cells, 163.6 um2, 1.53% of the 10,691 um2 of logic cells (target 1% to 3%)
+     - 1,302 cells, 163.6 um2, 1.52% of the 10,734.5 um2 of logic cells (target 1% to 3%)
    * - Names
      - ``spare_gNN_KIND_RC``, ties ``spare_gNN_TIELOx1_*`` on nets ``spare_gNN_tie0`` and ``_tie1``
    * - Decap
-     - 62,886 cells (12,619 um2, 93.0% of the filled area) in every gap of four sites or more, and
-       45,825 plain fillers in runs of one to three sites
+     - 62,842 cells (12,570 um2, 92.9% of the filled area) in every gap of four sites or more, and
+       46,095 plain fillers in runs of one to three sites
 
 Every spare input except the flip-flops' clocks is tied low through a tie cell of its group,
 and every output is open. The spare flip-flops are clocked from ungated leaves of ``clk``, so
@@ -713,8 +776,59 @@ release 1.3*). Its steps are given in the specification, section Spare cells and
 the RTL patch in ``eco/``, the patched synthesis, spares chosen within reach, a scripted stage
 that rewires them and reroutes the touched nets without moving a cell, and a sign-off
 configuration of its own with a ``[frozen]`` table that keeps the base layers. A fix needs
-about 100 ps of setup slack at SS on its path (50 ps with a group within 10 um); the worst slack
-of each unit is listed in the specification.
+about 100 ps of setup slack at SS on its path (50 ps with a group within 10 um). On run 30's
+layout, ``openroad -no_init -no_splash -exit -threads 2 scripts/unit_slack.tcl``, which reads
+``build/korat_shr/7_eco.odb`` with ``7_eco.spef`` and the kit's SS views, gives each unit's worst
+setup slack at its registers' data pins:
+
+.. list-table:: Worst setup slack by unit at SS (run 30, ``scripts/unit_slack.tcl``)
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - Unit
+     - Registers
+     - Slack
+     - Worst register
+   * - Input
+     - 250
+     - 54.3 ps
+     - ``u_input.s1_y[8]``
+   * - Grid builder
+     - 727
+     - 48.9 ps
+     - ``u_grid.u_finalize.a_square[8]``
+   * - Fetch
+     - 1,777
+     - 32.3 ps
+     - ``u_fetch.s6_column[1][9]``
+   * - Lane 0
+     - 2,043
+     - 12.0 ps
+     - ``u_upsample0.s6_similarity[1][2]``
+   * - Lane 1
+     - 2,031
+     - 20.4 ps
+     - ``u_upsample1.s6_similarity[1][3]``
+   * - Gain limiter
+     - 44
+     - 35.3 ps
+     - ``u_gain_limit.g1[2]``
+   * - Pixel delay lines
+     - 1,989
+     - 139.4 ps
+     - ``u_delay_side_b.g_stage[1].stage_valid``
+   * - Output
+     - 155
+     - 166.6 ps
+     - ``u_output.m_axis_tuser``
+   * - Register file
+     - 364
+     - 106.4 ps
+     - ``u_regs.frame_count[30]``
+   * - Ring and resets
+     - 151
+     - 574.0 ps
+     - ``u_ring.result_rdata[7]``
 
 Register map revision 1
 -----------------------
@@ -749,9 +863,8 @@ by the same scripts.
      - ``signoff/korat_shr.toml``
      - ``signoff/korat_shr_rev1.toml``
 
-Release 1.4 made revision 1 in the metal layers alone, on release 1.3's base layers. Release 1.5
-changes the base layers, so both revisions are new layouts, and every mask differs from release
-1.4's.
+Each revision is synthesized, placed and routed from its own sources, so revision 1 is a layout
+of its own and not a metal-only change of revision 0.
 
 Power-grid tracks
 -----------------
@@ -760,10 +873,10 @@ The power grid shares M6 and M7 with signals. ``scripts/strap_tracks.tcl`` measu
 on the final layout (``make strap_tracks``, and ``make handoff`` writes its report to
 ``strap_tracks.txt``). A track counts as taken where a strap lies closer to it than half a wire
 width plus the layer's spacing, the same measurement by which ``scripts/check_targets.tcl``
-checks the share in ``make signoff``. Run 20 gave the same straps as run 15, and its
-``strap_tracks.txt`` equals run 15's byte for byte:
+checks the share in ``make signoff``. On run 30's ``build/korat_shr/7_eco.odb`` it gives the
+straps below, and revision 1's final layout gives the same report:
 
-.. list-table:: Supply straps on the final layout of run 20
+.. list-table:: Supply straps on the final layout of run 30
    :header-rows: 1
    :widths: 10 10 14 14 22 30
 
@@ -822,10 +935,14 @@ routed over the block on M1 to M7.
 What is still open
 ------------------
 
-Run 29's sign-off gives ``SIGNOFF OPEN`` for revision 1 and ``SIGNOFF FAIL`` for the main
-configuration, whose port registers behind the input's clock gate arrive 51.1 ps after the mean
-at SS (50 allowed) and whose net of ``u_regs.cfg_height[12]`` has 361 ps of slew at SS (320
-allowed). Both misses now stand in ``signoff/pending`` with the items below.
+Run 30's ``make signoff`` gives SIGNOFF PASS for the main configuration. For revision 1 its
+sign-off step failed on the ``rebuilt`` check alone, because the first line of the committed LEF
+named the database by the path of another build folder. With that line as the release build
+writes it (commit ``81b5d65``), the sign-off run again on the same build gives SIGNOFF PASS.
+``signoff/pending`` lists no miss. No pin exceeds a
+slew or capacitance limit at any corner. The worst slew is 253 ps at SS, at
+``eco_clock_gate_0/ENA`` (revision 1: 262 ps at ``u_fetch.g_gate[3].u_gate.u_icg/SE``), against
+the limit of 320 ps. The items below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -833,19 +950,6 @@ allowed). Both misses now stand in ``signoff/pending`` with the items below.
 
    * - Item
      - State
-   * - Locked bench, ``table_pause``
-     - The locked bench expects the start of frame after a paused table load to have been
-       transferred, and held in the block, when the table window opens. The frame gate now
-       refuses it at the port, as the 32-cycle latency needs, so that run fails on this one
-       assertion in every configuration, on RTL and netlists and in the clock-ratio runs. While
-       it fails, the sign-off measures neither coverage nor mutants. A scratch run of the same
-       command with that run left out of the bench list gave 28 of 30 and 19 of 20 mutants
-       caught, with the same three survivors as before and two mutants drawn in the new gate
-       logic, both caught, and 99.7% of lines and 97.4% of branches covered.
-   * - Revision 1's ``errors`` run
-     - Revision 1's bench dates an early start of frame from the pair after it, which the port
-       wait now separates by the source's idle cycles, so its check that all clears share one
-       boundary cycle fails. Every count of that run is right.
    * - Frame gate wait
      - The idle counts after which the gate never refuses a start of frame (Korat-SHR
        interface document, section Pixel latency and flow control) are derived from the RTL.
@@ -865,19 +969,20 @@ allowed). Both misses now stand in ``signoff/pending`` with the items below.
    * - Mutants
      - Three mutants of the RTL survive the benches. No legal stimulus reaches the first two
        while the rules above hold, and the third changes a flag only outside a frame, where it
-       is masked (the specification, section Surviving mutants).
+       is masked (the specification, section Surviving mutants). In run 30 the sign-off's
+       mutants check gave 28 of 30 caught (93.3%) and 19 of 20 control mutants (95%), in both configurations, and its coverage check gave
+       99.8% of lines and 98.5% of branches.
    * - Hold margin
-     - Hold at FF is +6.3 ps (revision 1: +8.7 ps) inside the block. Time hold flat at the chip with the block's
-       netlist and parasitics, since flat timing has read a block's hold 4 to 6 ps worse than
-       the block alone.
-   * - Clock network power
-     - 7.94 mW in the main configuration and 8.01 mW in revision 1 (run 29), the latter 0.01 mW against the limit of 8.0 mW.
+     - Hold at FF is +3.9 ps (revision 1: +8.9 ps) inside the block. Time hold flat at the chip
+       with the block's netlist and parasitics, since flat timing has read a block's hold 4 to
+       6 ps worse than the block alone.
    * - Spare cells
      - A fix from spares needs about 100 ps of setup slack at SS on its path (50 ps with a group
-       within 10 um), which the lanes, the fetch unit and the gain limiter lack at their worst
-       registers. No spare flip-flop is on ``rng_clk``.
+       within 10 um). In run 30 the input, the grid builder, the fetch unit, both lanes and the
+       gain limiter lack it at their worst registers (section Spare cells and decap). No spare
+       flip-flop is on ``rng_clk``.
    * - Decap
      - Neither the decap's leakage nor its capacitance is in the power or timing views.
    * - Instance count
-     - The block places 78,622 (revision 1: 78,246) cells, above the estimate of about 50,000, at the narrowest
-       log-luma width.
+     - The block places 78,677 (revision 1: 78,247)
+       cells, above the estimate of about 50,000, at the narrowest log-luma width.

@@ -315,3 +315,21 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 20,033
+   * - 30a
+     - ``5eff945``
+     - the ECO's trials on run 29's routed databases: a copy of the far clock gate, slew repair after extraction, smaller clock buffers; an SLVT swap stopped OpenROAD and was dropped
+     - +12.0
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 20,024
+   * - 30
+     - ``81b5d65``
+     - release run of both configurations from an empty build folder: SIGNOFF PASS of the main configuration in ``make signoff``; revision 1 failed there on the LEF's header line (``rebuilt``) alone and passed when signed off again on the same build
+     - +12.05
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 20,024

@@ -107,9 +107,9 @@ verdict = report.get("verdict", "none")
 name = report.get("name", "korat_shr")
 found = 0
 for check_name, check in report.get("checks", {}).items():
-    if check.get("status") in ("pass", "na"):
+    if check.get("status") in ("pass", "na", "n/a"):
         continue
-    items = [item for item in check.get("items", []) if item.get("status") not in ("pass", "na")]
+    items = [item for item in check.get("items", []) if item.get("status") not in ("pass", "na", "n/a")]
     for item in items:
         print("%s:%s:%s\tsignoff %s %s: %s" % (name, check_name, item.get("name"), check_name, item.get("name"),
                                                 item.get("text", "")))

@@ -9,11 +9,11 @@ reduction on its east edge. It is programmed over the chip's register ring. The 
 flat level, `korat_shr`, on ASAP7 with the metal stack cut to M7, closed at 1.0 GHz at the slow
 corner, with nine SRAM macros.
 
-![Routed layout of release 1.5 (make image on the GDS of run 29)](runs/korat_shr_routed.png)
+![Routed layout of release 1.5 (make image on the GDS of run 30)](runs/korat_shr_routed.png)
 
 ## Release 1.5
 
-The candidate for release 1.5 is commit `cb94288`, whose stage inputs are those of `5176c12`. It is laid out twice from the same scripts and floorplan: the
+Release 1.5 is commit `81b5d65`. It is laid out twice from the same scripts and floorplan: the
 main configuration (`signoff/korat_shr.toml`, register map revision 0, the RTL in `rtl/`) and
 register map revision 1 (`signoff/korat_shr_rev1.toml`, separate clears of the error counters
 and the map revision in ID bits 15:8), whose RTL, model and bench changes are `eco/rev1.patch`,
@@ -26,64 +26,63 @@ applied to a copy in `build/rev1/src` and built there in full. Against release 1
   gate in the timer, which left the registers behind the gates, and the arcs of 11 scan inputs
   and 11 scan outputs in the shift timing models, untimed. `scan_en` itself is now timed in
   `shift` under its 4.5 ns budget, and placement rebuilds its fan-out as a tree.
+- The timing ECO copies a clock gate whose port registers lie far from it and feeds the copy
+  from the tree near them, gives lightly loaded clock buffers the next smaller size, and, where
+  the extracted layout breaks a slew or capacitance limit, buffers the net and routes again. It
+  times its result in a session of its own.
 - The GDS rules of `make final` and `make eco` fail when the stream script fails.
 - Register map revision 1 is laid out in full instead of as release 1.4's metal-only change,
   whose scripts stay in the tree and run at commit `a5e2f75`.
 
-Run 29 is the release run: `make signoff` in a fresh clone of `5176c12` with an empty build
-folder, 8 threads for the main configuration and 7 for revision 1 beside it. Both layouts were
-built (placement to views) from 14:22 to 15:44 UTC. The session's processes were then stopped
-while the sign-off of both configurations was running, so `make signoff`'s own sign-off step and
-its own checks did not complete. The sign-off of both configurations was run again on that
-build, with `--record`, at `cb94288` (which adds only run 29's views), and the own checks were
-run on it one by one; the results are below and in `runs/29_release_1_5.rst`.
+Run 30 is the release run: `make signoff` in a fresh clone of `5eff945` with an empty build
+folder, 8 threads for the main configuration and 7 for revision 1, from 21:35 to 00:13 UTC.
+While its layouts were being built, the clone was fast-forwarded to `5b12743` and `81b5d65`,
+which add only the committed views and the recorded figures of `runs/signoff.csv`, taken from
+the same ECO on run 29's routed databases; no stage input changed. The record is `runs/30_release_1_5_eco.rst`.
 
-    SIGNOFF FAIL korat_shr (not signed off): 23 passed; failed: clocks, electrical; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF OPEN korat_shr_rev1 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS korat_shr: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL korat_shr_rev1 (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS korat_shr_rev1: 30 passed; not applicable: frozen, antenna, levels, faults  (again, same build, 81b5d65)
 
-The two failed checks of the main configuration are misses of its layout: the port registers
-behind the input's clock gate arrive 51.1 ps after the mean at SS (50 allowed), and one
-register's net has 361 ps of slew at SS (320 allowed). Both now stand in `signoff/pending` as
-misses. The own checks run on run 29's build passed: GDS layers, the shift models' scan arcs,
-the floorplan targets (SLVT share, starting utilization, strap share, slew at every clock pin),
-scan shift through every chain, spares, four-state reset, start-of-frame latency and log2
-widths, in both configurations where they apply.
+Every own check passed in both configurations, the floorplan, hand-off and clock power steps
+included. `make signoff` ended with FAIL on revision 1's `rebuilt` check alone: the first line
+of its committed LEF named the database by the path of the build folder it came from, which was
+not the release clone's. The committed views were replaced by the release build's during the
+run, too late for that step, and the sign-off of revision 1 was run again on the same build.
 
-**Release 1.5 is not signed off.** Every failed item now stands in `signoff/pending` (the two
-misses above were added after the runs), so the sign-off command can at best report SIGNOFF
-OPEN on this build, not SIGNOFF PASS; that run was not repeated. The main open item is a
-conflict with the locked bench: its `table_pause` run expects the start of frame after a paused
-table load to have been transferred, and held in the block, when the table window opens, which
-is the hold that the 32-cycle pixel latency of the specification rules out. The locked bench
-cannot be changed in this project, so that run fails in every configuration, and coverage and
-mutants cannot be measured while it fails.
+**The main configuration is signed off by run 30's `make signoff`. Revision 1 is signed off by
+the sign-off command on run 30's build, but not within one `make signoff`.** Its views name the
+database by an absolute path (`flow/views.tcl` strips only the project folder, and revision 1's
+build lies outside its patched copy), so its `rebuilt` check fails in a checkout at any other
+path than `/work/rel16`.
 
 ## Targets
 
-Every figure comes from run 29, the release run, unless the table names another run.
+Every figure comes from run 30, the release run, unless the table names another run.
 
-| Target | Specification | `korat_shr` (run 29) | `korat_shr_rev1` (run 29) | Status |
+| Target | Specification | `korat_shr` | `korat_shr_rev1` | Status |
 |---|---|---|---|---|
 | Throughput | 2 pixels per cycle inside lines | 2.0 (bench `workload`) | 2.0 | met |
-| Pixel latency | at most 32 cycles, every pair | 29 for every pair in every run, starts of frame included; `make sof_latency` 29 for 3,035,663 pairs | 29 | met |
-| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +8.7 ps (func), +160.9 ps (shift) | +17.9 ps, +154.9 ps | met |
-| Hold, every mode and corner | slack at least 0 | +6.3 ps (FF), +17.8 ps (TT), +28.8 ps (SS) | +8.7 ps, +19.9 ps, +31.6 ps | met |
-| Scan shift timing | every register clocked, every scan hop and port timed, arcs for every scan port | shift constraints with scan_en free; `check_shift_models.py` passes on both shift models | the same | met |
-| scan_en budget in shift | 4.5 ns on clk | timed to every scan-enable and test-enable pin, included in the shift setup and hold above | the same | met |
-| Clock-pin slew at TT | at most 60 ps | 24.7 ps; every pin of the networks 53.2 ps | 40.0 ps; 45.8 ps | met |
-| Port registers from the mean clock arrival | at most 50 ps | 51.1 ps at SS (15 of 220 over), 47.3 at TT, 44.8 at FF | 31.6 ps at SS | missed in `korat_shr` by 1.1 ps |
-| Slew, capacitance and fanout | Liberty and SDC limits | 6 pins over on the net of `u_regs.cfg_height[12]`, 361 ps against 320 ps at SS | within every limit | missed in `korat_shr` |
+| Pixel latency | at most 32 cycles, every pair | 29 for every pair in every run, starts of frame included | 29 | met |
+| Setup at 1.0 GHz, SS 0.63 V 100 C | slack at least 0 | +12.1 ps (func), +159.3 ps (shift) | +21.2 ps, +160.3 ps | met |
+| Hold, every mode and corner | slack at least 0 | +3.9 ps (FF), +18.7 ps (TT), +31.3 ps (SS) | +8.9 ps, +18.9 ps, +29.2 ps | met |
+| Scan shift timing | every register clocked, every scan hop and port timed, arcs for every scan port | shift constraints with `scan_en` free; `check_shift_models.py` passes on both shift models | the same | met |
+| `scan_en` budget in shift | 4.5 ns on clk | timed to every scan-enable and test-enable pin, included in the shift setup and hold above | the same | met |
+| Clock-pin slew at TT | at most 60 ps | 25.1 ps; every pin of the networks 44.2 ps | 40.9 ps; 46.0 ps | met |
+| Port registers from the mean clock arrival | at most 50 ps | 27.2 ps at SS, 22.4 at TT, 19.8 at FF | 30.4 ps at SS, 24.4 at TT, 22.0 at FF | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | within every limit (worst slew 253 ps at SS) | within every limit (262 ps) | met |
 | SLVT share | at most 25% of instances | 7.8% | 9.1% | met |
-| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.81% (19.7 mV) at 65.6 mW, an estimate | 2.58% at 65.7 mW | met |
+| Static IR drop per rail, feeds 40 um apart on M7 | at most 3% | 2.80% (19.6 mV) at 65.4 mW, an estimate | 2.57% (18.0 mV) at 65.5 mW | met |
 | Power straps on M6 and M7 | at most 20% of tracks each | 14.3% and 6.7% | 14.3% and 6.7% | met |
 | Routing layers | M1 to M7, no shape above M7 | none above M7 in the GDS | none | met |
 | DRC and LVS | no class beyond a stock block's | pass | pass | met |
-| Outline | 4:1, long edges west and east, 52% start | die 99.36 x 384.48 um, 50.8% | the same | met |
-| Placed instances | about 50,000 | 78,622 | 78,246 | above the estimate |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | not measured by sign-off (locked `table_pause` fails); scratch run without it 28 of 30, 19 of 20, 99.7% and 97.4% (run 28) | not measured | open |
-| Clock network power (release 1.2's own limit) | at most 8.0 mW | 7.94 mW | 8.01 mW | missed in `korat_shr_rev1` by 0.01 mW |
-| Setup at SS in `func` (release 1.1's own figure) | at least +11.6 ps | +8.7 ps | +17.9 ps | missed in `korat_shr` by 2.9 ps |
-| `power_mw` goal | at most 66.0 mW | 65.62 mW | 65.70 mW | met |
+| Outline | 4:1, long edges west and east, 52% start | die 99.36 x 384.48 um, 50.8% start | the same die, 51.0% start | met |
+| Placed instances | about 50,000 | 78,677 | 78,247 | above the estimate |
+| Mutants caught | at least 85% | 28 of 30 (93.3%), control 19 of 20 (95%) | the same | met |
+| Coverage | at least 90% of lines and branches | 99.8% of lines, 98.5% of branches | 99.8%, 98.5% | met |
+| Clock network power (release 1.2's own limit) | at most 8.0 mW | 7.71 mW | 7.82 mW | met |
+| Setup at SS in `func` (release 1.1's own figure) | at least +11.6 ps | +12.05 ps | +21.21 ps | met |
+| `power_mw` goal | at most 66.0 mW | 65.39 mW | 65.51 mW | met |
 
 Where the sign-off command is not the judge (SLVT share, strap share, starting utilization, GDS
 layers, scan shift, the scan ports' arcs in the shift timing models, four-state reset, the
@@ -93,26 +92,30 @@ clock networks, clock network power, the spare cells and fill), the project's ow
 
 ## Open items
 
-- The locked bench's `table_pause` run fails on the assertion above, on RTL and on both
-  netlists, in both configurations and at every ratio of `make clock_ratio`. The sign-off
-  therefore measures neither coverage nor mutants. A scratch run of the same command with that
-  run left out of the bench list, not part of the project, gave 28 of 30 and 19 of 20 mutants
-  caught (both mutants drawn in the new gate logic caught) and 99.7% of lines and 97.4% of
-  branches (run 28).
-- Revision 1's `errors` run dates an early start of frame from the pair queued after it, which
-  the port wait now separates from it by the source's idle cycles, so its check that every clear
-  meets one boundary cycle fails; every count passes. The patched bench was not changed.
-- Setup at SS in `func` is +8.7 ps in the main configuration, 2.9 ps short of release 1.1's own figure of +11.6 ps that `scripts/check_release.py` holds (the worst path lies in the upsampler); the specification asks only for slack of at least 0, which is met. The port registers behind the input's clock gate (51.1 ps at SS) and the slew on the net of `u_regs.cfg_height[12]` (361 ps) are misses of the main configuration's layout, listed in `signoff/pending`.
-- The clock network of revision 1 draws 8.01 mW, 0.01 mW over release 1.2's own limit of 8.0 mW; the main configuration's draws 7.94 mW.
-- The waits of a start of frame at the port are the longest that `make sof_latency` saw at
-  LOG_BITS 10 (72 cycles back to back, 74 after a commit), not bounds proved for every geometry.
-  The bound on a ring access in the interface document is derived from the RTL, not measured.
+- Revision 1's views name their database by an absolute path (see above). The fix is to name
+  it relative to the build folder in `flow/views.tcl` and to commit the views that a clean
+  `make signoff` then writes.
+- The main configuration's 7_eco.odb of run 30 differs from the one that the same ECO wrote in
+  the trials on run 29's databases, whose DEF and netlist it equals byte for byte. The cause was
+  not looked into.
+- Setup at SS in `func` meets release 1.1's own figure of +11.6 ps by 0.45 ps in the
+  main configuration. A swap of the late paths' cells to their SLVT flavors on the routed
+  database was tried to widen it and dropped, because `replace_cell` there stopped OpenROAD on
+  an assertion in its timing graph.
+- The ECO picks the tree net that feeds a copied clock gate from routed arrivals with the
+  gate's and the far stages' delays kept, without the new wires. For `u_input`'s gate it
+  predicted 4.2 ps from the mean, and its 28 registers read +8.6 to +10.6 ps at SS on the layout.
+- The idle cycles after which the frame gate never refuses a start of frame are derived from
+  the RTL and were reached in simulation at the geometries listed in the specification's Frame
+  gate section, not at every geometry. The bound on a ring access in the interface document is
+  derived from the RTL, not measured.
 - `s_axis_tready` depends on `s_axis_tvalid` and `s_axis_tuser` in the same cycle, a path timed
   between the two pixel budgets.
-- Run 29's `make signoff` did not complete (see above), and its floorplan, hand-off and clock
-  power steps were not run on run 29's build. `make formal` passed on the RTL of `fe68a85`,
-  whose later changes touch neither proved unit, and `make clock_ratio` failed only on the
-  locked `table_pause` case, both in the CI dry run and in run 28.
+- No dry run of `.ci/run` was made for this release. Of `make ci`, the parts that the release
+  changes were run one by one: `make clock_ratio` passed all 28 runs at `f16ba79`, and the
+  commands of `make function` and `make rev1_function` passed in scratch clones with the same
+  bench, patch and pending list. `make faults` was last run on run 28's build (26 caught, 0
+  missed) and not on run 30's.
 - Carried over: three surviving mutants and the assumptions of the two proofs; the level-2
   clamped-line case at height 768 only; the seven sign-off runs without a `+seed` share seed 1;
   simulation has no metastability; the fakeram macros have typical views only and no layout
@@ -146,9 +149,8 @@ mutants, the same command's lock, design and bench checks on the revision 1 sour
 log2 simulation at every LOG_BITS, the register ring at the edges of the clock-ratio window, the
 proofs of the two integration rules (specification, section Integration rules), synthesis and
 the flow through global placement and scan stitching, the early sign-off run on the placed
-database, and the floorplan and scan check. A dry run of `.ci/run` in a fresh clone of `cf360c8` (whose
-scripts are those of the release; the later commits change only views, runs and documents),
-with `env -i`, an empty home folder and 4 threads, passed in 56 min beside run 29.
+database, and the floorplan and scan check. No dry run of `.ci/run` was made with release 1.5's
+final scripts (see Open items).
 
 To build every view for chip integration, run `make handoff` (or `make rev1_handoff` for
 revision 1). It builds whatever is out of date and gathers the set in
@@ -160,7 +162,7 @@ revision 1). It builds whatever is out of date and gathers the set in
 | `make place` | spare cell groups at fixed sites, port buffers, placement with the scan enable's tree, and scan stitching, `build/korat_shr/3_stitch.odb` |
 | `make cts` | clock tree (an H-tree to 32 taps, four stages below each tap) and timing repair, `build/korat_shr/4_cts.odb` |
 | `make final` | routing, decap and fill, extraction and the GDS `build/korat_shr/6_final.gds` |
-| `make eco` | repeaters for slow clock-network pins, hold repair and a last setup repair on the routed database, `build/korat_shr/7_eco.gds` |
+| `make eco` | on the routed database: copies of clock gates whose port registers lie far from them, repeaters for slow clock-network pins, smaller clock buffers where they are lightly loaded, hold repair and a last setup repair, routing, and where the extracted layout breaks a slew or capacitance limit a second repair and route; then extraction and timing in a session of their own, `build/korat_shr/7_eco.gds` |
 | `make views` | LEF, Liberty of both modes at SS and FF, SPEF, netlist and SDC of both modes (the LEF and Liberty of the signed-off layout are also committed in `views/`) |
 | `make handoff` | the whole hand-off set in one folder, with the stack script, strap report and pin list |
 | `make rev1_src`, `make rev1_build` | register map revision 1: the patched copy in `build/rev1/src`, and its build to the views in `build/rev1/korat_shr` (the LEF and Liberty also committed in `views/rev1/`); `make rev1_place`, `rev1_cts` and the other `rev1_` targets build one stage |
