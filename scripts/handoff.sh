@@ -67,7 +67,8 @@ manifest=$HANDOFF_DIR/MANIFEST
 {
     echo "Korat-SHR hand-off set"
     echo "commit: $commit"
-    echo "database: $(realpath -s --relative-to=. "$DESIGN_DIR/$STAGE.odb"), sha256 $(sha256sum "$DESIGN_DIR/$STAGE.odb" | cut -d ' ' -f 1)"
+    # Name the database from the build folder on, since revision 1's build lies outside its copy
+    echo "database: $(realpath -s "$DESIGN_DIR/$STAGE.odb" | sed 's|^.*/build/|build/|'), sha256 $(sha256sum "$DESIGN_DIR/$STAGE.odb" | cut -d ' ' -f 1)"
     echo
     printf "%-22s %12s  %s\n" file bytes sha256
     for path in "$HANDOFF_DIR"/*; do
