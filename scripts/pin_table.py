@@ -10,6 +10,11 @@ END = ".. Pin table end"
 EDGE_ORDER = ("West", "East", "North", "South")
 
 
+def shown(path):
+    """A path in a build folder from that folder on, so that no line names the checkout"""
+    return re.sub(r"^.*/build/", "build/", path) if "/build/" in path else path
+
+
 def fail(message):
     print("pin_table: FAIL %s" % message)
     sys.exit(1)
@@ -130,7 +135,7 @@ def main():
     args = parser.parse_args()
 
     width, height, pins = read_lef(args.lef)
-    print("pin_table: %s, die %.2f x %.2f um, %d signal pins" % (args.lef, width, height, len(pins)))
+    print("pin_table: %s, die %.2f x %.2f um, %d signal pins" % (shown(args.lef), width, height, len(pins)))
     rows = groups(pins)
     for edge in EDGE_ORDER:
         count = sum(row["count"] for row in rows if row["edge"] == edge)
@@ -144,7 +149,7 @@ def main():
             for pin in sorted(pins, key=lambda pin: (EDGE_ORDER.index(pin["edge"]), pin["position"])):
                 handle.write("%s,%s,%s,%s,%.3f\n" % (pin["name"], pin["direction"], pin["edge"], pin["layer"],
                                                      pin["position"]))
-        print("pin_table: every pin in %s" % args.csv)
+        print("pin_table: every pin in %s" % shown(args.csv))
 
     if args.update:
         with open(args.update) as handle:

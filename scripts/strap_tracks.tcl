@@ -32,7 +32,10 @@ if {[catch {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
-    say "database [string map [list $project_dir/ {}] $database]"
+    # Named from the build folder on, since revision 1's build lies outside its copy
+    set shown [string map [list $project_dir/ {}] $database]
+    regsub {^.*/build/} $shown {build/} shown
+    say "database $shown"
     say "core x [um [$core xMin]] to [um [$core xMax]] um, y [um [$core yMin]] to [um [$core yMax]] um"
 
     # Measure each layer that the grid shares with signals
