@@ -11,8 +11,10 @@ which gives each error counter a clear of its own (section Register map revision
 port and register does is given in the Korat-SHR interface document. This document gives what
 the chip must provide at the boundary and what you receive.
 
-The layouts described here are run 30 of both configurations, and every figure comes from run 30
-unless it names another run. When the block is built again, you rerun the commands named with
+The layouts described here are run 31 of both configurations, the release run, and every figure
+comes from run 31 unless it names another run. Run 31 rebuilt run 30's layouts from an empty
+build folder: their DEF and netlists are the same byte for byte, and every figure of the two
+sign-off reports is the same. When the block is built again, you rerun the commands named with
 each figure and replace it together with its run.
 
 Hand-off set
@@ -132,16 +134,18 @@ block's registers, which the sign-off installation's ``at_mean_arrival`` finds o
 hand-off SDC files hold the result: each input and output delay names the register clock pin
 whose arrival is nearest the mean, so they need no script of the sign-off installation. Read
 them with the block's netlist and parasitics (SS: ``korat_shr_func.sdc`` on ``7_eco.odb`` with
-``korat_shr_slow.spef`` and the kit's SS views gives a worst setup slack of +12.05 ps on run 30's
+``korat_shr_slow.spef`` and the kit's SS views gives a worst setup slack of +12.05 ps on run 31's
 layout, the same as its sign-off). The ``shift`` timing models are written from the same layout
 with ``korat_shr_shift.sdc``. For sign-off of the chip's scan paths you can also time the
 netlist with its parasitics and ``korat_shr_shift.sdc``.
 
-On run 30, ``make handoff`` gave a set of 15 files from the database with SHA-256
-``6db720e678c7...``, and ``make rev1_handoff`` gave a set of 15 files from
-the database with SHA-256 ``ae0063aee195...``. The abstract and timing models committed in ``views/`` and
-``views/rev1/`` are those of run 30's build, and the sign-off ``rebuilt`` check gave
-a pass (revision 1: a failure on the first line of its LEF, and a pass when run again on the same build at commit ``81b5d65``) against a rebuild.
+On run 31's build, ``make handoff`` and ``make rev1_handoff`` at commit ``8ff8d49`` gave sets of
+15 files from the databases with SHA-256 ``88f634ba518a...`` and ``ae0063aee195...``. Their
+manifests, pin lists and strap reports name paths from the build folder on. The main
+configuration's database records the absolute path of the kit's extraction rules, so its
+SHA-256 changes with the folder of the checkout that builds it. The abstract and timing models
+committed in ``views/`` and ``views/rev1/`` equal those of run 31's build, as the sign-off
+``rebuilt`` check of both configurations found.
 
 Clocks and resets
 -----------------
@@ -188,8 +192,8 @@ The port budgets count from the mean arrival of the clock at the block's registe
 tree must therefore deliver ``clk`` to the registers of the block and of its two neighbours at
 the same time, to the accuracy that the pixel budgets below leave you. The block's own insertion
 delays, from the port to the clock pins of its registers on the routed layout, are given below
-(the means and port-register figures from the clocks check of run 30's sign-off, the ranges
-from ``scripts/check_targets.tcl`` in run 30). The timing models carry them in their arcs. The
+(the means and port-register figures from the clocks check of run 31's sign-off, the ranges
+from ``scripts/check_targets.tcl`` in run 31). The timing models carry them in their arcs. The
 specification sets no limit on the insertion delay or its range, so the range lines of
 ``scripts/check_targets.tcl`` are a report, which fails only where it cannot read a figure. The
 port-register offset is a limit, which the sign-off command checks.
@@ -230,7 +234,7 @@ the mean at SS (433 ps against 460 ps), 22.4 ps at TT and 19.8 ps at FF. In revi
 port registers, the farthest is ``u_upsample0.s4_rs[2][11]``, 30.4 ps after the mean at SS and
 24.4 ps at TT, and ``u_input.s1_y[0]``, 22.0 ps after it at FF. The ``clk`` tree is an H-tree
 from the core centre with four stages below each tap (the specification, section Tree
-structure). It also clocks the 124 spare flip-flops from ungated leaves. In run 30 it has 1,590
+structure). It also clocks the 124 spare flip-flops from ungated leaves. In run 31 it has 1,590
 buffers (revision 1: 1,559), as ``scripts/clock_power.tcl`` counts them on the database of the
 sign-off power run. The clock-pin slew is at most 25.1 ps at TT (revision 1: 40.9 ps) in the
 sign-off clocks check, and 30.4 ps at SS in the timing of ``flow/7_eco_timing.tcl``
@@ -333,9 +337,9 @@ must be timed again with your figures. ``s_axis_tready`` depends on ``s_axis_tus
 one gate inside the block, so the source's TUSER launch, the block and the wire back to the
 source's ready register share one cycle, and the ``func`` timing models hold that arc.
 ``rng_node_id`` must be tied to a constant, and ``scan_en`` must be held at 0 in functional
-operation. No mode or corner has negative slack on the layouts of run 30:
+operation. No mode or corner has negative slack on the layouts of run 31:
 
-.. list-table:: Worst slack on the final layouts (run 30's sign-off)
+.. list-table:: Worst slack on the final layouts (run 31's sign-off)
    :header-rows: 1
    :widths: 12 12 19 19 19 19
 
@@ -392,7 +396,7 @@ Pins
 
 Pins are placed by ``flow/2_pins.tcl`` two tracks apart (0.096 um), in groups by interface, with
 the bits of every bus in rising order. The positions below are pin centres in die coordinates,
-with the origin at the south-west corner. The table is generated from the abstract of run 30,
+with the origin at the south-west corner. The table is generated from the abstract of run 31,
 ``build/korat_shr/views/korat_shr.lef`` of that run, by
 ``python3 scripts/pin_table.py build/korat_shr/views/korat_shr.lef --update doc/integration.rst``.
 The abstract of revision 1 gives the same table. ``make handoff`` writes every pin with its
@@ -609,11 +613,11 @@ Every flop is a scan flop (SDFH), in 16 chains that ``flow/3_stitch.tcl`` stitch
 after placement. Chains 0 to 14 hold the ``clk`` flops, cut into columns of equal length from
 west to east, and chain 15 holds the ``rng_clk`` flops. Each chain runs south through the west
 half of its column and back north through the east half, so both its ends lie near the north
-edge. The SRAMs are not on the chains. On run 30's netlist,
+edge. The SRAMs are not on the chains. On run 31's netlist,
 ``python3 scripts/scan_chains.py build/korat_shr/7_eco.v chains.txt`` gives the chains below, and
 revision 1's netlist (``build/rev1/korat_shr/7_eco.v``) gives the same lengths and inversions.
 
-.. list-table:: Scan chains of the final netlist of run 30 (``scripts/scan_chains.py``)
+.. list-table:: Scan chains of the final netlist of run 31 (``scripts/scan_chains.py``)
    :header-rows: 1
    :widths: 26 14 18 18 24
 
@@ -664,11 +668,11 @@ points 38.016 um apart from y = 21.168 um, as ``make power_sources`` prints them
 analysed again with your points.
 
 The power is the sign-off command's, on the final netlist with extracted parasitics at TT,
-with the activity of the testbench's sustained workload run at 1.0 GHz. Run 30's sign-off gave
+with the activity of the testbench's sustained workload run at 1.0 GHz. Run 31's sign-off gave
 65.39 mW (revision 1: 65.51 mW). Of that, 45.4 mW is macro power, which the sign-off power adds
 up from two sources for each of the nine macros:
 
-.. list-table:: Macro power in the sign-off power run (run 30)
+.. list-table:: Macro power in the sign-off power run (run 31)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -701,7 +705,7 @@ the release's own limit of 8.0 mW in ``scripts/check_release.py``. ``scripts/clo
 splits it by kind of cell on the database, TT parasitics and activity of the sign-off power run,
 and ``make signoff`` writes that report to ``build/make_signoff/clock_power.txt``:
 
-.. list-table:: Clock network power by kind of cell (run 30, ``scripts/clock_power.tcl``)
+.. list-table:: Clock network power by kind of cell (run 31, ``scripts/clock_power.tcl``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -726,7 +730,7 @@ and ``make signoff`` writes that report to ``build/make_signoff/clock_power.txt`
 
 The static IR drop must stay within 3% per rail inside the block. That is the block's share of
 the chip's budget, because the drop in your grid up to the feed points adds to it. On the
-routed layout of run 30, at 65.39 mW, the worst static drop is 2.80% (19.6 mV, at ``clktree_5_11``) on VDD and
+routed layout of run 31, at 65.39 mW, the worst static drop is 2.80% (19.6 mV, at ``clktree_5_11``) on VDD and
 2.27% (15.9 mV) on VSS. The static analysis does not see the decap's charge, which only
 damps dynamic drop. The analysis charges the curve tables 4.82 mW each against the
 specification's 2 mW, so the figures are conservative for the specification's power, but a run
@@ -738,7 +742,7 @@ Spare cells and decap
 
 The base layers hold spare cell groups and decap, so that a late functional fix can be made in
 the metal layers alone. The specification's section Spare cells and decoupling gives the plan,
-and ``scripts/check_spares.tcl`` measures the final database in ``make signoff``. On run 30's
+and ``scripts/check_spares.tcl`` measures the final database in ``make signoff``. On run 31's
 ``build/korat_shr/7_eco.odb`` it gives:
 
 .. list-table::
@@ -746,7 +750,7 @@ and ``scripts/check_spares.tcl`` measures the final database in ``make signoff``
    :widths: 40 60
 
    * - Item
-     - Run 30
+     - Run 31
    * - Spare groups
      - 62 groups of 21 LVT cells in two abutting rows, FIRM at fixed sites
    * - One group
@@ -776,12 +780,12 @@ release 1.3*). Its steps are given in the specification, section Spare cells and
 the RTL patch in ``eco/``, the patched synthesis, spares chosen within reach, a scripted stage
 that rewires them and reroutes the touched nets without moving a cell, and a sign-off
 configuration of its own with a ``[frozen]`` table that keeps the base layers. A fix needs
-about 100 ps of setup slack at SS on its path (50 ps with a group within 10 um). On run 30's
+about 100 ps of setup slack at SS on its path (50 ps with a group within 10 um). On run 31's
 layout, ``openroad -no_init -no_splash -exit -threads 2 scripts/unit_slack.tcl``, which reads
 ``build/korat_shr/7_eco.odb`` with ``7_eco.spef`` and the kit's SS views, gives each unit's worst
 setup slack at its registers' data pins:
 
-.. list-table:: Worst setup slack by unit at SS (run 30, ``scripts/unit_slack.tcl``)
+.. list-table:: Worst setup slack by unit at SS (run 31, ``scripts/unit_slack.tcl``)
    :header-rows: 1
    :widths: 22 14 18 46
 
@@ -873,10 +877,10 @@ The power grid shares M6 and M7 with signals. ``scripts/strap_tracks.tcl`` measu
 on the final layout (``make strap_tracks``, and ``make handoff`` writes its report to
 ``strap_tracks.txt``). A track counts as taken where a strap lies closer to it than half a wire
 width plus the layer's spacing, the same measurement by which ``scripts/check_targets.tcl``
-checks the share in ``make signoff``. On run 30's ``build/korat_shr/7_eco.odb`` it gives the
+checks the share in ``make signoff``. On run 31's ``build/korat_shr/7_eco.odb`` it gives the
 straps below, and revision 1's final layout gives the same report:
 
-.. list-table:: Supply straps on the final layout of run 30
+.. list-table:: Supply straps on the final layout of run 31
    :header-rows: 1
    :widths: 10 10 14 14 22 30
 
@@ -935,11 +939,8 @@ routed over the block on M1 to M7.
 What is still open
 ------------------
 
-Run 30's ``make signoff`` gives SIGNOFF PASS for the main configuration. For revision 1 its
-sign-off step failed on the ``rebuilt`` check alone, because the first line of the committed LEF
-named the database by the path of another build folder. With that line as the release build
-writes it (commit ``81b5d65``), the sign-off run again on the same build gives SIGNOFF PASS.
-``signoff/pending`` lists no miss. No pin exceeds a
+Run 31's ``make signoff`` gives SIGNOFF PASS for both configurations, and every own check
+passed. ``signoff/pending`` lists no miss. No pin exceeds a
 slew or capacitance limit at any corner. The worst slew is 253 ps at SS, at
 ``eco_clock_gate_0/ENA`` (revision 1: 262 ps at ``u_fetch.g_gate[3].u_gate.u_icg/SE``), against
 the limit of 320 ps. The items below stay open.
@@ -969,7 +970,7 @@ the limit of 320 ps. The items below stay open.
    * - Mutants
      - Three mutants of the RTL survive the benches. No legal stimulus reaches the first two
        while the rules above hold, and the third changes a flag only outside a frame, where it
-       is masked (the specification, section Surviving mutants). In run 30 the sign-off's
+       is masked (the specification, section Surviving mutants). In run 31 the sign-off's
        mutants check gave 28 of 30 caught (93.3%) and 19 of 20 control mutants (95%), in both configurations, and its coverage check gave
        99.8% of lines and 98.5% of branches.
    * - Hold margin
@@ -978,7 +979,7 @@ the limit of 320 ps. The items below stay open.
        6 ps worse than the block alone.
    * - Spare cells
      - A fix from spares needs about 100 ps of setup slack at SS on its path (50 ps with a group
-       within 10 um). In run 30 the input, the grid builder, the fetch unit, both lanes and the
+       within 10 um). In run 31 the input, the grid builder, the fetch unit, both lanes and the
        gain limiter lack it at their worst registers (section Spare cells and decap). No spare
        flip-flop is on ``rng_clk``.
    * - Decap

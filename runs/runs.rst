@@ -333,3 +333,12 @@ Area is the cell and macro area of the database.
      - 0
      - 0
      - 20,024
+   * - 31
+     - ``146c284``
+     - release run of both configurations from an empty build folder, with views that name their database from the build folder on: SIGNOFF PASS of both in one ``make signoff``, every own check passed; layouts equal run 30's
+     - +12.05
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 20,024

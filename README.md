@@ -9,15 +9,16 @@ reduction on its east edge. It is programmed over the chip's register ring. The 
 flat level, `korat_shr`, on ASAP7 with the metal stack cut to M7, closed at 1.0 GHz at the slow
 corner, with nine SRAM macros.
 
-![Routed layout of release 1.5 (make image on the GDS of run 30)](runs/korat_shr_routed.png)
+![Routed layout of release 1.5 (make image on the GDS of run 31)](runs/korat_shr_routed.png)
 
 ## Release 1.5
 
-Release 1.5 is commit `81b5d65`. It is laid out twice from the same scripts and floorplan: the
-main configuration (`signoff/korat_shr.toml`, register map revision 0, the RTL in `rtl/`) and
-register map revision 1 (`signoff/korat_shr_rev1.toml`, separate clears of the error counters
-and the map revision in ID bits 15:8), whose RTL, model and bench changes are `eco/rev1.patch`,
-applied to a copy in `build/rev1/src` and built there in full. Against release 1.4 it changes:
+Release 1.5 is commit `146c284`, which run 31 signed off. It is laid out twice from the same
+scripts and floorplan: the main configuration (`signoff/korat_shr.toml`, register map revision
+0, the RTL in `rtl/`) and register map revision 1 (`signoff/korat_shr_rev1.toml`, separate
+clears of the error counters and the map revision in ID bits 15:8), whose RTL, model and bench
+changes are `eco/rev1.patch`, applied to a copy in `build/rev1/src` and built there in full.
+Against release 1.4 it changes:
 
 - The frame gate refuses a start of frame at the input port (`s_axis_tready` low while a TUSER
   pair is presented and the gate is closed), so every pair that transfers leaves 29 cycles
@@ -34,31 +35,27 @@ applied to a copy in `build/rev1/src` and built there in full. Against release 1
 - Register map revision 1 is laid out in full instead of as release 1.4's metal-only change,
   whose scripts stay in the tree and run at commit `a5e2f75`.
 
-Run 30 is the release run: `make signoff` in a fresh clone of `5eff945` with an empty build
-folder, 8 threads for the main configuration and 7 for revision 1, from 21:35 to 00:13 UTC.
-While its layouts were being built, the clone was fast-forwarded to `5b12743` and `81b5d65`,
-which add only the committed views and the recorded figures of `runs/signoff.csv`, taken from
-the same ECO on run 29's routed databases; no stage input changed. The record is `runs/30_release_1_5_eco.rst`.
+Run 31 is the release run: `make signoff` in a fresh clone of `146c284` with an empty build
+folder, 8 threads for the main configuration and 7 for revision 1, from 01:00 to 03:34 UTC. The
+record is `runs/31_release_1_5.rst`.
 
     SIGNOFF PASS korat_shr: 30 passed; not applicable: frozen, antenna, levels, faults
-    SIGNOFF FAIL korat_shr_rev1 (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
-    SIGNOFF PASS korat_shr_rev1: 30 passed; not applicable: frozen, antenna, levels, faults  (again, same build, 81b5d65)
+    SIGNOFF PASS korat_shr_rev1: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Every own check passed in both configurations, the floorplan, hand-off and clock power steps
-included. `make signoff` ended with FAIL on revision 1's `rebuilt` check alone: the first line
-of its committed LEF named the database by the path of the build folder it came from, which was
-not the release clone's. The committed views were replaced by the release build's during the
-run, too late for that step, and the sign-off of revision 1 was run again on the same build.
-
-**The main configuration is signed off by run 30's `make signoff`. Revision 1 is signed off by
-the sign-off command on run 30's build, but not within one `make signoff`.** Its views name the
-database by an absolute path (`flow/views.tcl` strips only the project folder, and revision 1's
-build lies outside its patched copy), so its `rebuilt` check fails in a checkout at any other
-path than `/work/rel16`.
+included, and `make signoff` ended with PASS. **Both configurations are signed off by run 31.**
+Run 31 rebuilt the layouts of run 30 (`runs/30_release_1_5_eco.rst`), which made the ECO: the
+DEF and netlists of both configurations, their 5_route and 6_final databases and revision 1's
+7_eco.odb equal run 30's byte for byte. The main configuration's 7_eco.odb differs only in the
+path of the extraction rules that it records, and the GDS files only in their date stamps.
+Every figure of both sign-off reports equals run 30's. The two commits after `146c284` change only how the hand-off manifest, pin
+list and strap report name their inputs (from the build folder on, not by the checkout's
+path); `make handoff` and `make rev1_handoff` at `8ff8d49` gathered both sets again on run 31's
+build and passed.
 
 ## Targets
 
-Every figure comes from run 30, the release run, unless the table names another run.
+Every figure comes from run 31, the release run, unless the table names another run.
 
 | Target | Specification | `korat_shr` | `korat_shr_rev1` | Status |
 |---|---|---|---|---|
@@ -92,12 +89,11 @@ clock networks, clock network power, the spare cells and fill), the project's ow
 
 ## Open items
 
-- Revision 1's views name their database by an absolute path (see above). The fix is to name
-  it relative to the build folder in `flow/views.tcl` and to commit the views that a clean
-  `make signoff` then writes.
-- The main configuration's 7_eco.odb of run 30 differs from the one that the same ECO wrote in
-  the trials on run 29's databases, whose DEF and netlist it equals byte for byte. The cause was
-  not looked into.
+- The main configuration's 7_eco.odb records the absolute path of the kit's extraction rules,
+  which the ECO's own extraction leaves in the database when a second repair and route follows
+  it. Its SHA-256, and the hand-off manifest that names it, therefore depend on the folder of
+  the checkout: runs 30 and 31, built in clones at two paths, differ in that path alone (a
+  byte comparison). Revision 1's databases of the two runs, with no second round, are equal.
 - Setup at SS in `func` meets release 1.1's own figure of +11.6 ps by 0.45 ps in the
   main configuration. A swap of the late paths' cells to their SLVT flavors on the routed
   database was tried to widen it and dropped, because `replace_cell` there stopped OpenROAD on
@@ -111,11 +107,10 @@ clock networks, clock network power, the spare cells and fill), the project's ow
   derived from the RTL, not measured.
 - `s_axis_tready` depends on `s_axis_tvalid` and `s_axis_tuser` in the same cycle, a path timed
   between the two pixel budgets.
-- No dry run of `.ci/run` was made for this release. Of `make ci`, the parts that the release
-  changes were run one by one: `make clock_ratio` passed all 28 runs at `f16ba79`, and the
-  commands of `make function` and `make rev1_function` passed in scratch clones with the same
-  bench, patch and pending list. `make faults` was last run on run 28's build (26 caught, 0
-  missed) and not on run 30's.
+- `.ci/run` was run once in a fresh clone of `146c284`, with an empty build folder and an
+  empty `HOME`, beside run 31 with `NUM_CORES=4`: it passed in 34 minutes 49 seconds.
+  `make faults` on run 30's build at `92ab197` (the same scripts and checks as `146c284`)
+  caught 26 of 26 faults, and was not run on run 31's.
 - Carried over: three surviving mutants and the assumptions of the two proofs; the level-2
   clamped-line case at height 768 only; the seven sign-off runs without a `+seed` share seed 1;
   simulation has no metastability; the fakeram macros have typical views only and no layout
@@ -149,8 +144,7 @@ mutants, the same command's lock, design and bench checks on the revision 1 sour
 log2 simulation at every LOG_BITS, the register ring at the edges of the clock-ratio window, the
 proofs of the two integration rules (specification, section Integration rules), synthesis and
 the flow through global placement and scan stitching, the early sign-off run on the placed
-database, and the floorplan and scan check. No dry run of `.ci/run` was made with release 1.5's
-final scripts (see Open items).
+database, and the floorplan and scan check.
 
 To build every view for chip integration, run `make handoff` (or `make rev1_handoff` for
 revision 1). It builds whatever is out of date and gathers the set in
@@ -172,7 +166,7 @@ revision 1). It builds whatever is out of date and gathers the set in
 | `make sof_latency` | every pair's latency and the frame gate's wait around back-to-back frames, commits, core resets, early starts and a paused table load (`build/sof_latency/`) |
 | `make clock_ratio` | the ring, table and reset runs of the bench at four ratios inside the clock-ratio window, a sweep of both resets at both ends, and one run beyond each end that must fail (`build/clock_ratio/`) |
 | `make formal` | proofs of the line-write spacing and clock ratio rules on the grid builder and the register file (SymbiYosys, `build/formal/`) |
-| `make faults` | each own check on a deliberately broken copy of the layout, netlist, RTL or DEF, where it must fail (26 caught, 0 missed on run 28's build, among them a DEF with a cell that has no layout streamed through the 6_final.gds and 7_eco.gds rules) |
+| `make faults` | each own check on a deliberately broken copy of the layout, netlist, RTL or DEF, where it must fail (26 caught, 0 missed on run 30's build, among them a DEF with a cell that has no layout streamed through the 6_final.gds and 7_eco.gds rules) |
 | `make signoff` | every result that is out of date for both configurations, their sign-off, the own checks and the hand-off sets |
 
 A stage is redone when the content of its scripts, settings or RTL changes, or of those of an
